@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Every finding below has its fix in the
+specification. The last column names the bench run (``+test=NAME``) or flow
+run that covers it, and the status column says whether that test exists and
+passes, with the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 18 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A full-length burst does not fit a capture bank: QPSK with K = 960
+       needs 966 data and 64 pilot symbols (1,030 > 1,024), and a
+       1,024-symbol burst found at offset +16 ends at sample 1,055, so
+       10-bit addresses wrap onto the preamble.
+     - high
+     - Slot of at most 1,024 samples, burst nominally at sample 16 and at
+       most 992 symbols. QPSK carries K up to 922, 16-APSK up to 960.
+       Addresses never wrap; an over-long slot is an error.
+     - ``qpsk_max`` (offsets -16, 0, +16 at K = 922), ``apsk_max``,
+       ``errors`` (overlength slot)
+     - STATUS_1
+   * - 2
+     - The 16-APSK feedback bank cannot take code-2 writes in interleaved
+       order (about 1,900 accesses on one port in 1,060 cycles), and its a
+       priori values are unknown after reset in the first half.
+     - high
+     - Code 1 writes the systematic byte (Le1 + Le2) and the parity-1 byte in
+       natural order, code 2 only the parity-2 byte, byte-masked; reads in
+       even cycles, writes in odd ones. Demapper a priori values are zero in
+       each burst's first code-1 half.
+     - ``apsk_max`` against the model; the four-state simulation from reset
+       through a 16-APSK burst
+     - STATUS_2
+   * - 3
+     - With the CRC checked in the next code-1 half, a burst passing after
+       one iteration took about 11,730 cycles against 10,800.
+     - high
+     - CRC-16 checked during the code-2 half in interleaved order by
+       position terms x^(K-1-j) mod g(x); verdict about 10 cycles after the
+       half.
+     - ``early_stop`` (limit 8, passes at 1 to 4 iterations, bound asserted
+       per burst)
+     - STATUS_3
+   * - 4
+     - Idle and quarter load left out empty slots; with a full search on
+       every noise-only slot, idle is about 32% and quarter load about 49%.
+     - high
+     - All three power windows at the full-load slot interval; empty-slot
+       test on the slot energy summed during capture skips the search.
+     - ``workload`` (three windows), ``empty_short`` (bursts just above and
+       noise just below the threshold), the power-ratio script
+     - STATUS_4
+   * - 5
+     - At three lanes a 32-hypothesis grid takes 11,616 cycles against
+       11,333; two lanes fall under 5,000 bursts/s; the unit table summed
+       to 32,000, not 31,000.
+     - high
+     - Grid limited to 30 hypotheses for 3, 5 or 6 lanes; LANES 3 to 6 in
+       practice; the locked goal follows the lane count chosen at the first
+       synthesis.
+     - first synthesis cell count; ``workload`` burst_cycles against the
+       goal
+     - STATUS_5
+   * - 6
+     - Tail steps went through the permutation table and extrinsic banks,
+       reading unwritten entries (unknown in a four-state run) or code 1's
+       tail LLRs as code 2's.
+     - medium
+     - For k >= K no table or bank access and zero a priori; code 2 takes
+       its tail LLRs from its own tail symbols.
+     - the four-state simulation; ``apsk_max`` and ``qpsk_max`` bit-exact
+     - STATUS_6
+   * - 7
+     - A burst that became correct in its last allowed iteration was
+       reported as failed.
+     - medium
+     - The code-2 CRC covers every iteration, the last one included.
+     - ``early_stop`` (a burst that first passes in the limit iteration)
+     - STATUS_7
+   * - 8
+     - A configuration packet held capture until the loop drained, costing
+       about 1,000 cycles between two slots.
+     - low
+     - Only a permutation packet waits; other packets go into the snapshots
+       of the slots that follow.
+     - ``config`` (packets between back-to-back slots)
+     - STATUS_8
+   * - 9
+     - The a priori path was counted as five cycles in one place and six in
+       another.
+     - low
+     - Five clock edges from the trellis index register to the gamma
+       register; the limit is six.
+     - the SISO and loop unit tests; the path is drawn in the loop section
+       of the specification
+     - STATUS_9
+   * - 10
+     - SRAM input hold is 0.85 ns on the address at the slow corner, and
+       clocking the macros early was optional.
+     - medium
+     - SRAM clock pins clocked 0.3 to 0.5 ns ahead of their registers, as
+       part of the clock plan.
+     - hold at the fast and slow corners in sign-off
+     - STATUS_10
+   * - 11
+     - The size bar of 62,000 cells lets synthesis pass up to 93,000 cells,
+       which the floorplan cannot hold.
+     - low
+     - No change: the bar is a ceiling against synthesis settings. The real
+       size is held by the 31,000-cell plan, 53% utilization and the
+       floorplan check.
+     - first synthesis count; the floorplan check
+     - STATUS_11
+   * - 12
+     - Short and empty slots were searched over words they never wrote, so
+       a short slot found an older burst again, and gate-level runs gave a
+       different result from each random start.
+     - high
+     - Each slot keeps its length; reads at or past it return zero; a slot
+       shorter than the search span is not searched.
+     - ``empty_short`` (a short slot after a full burst in the same bank);
+       gate-level runs from random and all-ones starts
+     - STATUS_12

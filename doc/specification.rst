@@ -1,0 +1,392 @@
+Specification of the brx burst receiver
+=======================================
+
+The brx block is the only uplink burst receiver of a VDE-SAT payload. It
+captures the slots that the channelizer delivers, finds the burst in each
+slot with a bank of pilot correlators, estimates the burst's gain and phase,
+demaps its symbols to soft bits and turbo-decodes them with one max-log-MAP
+engine. Decoded bits and one status word per slot leave on an AXI4-Stream
+master. A 72-bit command bus for the downlink modulator crosses the block in
+two register stages. The block runs on one clock, ``clk_core``, at 100 MHz in
+IHP SG13G2, and is hardened as one flat level with six SRAM macros and about
+31,000 standard cells.
+
+What is seen at the ports is given in :doc:`interface`. This document
+explains how the block works inside, why it is sized as it is, and how it is
+laid out.
+
+Data flow
+---------
+
+Samples enter at the south edge and results leave at the north edge. One
+slot is handled at a time by the detect-decode loop, while the next slot is
+captured into the other capture bank.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Module
+     - Function
+     - Planned cells
+   * - ``sample_input``
+     - AXI4-Stream slave, slot framing, configuration packets, live settings
+       and per-bank snapshots
+     - 1,800
+   * - ``capture_control``
+     - capture bank ownership and writes, slot energy, the loop's read port
+     - 500
+   * - ``burst_detector``
+     - empty-slot test, hypothesis sequencing, best-hypothesis search,
+       detection threshold
+     - 900
+   * - ``correlator_lane`` x 4
+     - NCO, derotation, four coherent 8-symbol segments, non-coherent sum
+     - 2,000 each
+   * - ``channel_estimator``
+     - least-squares gain and phase from both pilot blocks, SNR estimate,
+       linear phase interpolation, derotation of the data symbols
+     - 3,500
+   * - ``soft_demapper``
+     - max-log pi/4-QPSK and 16-APSK (4+12) with a priori values
+     - 5,000
+   * - ``siso_decoder``
+     - max-log-MAP, 8 states, one trellis step a cycle, window 32
+     - 10,000
+   * - ``turbo_control``
+     - loop sequencing, halves, interleaver addressing, memory ports
+     - 1,000
+   * - ``crc_check``
+     - CRC-16 of each code-2 half's decisions, early stop
+     - 1,300
+   * - ``decoded_output``
+     - packing of decisions, status word, AXI4-Stream master
+     - 500
+   * - ``command_pipe``
+     - two ungated register stages of the through-bus
+     - 300
+   * - wrappers
+     - ``sram_1024x32``, ``sram_1024x16``, ``clock_gate``, ``reset_sync``
+     - 300
+
+The figures are the plan's estimates. The counts of the first synthesis are
+in the run records.
+
+The loop handles a slot in three phases:
+
+#. **Detection.** The detector compares the slot energy, summed during
+   capture, with the empty-slot threshold. A slot below it, a short slot and
+   a slot with a framing or length error are not searched. Otherwise the
+   correlator lanes test every hypothesis of the search grid at every timing
+   offset, and the best one is compared with the detection threshold.
+#. **Estimation.** The estimator correlates both pilot blocks with the
+   pattern, after removing the detected frequency and Doppler rate, and
+   derives the gain, the phase at each block and an SNR estimate.
+#. **Decoding.** Each half-iteration streams the burst's data symbols from
+   the capture bank through the estimator's derotator and the demapper into
+   the SISO decoder, one trellis step a cycle. Code-1 halves run in natural
+   order, code-2 halves in interleaved order through the permutation table.
+   The CRC-16 is checked in every code-2 half, and decoding stops on the
+   first pass or at the iteration limit.
+
+When decoding ends, the capture bank is released and the output unit reads
+the decisions out while the loop starts on the next slot.
+
+Slots and bursts
+----------------
+
+A slot is at most 1,024 samples, one capture bank. A burst starts nominally
+at sample 16 so that the whole timing search of -16 to +16 samples stays in
+the bank. Burst symbol n (0 to Nsym - 1) is slot sample 16 + t + n for a
+timing offset t. Symbols 0 to 31 are the preamble pilot, 32 to 32 + Nd - 1
+the data, and the last 32 the postamble pilot, both pilots carrying the
+configured pattern.
+
+.. list-table:: Burst sizes
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Modulation
+     - Coded bits
+     - Data symbols Nd
+     - Largest K (Nsym)
+   * - pi/4-QPSK
+     - 2K + 12
+     - K + 6
+     - 922 (992)
+   * - 16-APSK
+     - 2K + 12
+     - K/2 + 3
+     - 960 (547)
+
+The QPSK limit follows from the bank: 16 + 16 + 32 + (K + 6) + 32 <= 1,024
+gives K <= 922. Each slot's snapshot keeps the number of samples that it
+captured, and every read at or past that length returns zero, so a short slot
+never sees samples that an earlier slot left in the bank. A slot shorter than
+the search span (16 + 16 + 32 = 64 samples) is not searched.
+
+Modulation and coding
+---------------------
+
+The information block is K bits whose last 16 bits are a CRC-16
+(x^16 + x^12 + x^5 + 1, initial value 0, first bit first) over the others, so
+that the whole block divides by the generator. It is turbo-coded with two
+8-state recursive systematic encoders, feedback 1 + D^2 + D^3 (13 octal) and
+feedforward 1 + D + D^3 (15 octal). The second encoder takes the block in the
+order pi(0), pi(1), ... from the permutation table. Each encoder is
+terminated by three tail steps whose input equals the feedback bit.
+
+The rate-1/3 code is punctured to 1/2: for k < K the stream carries the
+systematic bit of step k and one parity bit, that of code 1 when bit
+(k mod 16) of the puncturing pattern is 0 and that of code 2 when it is 1.
+The twelve tail bits follow: systematic and parity bits of code 1's three
+tail steps, then those of code 2.
+
+QPSK carries stream bits 2j and 2j + 1 on data symbol j as the signs of I and
+Q (1 is negative), at radius sqrt 2. Pilot symbols use the same mapping with
+the pattern's bits. Every QPSK and pilot symbol with an odd burst index n is
+rotated by pi/4, which makes the modulation pi/4-QPSK. 16-APSK carries stream
+bits 4j to 4j + 3 (b0 to b3) on data symbol j without rotation. In the first
+quadrant, b3 b2 = 11 selects the inner ring at 45 degrees, and 00, 01 and 10
+select the outer ring at 45, 15 and 75 degrees. b0 and b1 then set the signs
+of I and Q. The inner radius is 1 and the outer radius is the configured ring
+ratio.
+
+The channel applies a complex gain and a phase of
+2 pi (f n + r n (n - 1) / 2) to symbol n, with f the frequency offset in
+cycles per symbol and r the Doppler rate in cycles per symbol squared, and
+adds noise. The search grid's units are 2^-16 cycle per symbol for f and
+2^-24 cycle per symbol squared for r.
+
+Numeric formats
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Format
+   * - samples
+     - 12-bit signed I and Q
+   * - channel LLRs
+     - 6-bit signed, positive for bit 0
+   * - extrinsic and a priori values
+     - 8-bit signed, saturating
+   * - state metrics
+     - 10-bit modulo, compared by the sign of the wrapped difference
+   * - extrinsic scaling
+     - 0.75 as (3 x) >>> 2, truncated toward minus infinity
+
+The Python model in ``model/brx`` is bit-exact to the RTL at every unit's
+ports, and the block model is bit-exact at the block's ports.
+
+Memories
+--------
+
+All six memories are single-port IHP macros behind wrappers. A wrapper gates
+the macro clock with the request, and its read data goes straight into a
+register at the macro's pins. The macros' slow-corner clock-to-output is
+7.1 ns (1024x16) and 7.3 ns (1024x32), which with 5% OCV and 0.3 ns
+uncertainty leaves about 2 ns for wire and setup, so a read returns two cycles
+after its request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Instance
+     - Macro
+     - Contents and access
+   * - ``u_capture_bank0``, ``u_capture_bank1``
+     - 1024x32
+     - one sample word a slot sample. Capture writes one bank while the loop
+       reads the other, one read a cycle.
+   * - ``u_feedback_bank``
+     - 1024x32
+     - for each 16-APSK data symbol, the decoder's extrinsic values of its
+       four coded bits, one byte each. 16-APSK only: reads in even cycles,
+       byte-masked writes in odd cycles.
+   * - ``u_permutation_table``
+     - 1024x16
+     - pi(k) for each trellis step. Written by a permutation packet while the
+       loop is idle, read in code-2 halves.
+   * - ``u_extrinsic_bank0``, ``u_extrinsic_bank1``
+     - 1024x16
+     - extrinsic value, systematic channel LLR and hard decision. In each
+       half one bank is only read and the other only written.
+
+A code-1 half reads ``u_extrinsic_bank0`` at k for its a priori value and
+writes the systematic channel LLR and its extrinsic value to
+``u_extrinsic_bank1`` at k. A code-2 half reads ``u_extrinsic_bank1`` at
+pi(k), so it gets the systematic LLR with its a priori value, and writes its
+hard decision and extrinsic value to ``u_extrinsic_bank0`` at pi(k). The first
+code-1 half of a burst uses a priori values of zero instead of reading, and
+the tail steps (k >= K) touch neither the table nor the banks. After the last
+code-2 half ``u_extrinsic_bank0`` holds the decisions in natural order, which
+the output unit reads.
+
+The a priori path runs five clock edges from the trellis index register to
+the SISO's branch-metric register: permutation read (2), extrinsic read (2)
+and the branch metric (1). The limit is six.
+
+Throughput
+----------
+
+A search covers H hypotheses, 33 timing offsets and 32 pilot symbols. The
+capture bank gives one sample a cycle to all lanes, and each lane tests one
+hypothesis, so a search takes ceil(H / LANES) x 33 x 32 cycles plus at most
+30 of pipeline fill: 8,478 cycles for 32 hypotheses on four lanes. Estimation
+takes at most 120 cycles. A half-iteration streams K + 3 trellis steps and
+then drains the SISO's two windows (64 steps) and about 30 cycles of
+pipeline: at most 1,060 cycles at K = 960, so 2,130 an iteration.
+
+.. list-table:: Loop time per burst at K = 960, four lanes
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Iterations n
+     - 8,478 + 120 + 2,130 n
+     - Budget 8,500 + 2,300 n
+   * - 1
+     - 10,728
+     - 10,800
+   * - 4
+     - 17,118
+     - 17,700
+
+A full QPSK slot (K = 922) is about 300 cycles shorter. The output of the
+previous burst (ceil(K/32) words after 960 reads) overlaps with the next
+detection. At 17,700 cycles a burst the block handles 5,650 bursts a second.
+
+With three lanes a 32-hypothesis search would take 11 rounds, 11,616 cycles,
+against a budget of 11,333, so with three, five or six lanes the grid is
+limited to 30 hypotheses. Two lanes would take about 25,600 cycles a burst,
+under 5,000 bursts a second.
+
+Clocks and reset
+----------------
+
+``clk_core`` is the only clock: 100 MHz in functional mode (``func``) and
+25 MHz in scan shift (``shift``). All ports are synchronous to it. The reset
+``rst_core_n`` is asserted asynchronously and released by ``reset_sync``
+after two edges. In ``test_mode`` the synchronizer is bypassed.
+
+Clock gating has two levels. Every unit and every correlator lane has its own
+``clock_gate`` in the RTL, closed whenever it has no work, so an idle block
+stops whole subtrees, SRAM clocks included. Below them, synthesis infers
+gates from register enables. The command pipe's 146 flops are never gated.
+Every gate's test enable is ``scan_en``.
+
+Scan is full: every flop is a scan flop, in eight chains of about equal
+length, stitched by location after global placement, from the south edge to
+the north edge. No chain ends on the synchronizer's first stage.
+
+The SRAM clock pins are clocked 0.3 to 0.5 ns ahead of the registers around
+them. This widens the read window and covers the macros' address hold time
+(0.85 ns at the slow corner).
+
+Timing budgets
+--------------
+
+The slow corner (1.08 V, 125 C) binds, with a 10 ns period, 0.3 ns setup and
+0.05 ns hold uncertainty and 5% on-chip variation. Port delays count from the
+mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Interface
+     - Outside delay
+     - Inside budget
+   * - ``s_axis_*`` in and out
+     - 4.5 ns
+     - 5.2 ns after uncertainty
+   * - ``m_axis_*`` in and out
+     - 4.0 ns
+     - 5.7 ns after uncertainty
+   * - ``cmd_in_*``, ``cmd_out_*``
+     - 5.0 ns
+     - 4.7 ns after uncertainty, across half the die each
+
+The command pipe's first stage sits at the west edge and its second at the
+east edge, so the whole period is spent on the crossing between them. In
+``shift`` every port with a path gets 10 ns of the 40 ns period.
+
+Two loops cannot be pipelined away: the SISO's state-metric update (add,
+modulo compare, select) and the a priori path. Both keep their clock-gate
+enables and operand isolation off the loop itself.
+
+Power
+-----
+
+Power is measured at the typical corner from the testbench's sustained
+workload on the final netlist. The channelizer delivers slots at a steady
+rate whether or not they hold a burst, so the three windows of the workload
+run use the same slot interval, the one measured at full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Window
+     - Slots
+     - Target
+   * - full load
+     - every slot a full-length QPSK burst running four iterations
+     - reference
+   * - quarter load
+     - one slot in four such a burst, the others noise only
+     - at most 40% of full load
+   * - idle
+     - every slot noise only, through-bus static
+     - at most 15% of full load
+
+A noise-only slot costs its capture and the empty-slot test, not a search. A
+full search on four lanes is about half the work of a decoded burst, and
+would put idle near 30% and quarter load near 50%. At least 90% of the flops
+outside the command pipe must sit behind a clock gate.
+
+Floorplan
+---------
+
+The core holds the standard cells at 53% utilization plus 660,000 um2 of
+macros: three 1024x32 macros of 416.64 x 336.46 um and three 1024x16 macros
+of 236.8 x 336.46 um. With about 680,000 um2 of cells that is 2.5 mm2, about
+2,010 um wide and 1,260 um high (1.6:1, the long side along the through-bus).
+
+The macros sit in two rows flush with the core's south and north edges, pins
+facing the central band. The south row (MX, pins up) holds, west to east, the
+feedback bank, capture bank 0, a gap for the south pins and the clock, and
+capture bank 1. The north row (R0, pins down) holds the permutation table and
+the two extrinsic banks, with extrinsic bank 1 near the centre. This leaves a
+band of 1,260 - 2 x 336.5 = 587 um with no macro across the whole width, where
+the 73 through-bus wires cross on Metal3 clear of the macros' Metal1 to Metal4
+obstructions. Macros are 40 um apart, keep 10 um halos, and the channels
+between them carry soft placement blockages.
+
+The input unit sits over the south pin gap between the capture banks, the
+lanes and the estimator over the capture banks, the demapper at the centre,
+the SISO and turbo control under the north row, and the output unit by the
+north pins. The command pipe's stages sit in regions at the west and east
+edges.
+
+The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
+stripes, which are the block's power pins. Over each SRAM, Metal5 stripes
+cross its Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to
+the chip. Signals route on Metal1 to Metal5. Static drop is at most 2.5% on
+each rail.
+
+Units
+-----
+
+.. include:: units/input.rst
+
+.. include:: units/detector.rst
+
+.. include:: units/symbol_path.rst
+
+.. include:: units/siso.rst
+
+.. include:: units/loop.rst
