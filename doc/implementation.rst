@@ -1,0 +1,241 @@
+Implementation
+==============
+
+The block is laid out flat: one core with two rows of SRAM macros along its
+south and north edges and a central band, free of macros across the whole
+width, that holds the logic and carries the through-bus from west to east.
+Every size below follows from the synthesized netlist, so the floorplan
+script derives it at each run instead of taking it from this page. The
+figures in the examples use the plan's estimate of 680,000 um2 of standard
+cells after scan.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core holds the standard cells as they will be after the scan swap plus
+the six macros at 53% utilization, with a 1.6:1 aspect ratio and the long
+side west to east:
+
+.. code-block:: text
+
+   core area   = (cell area after scan + macro area) / 0.53
+   core width  = sqrt(1.6 x core area), in whole sites (0.48 um)
+   core height = core area / core width, in whole rows (3.78 um)
+
+The macros take 659,570 um2 (three 1024x32 at 416.64 x 336.46 um, three
+1024x16 at 236.80 x 336.46 um). With the planned cell area the core is
+(680,000 + 659,570) / 0.53 = 2.53 mm2, about 2,012 um wide and 1,258 um
+high, which is 333 rows. The die adds 10.08 um (21 sites) at the west and
+east and 11.34 um (3 rows) at the south and north, as room for the pins'
+wires.
+
+The floorplan counts each flop at the area of its scan twin, since the swap
+follows right after, so the 53% holds for what is placed. Port buffers, the
+scan enable tree and repair add about one point by the end of placement.
+
+Macro rows
+~~~~~~~~~~
+
+Every macro has its pins along one edge, and both rows turn them towards the
+band. The rows stand flush with the core edges, 40 um apart.
+
+=====  ===========  ========================================================
+Row    Orientation  West to east
+=====  ===========  ========================================================
+South  MX, pins up  ``u_feedback_bank``, ``u_capture_bank0``, pin gap,
+                    ``u_capture_bank1`` (flush with the east edge)
+North  R0, pins     ``u_permutation_table``, ``u_extrinsic_bank0``,
+       down         ``u_extrinsic_bank1``, then the north pins
+=====  ===========  ========================================================
+
+The band between the rows is the core height less two macro heights,
+1,258 - 2 x 336.46 = 585 um in the example. The south pin gap is the core
+width less the three wide macros and one channel, 2,012 - 1,290 = 722 um,
+so the capture banks and the input unit sit around the sample pins.
+
+Each macro keeps a hard placement blockage 10 um wide all round (its halo),
+and the 20 um left of each 40 um channel between neighbours is a soft
+blockage, so that repair buffers may go there but logic does not crowd the
+channel mouths. Rows are cut 10 um from every macro.
+
+Pins
+~~~~
+
+Pins are placed by prefix on Metal2 (south and north) and Metal3 (west and
+east), two tracks apart at least.
+
+=====  ============================================  ====================================
+Edge   Ports                                         Stretch
+=====  ============================================  ====================================
+West   ``cmd_in_data``, ``cmd_in_valid``             the band
+East   ``cmd_out_data``, ``cmd_out_valid``           the band
+South  ``s_axis_*``, ``rst_core_n``, ``scan_en``,    the gap between the capture banks
+       ``test_mode``, ``scan_in``
+South  ``clk_core``                                  centre of that gap
+North  ``m_axis_*``, ``scan_out``                    east of ``u_extrinsic_bank1``
+=====  ============================================  ====================================
+
+Command pipe regions
+~~~~~~~~~~~~~~~~~~~~
+
+The first register stage of the through-bus (73 flops) is held in a region
+40 um wide at the west edge of the band and the second stage in one at the
+east edge. Each port then has a short wire to its flop, and the whole period
+is spent on the crossing between the stages, which runs in the band on
+Metal3 beside the logic. The regions are inclusive, so other cells may use
+the room that the flops leave.
+
+Track grid
+~~~~~~~~~~
+
+Metal1 to Metal5 carry tracks at 0.48 um in x and 0.42 um in y, the cells'
+own grid, which the platform's default tracks miss. TopMetal1 and TopMetal2
+keep the kit's pitches (2.28 um and 4.0 um). Signals and clocks route on
+Metal2 to Metal5, with Metal1 for pin access.
+
+Power grid
+----------
+
+==========  ============  ======================================================
+Layer       Direction     Shapes
+==========  ============  ======================================================
+Metal1      horizontal    rails on every row, 0.44 um
+Metal5      horizontal    over each SRAM: 2.2 um stripes at a 20 um pitch,
+                          crossing its Metal4 bars VDD!, VDDARRAY! and VSS!
+TopMetal1   vertical      4.0 um stripes at a 60 um pitch, VDD and VSS 30 um
+                          apart; these are the block's supply pins
+TopMetal2   none          left to the chip
+==========  ============  ======================================================
+
+The rails join TopMetal1 through via stacks at every crossing. Metal5
+stripes over the standard cells were dropped because they run parallel to
+the rails and cannot join them (the grid builder refused the channels
+between them); over the macros they are the only way to the Metal4 bars.
+Both SRAM supplies, VDD! and VDDARRAY!, are on VDD. The power stage checks
+that every supply pin is on its net and that every grid shape connects.
+
+A rough budget shows the rails are not the risk: with about 75 mW/mm2 in the
+cells, a rail carries some 0.24 uA per um, and a 60 um span fed from both
+ends drops well under 1 mV. The drop that sign-off reports will come from
+the vias and the macros' own supply.
+
+Clock plan
+----------
+
+This is the plan that the later stages build; placement here runs with an
+ideal clock. ``clk_core`` enters at the centre of the south pin gap, between
+the capture banks, and the tree grows from there into the band. Unit clock
+gates in the RTL and the gates that synthesis infers sit under the tree, and
+the command pipe's flops hang on ungated branches. The SRAM clock pins are to
+be clocked 0.3 to 0.5 ns ahead of the registers around them, which widens
+the read window and covers the macros' address hold. Port budgets count from
+the mean clock arrival at the registers, so the constraints are read again
+once the tree exists.
+
+Scan
+----
+
+Every flop is swapped for its scan twin right after the floorplan, before
+the power grid, because the swap fails on a database that has one:
+
+===================  ====================
+Flop                 Scan twin
+===================  ====================
+``sg13g2_dfrbpq_1``  ``sg13g2_sdfrbpq_1``
+``sg13g2_dfrbpq_2``  ``sg13g2_sdfrbpq_2``
+``sg13g2_dfrbp_1``   ``sg13g2_sdfrbp_1``
+``sg13g2_dfrbp_2``   ``sg13g2_sdfrbp_2``
+===================  ====================
+
+Every scan enable, including the test enable of every clock gate, is tied to
+``scan_en``. Synthesis leaves the test enable of its own gates tied low, and
+the swap moves them over.
+
+After the first global placement the flops are stitched into eight chains by
+location. They are sorted west to east and cut into eight columns of equal
+count, so chain lengths differ by one flop at most. Each column runs from
+south to north in bands of four rows, snaking east and west, from
+``scan_in[i]`` on the south edge to ``scan_out[i]`` on the north edge. A
+chain never ends on the first stage of the reset synchronizer. ``scan_en``
+gets a buffer at its port and a buffer tree from the electrical repair, which
+holds each net to the library's fan-out of eight.
+
+Constraints
+-----------
+
+``constraints/brx_func.sdc`` and ``constraints/brx_shift.sdc`` hold the two
+modes. Both have 0.3 ns setup and 0.05 ns hold uncertainty, 5% early and
+late derates on cells and nets, ``sg13g2_buf_4`` drivers and 15 fF loads
+(25 fF on ``cmd_out_*``). Port delays use the sign-off helper's
+``at_mean_arrival``, which gives the clock edge before the tree and a
+reference pin after it.
+
+=====================  ========================  =====================
+Ports                  Functional (10 ns)        Shift (40 ns)
+=====================  ========================  =====================
+``s_axis_*``           4.5 ns in and out         10 ns
+``m_axis_*``           4.0 ns in and out         10 ns
+``cmd_in_*``           5.0 ns                    10 ns
+``cmd_out_*``          5.0 ns                    10 ns
+``scan_in``            4.5 ns                    10 ns
+``scan_out``           4.0 ns                    10 ns
+``rst_core_n``         5 ns bound, no hold       10 ns
+``scan_en``            case 0                    case 1
+``test_mode``          case 0                    case 1
+=====================  ========================  =====================
+
+All minimum delays are 0. The scan chains carry functional data too, so
+their ports are timed in both modes, to the budget of their edge in
+functional mode. The reset is asserted asynchronously and released through
+the synchronizer, so its only functional exception bounds the wire to the
+synchronizer's clear pins and drops its hold check. Every exception and case
+analysis has its reason written above it.
+
+Flow
+----
+
+========================  ===================  ======================================
+Stage                     Make target          Outputs in ``build/brx/``
+========================  ===================  ======================================
+synthesis                 ``make synth``       ``synth/brx.v``, ``synth/hints/``,
+                                               ``synth/units.rpt``, ``synth/synth.log``
+floorplan and scan swap   ``make floorplan``   ``1_floorplan.odb``, ``1_floorplan.def``
+power grid                ``make floorplan``   ``2_pdn.odb``, ``2_pdn.def``
+placement and stitching   ``make place``       ``3_place.odb``, ``3_place.def``,
+                                               ``3_place.v``, ``3_place.*.rpt``,
+                                               ``3_place.figures``
+floorplan check           ``make check-floorplan``
+equivalence               ``make equiv-ci``    ``equiv/``
+early sign-off            ``make early``       ``build/signoff/brx.early/``
+picture                   ``make picture``     ``brx.png``
+========================  ===================  ======================================
+
+``make flow-ci`` runs synthesis through placement and the floorplan check.
+It fails on an unconstrained endpoint or an unclocked register (the
+placement stage runs ``check_setup``), on a constraint that names nothing
+(the stage logs are searched for it), on an illegal placement
+(``check_placement``), on a supply pin without a net or a grid shape that
+does not connect (the power stage), and on any floorplan or scan rule of
+``flow/check_floorplan.py``.
+
+A stage is redone when the content of what it reads changes, not its date.
+Each stage has a stamp in ``build/brx/`` that holds one hash over its input
+files, the kit's views and the tool versions, and the stamp is rewritten
+only when that hash changes. Touching a script reruns nothing, editing
+``flow/place.tcl`` reruns only placement, and a floorplan that comes out the
+same as before leaves the power grid alone. ``make clean-flow`` starts over.
+
+The tools' own command lines stand in ``tools/`` (see its README). Lanes are
+set with ``make LANES=N``, and ``BUILD`` and ``RTL_FILES`` can be given on
+the command line to try the flow on another top.
+
+Placed timing
+-------------
+
+Placement reports setup and hold at the slow corner (1.08 V, 125 C) with the
+functional constraints and their derates, ideal clocks and wires estimated
+from the placement. Hold into the SRAMs misses there by about 0.2 ns, which
+the early SRAM clocks and hold repair after the tree are meant to cover.
