@@ -220,11 +220,13 @@ with tlast on the last payload word.
 
 A packet applies to every slot whose first word comes after the packet's
 last word. Each slot keeps a snapshot of the settings that it was captured
-under, so every packet except a permutation packet is accepted at once, even
-while earlier slots are still being decoded. The permutation table is one
-memory shared by all slots, so ``s_axis_tready`` is held low on the header
-of a permutation packet until every slot captured before it has been decoded
-and the loop is idle. The packet then moves at one word a cycle.
+under, so every packet except a permutation packet is accepted as soon as
+it arrives between slots, even while earlier slots are still being decoded.
+The permutation table is one memory shared by all slots, so after the header
+of a permutation packet ``s_axis_tready`` is held low on its first payload
+word until every slot captured before it has been decoded and the loop is
+idle. The payload then moves at one word every two cycles, because each word
+writes two table entries through the table's single port.
 
 .. list-table:: Settings after reset
    :header-rows: 1
@@ -320,7 +322,8 @@ Errors
        unknown opcode, N not as the table gives, tlast before the last
        payload word or missing on it, nf or nr 0 or over 32, nf x nr over the
        lane limit, K odd, K under 32, K over 922 (QPSK) or 960 (16-APSK),
-       iteration limit 0
+       iteration limit 0, or a word with tuser = 0 before the packet's
+       tlast
      - Every word of the packet up to and including the next word with tlast
        is accepted and dropped, and the settings are unchanged. A
        permutation packet keeps the entries written before the fault was
@@ -336,10 +339,12 @@ one overlap with the loop, so with full-length QPSK bursts running four
 iterations the block delivers one status word every 17,700 cycles or less.
 A slot with no burst costs its capture and a few cycles of the loop.
 
-``s_axis_tready`` goes low only in these cases: during reset; on the first
-word of a slot while both capture banks hold slots that have not been
-decoded; on the header of a permutation packet, as above. It never goes low
-inside a slot.
+``s_axis_tready`` goes low only in these cases: during reset; between slots
+while both capture banks hold slots that have not been decoded (this holds
+any word, a packet header too, until a bank is free); on the payload of a
+permutation packet, as above. It never goes low inside a slot. tready is a
+register output, so it cannot depend on the word being offered, which is why
+a stall applies to every word at a slot boundary.
 
 The output port holds its word while ``m_axis_tready`` is low. Long
 backpressure stalls the loop only at the second half of the next burst's
@@ -367,7 +372,9 @@ edge after ``rst_core_n`` rises. While the internal reset is asserted:
 Reset returns the settings to the values above, drops every captured slot
 and the loop's work, and empties the output. The memories keep their
 contents, so the permutation table keeps its entries, including those of a
-permutation packet that the reset interrupted. A payload word that arrives
+permutation packet that the reset interrupted. The two entries of a
+permutation payload word accepted in the last two cycles before reset may be
+lost, because they are written one cycle apart after the word is accepted. A payload word that arrives
 after reset without its header is a malformed packet. In the first cycle
 after the internal reset ends, every port works normally: a sample or
 packet word is accepted, and a through-bus word is passed on.
@@ -387,8 +394,9 @@ Requests that meet
    * - A packet (not permutation) while earlier slots are being decoded
      - Accepted at once; it applies only to later slots.
    * - A permutation packet while slots are captured or being decoded
-     - Waits with tready low on its header until they are all decoded.
-   * - The first word of a slot while both banks are busy
+     - Its header is accepted; tready stays low on its first payload word
+       until they are all decoded.
+   * - Any word between slots while both banks are busy
      - Waits with tready low until the oldest slot is done.
    * - Output backpressure while the next slot is processed
      - Detection and the first code-1 half of the next burst go on; its
