@@ -1,0 +1,61 @@
+`default_nettype none
+
+// Single-port 1024x16 SRAM with its clock gated by the request and a read
+// data register at the macro pins. A read requested in cycle c is in
+// read_data from the edge ending cycle c+1 until the next read completes.
+module sram_1024x16 (
+    input  wire        clk,
+    input  wire        scan_en,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [9:0]  address,
+    input  wire [15:0] write_data,
+    input  wire [15:0] write_mask,
+    output reg  [15:0] read_data
+);
+
+    wire        macro_clk;
+    wire [15:0] macro_data;
+    reg         read_pending;
+
+    clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
+    // A_DLY tied high as the macro datasheet asks; BIST port unused
+    RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (
+        .A_CLK       (macro_clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_data),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (10'd0),
+        .A_BIST_DIN  (16'd0),
+        .A_BIST_BM   (16'd0)
+    );
+
+    always @(posedge clk) begin
+        read_pending <= enable & ~write;
+    end
+
+    always @(posedge clk) begin
+        if (read_pending) begin
+            read_data <= macro_data;
+        end
+    end
+
+endmodule
+
+`default_nettype wire
