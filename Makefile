@@ -1,7 +1,7 @@
 # brx: burst receiver block, IHP SG13G2
 
 TOP := brx
-LANES ?= 4
+LANES ?= 3
 THREADS ?= 8
 BUILD ?= build/$(TOP)
 
@@ -104,3 +104,37 @@ $(BUILD)/$(TOP).png: $(BUILD)/3_place.odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# simulation
+# Our own runs of the testbench use the kit's behavioural SRAM models and a
+# behavioural model of the clock gate cell; sign-off supplies its own.
+SRAM_MODELS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_MODELS := tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+SIM_DIR := build/sim
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=",1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH := $(SIM_DIR)/obj/brx_tb
+
+.PHONY: bench cases model-test unit-tests
+
+$(BENCH): $(RTL_FILES) tb/brx_tb.sv $(SIM_MODELS)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module brx_tb --Mdir $(SIM_DIR)/obj -o brx_tb -j $(THREADS) \
+		tb/brx_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(SIM_DIR)/build.log 2>&1 || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
+# every run of the bench; its last BENCH line is the verdict
+bench: $(BENCH)
+	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
+		$(BENCH) +test=$$run +period_ns=10 > $(SIM_DIR)/$$run.log 2>&1; \
+		if grep "^BENCH" $(SIM_DIR)/$$run.log | tail -1 | grep -qx "BENCH PASS"; then pass=$$((pass+1)); echo "pass  $$run"; \
+		else fail=$$((fail+1)); echo "FAIL  $$run"; grep -m5 -E "ERROR|FAIL" $(SIM_DIR)/$$run.log; fi; \
+		grep "^FIGURE" $(SIM_DIR)/$$run.log | sed 's/^/      /'; \
+	done; echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# test cases are generated from the model and committed
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 tests/model_test.py
