@@ -22,7 +22,14 @@ module reset_sync (
         end
     end
 
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // A kit mux, so that case analysis on test_mode cuts the bypass arc and
+    // the select cannot glitch through a gate-level rebuild.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule
 
