@@ -110,7 +110,7 @@ clean-flow:
 # behavioural model of the clock gate cell; sign-off supplies its own.
 SRAM_MODELS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SIM_MODELS := tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+SIM_MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_mux2_1.v $(SRAM_MODELS)
 SIM_DIR := build/sim
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=",1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH := $(SIM_DIR)/obj/brx_tb

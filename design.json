@@ -15,6 +15,11 @@
     "rtl/reset_sync.v",
     "rtl/sample_input.v",
     "rtl/sine_table.v",
+    "rtl/siso_alpha_buffer.v",
+    "rtl/siso_branch_buffer.v",
+    "rtl/siso_decoder.v",
+    "rtl/siso_llr_unit.v",
+    "rtl/siso_state_metric.v",
     "rtl/soft_demapper.v",
     "rtl/sram_1024x16.v",
     "rtl/sram_1024x32.v",
