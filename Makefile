@@ -20,6 +20,10 @@ SRAM_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
 kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2) $(KIT)/$(3)/$(1)/$(2)))
 LIB_SLOW := $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
 SRAM_LIB_SLOW := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+LIB_FAST := $(call kit_view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
+SRAM_LIB_FAST := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
+CELL_GDS := $(call kit_view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+SRAM_GDS := $(foreach m,$(SRAM_MACROS),$(call kit_view,gds,$(m).gds,sg13g2_sram))
 TECH_LEF := $(call kit_view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 CELL_LEF := $(call kit_view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 SRAM_LEF := $(foreach m,$(SRAM_MACROS),$(call kit_view,lef,$(m).lef,sg13g2_sram))
@@ -27,11 +31,12 @@ SRAM_LEF := $(foreach m,$(SRAM_MACROS),$(call kit_view,lef,$(m).lef,sg13g2_sram)
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-export TOP LANES THREADS RTL_FILES SDC_FUNC LIB_SLOW SRAM_LIB_SLOW TECH_LEF CELL_LEF SRAM_LEF PLATFORM_DIR BUILD NETLIST
+export TOP LANES THREADS RTL_FILES SDC_FUNC SDC_SHIFT LIB_SLOW SRAM_LIB_SLOW LIB_FAST SRAM_LIB_FAST TECH_LEF CELL_LEF SRAM_LEF \
+	CELL_GDS SRAM_GDS PLATFORM_DIR BUILD NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place flow-ci equiv-ci early check-floorplan picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route finish eco gds views flow-ci equiv-ci early check-floorplan picture clean-flow FORCE
 
 all: place
 
@@ -46,7 +51,9 @@ define stamp
 endef
 
 LAYOUT_COMMON := flow/open.tcl $(SDC_FUNC)
+LATE_COMMON := flow/open_corners.tcl $(SDC_FUNC)
 KIT_VIEWS := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+LATE_VIEWS := $(KIT_VIEWS) $(LIB_FAST) $(SRAM_LIB_FAST)
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),LANES=$(LANES) $(KIT_VIEWS) $(SYNTH_VERSION))
@@ -59,6 +66,18 @@ $(BUILD)/pdn.stamp: $(BUILD)/1_floorplan.odb FORCE
 
 $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb FORCE
 	$(call stamp,$(BUILD)/2_pdn.odb flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
+
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
+
+$(BUILD)/finish.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb flow/finish.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
+
+$(BUILD)/eco.stamp: $(BUILD)/6_finish.odb FORCE
+	$(call stamp,$(BUILD)/6_finish.odb flow/eco.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
 
 # synthesis
 synth: $(NETLIST)
@@ -83,6 +102,78 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(call run_layout,3_place,flow/place.tcl)
 	@cat $(BUILD)/3_place.figures
 
+# clock tree, routing and finish
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(call run_layout,4_cts,flow/cts.tcl)
+	@cat $(BUILD)/4_cts.figures
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	$(call run_layout,5_route,flow/route.tcl)
+	@cat $(BUILD)/5_route.figures
+
+finish: $(BUILD)/final/$(TOP).def
+
+$(BUILD)/6_finish.odb: $(BUILD)/finish.stamp
+	$(call run_layout,6_finish,flow/finish.tcl)
+	@cat $(BUILD)/6_finish.figures
+
+# ECO on the finished database, for the last violations
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/7_eco.odb: $(BUILD)/eco.stamp
+	$(call run_layout,7_eco,flow/eco.tcl)
+	@cat $(BUILD)/7_eco.figures
+
+# sign-off files from the last routed stage: the ECO's once it has run
+FINAL_STAGE ?= $(if $(wildcard $(BUILD)/7_eco.odb),7_eco,6_finish)
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/6_finish.odb $(wildcard $(BUILD)/7_eco.odb)
+	@mkdir -p $(@D)
+	cp $(BUILD)/$(FINAL_STAGE).def $@
+	cp $(BUILD)/$(FINAL_STAGE).v $(BUILD)/final/$(TOP).v
+	cp $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/final/$(TOP).odb
+
+# GDS merge of the cells' and macros' layouts into the routed DEF (KLayout)
+gds: $(BUILD)/final/$(TOP).gds
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/merge_gds.py
+	klayout -zz -rd routed=$(BUILD)/final/$(TOP).def -rd stream=$@ -rd top=$(TOP) \
+		-rd platform=$(PLATFORM_DIR) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd cells="$(CELL_GDS) $(SRAM_GDS)" \
+		-r flow/merge_gds.py > $(BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(BUILD)/final/merge_gds.log; exit 1; }
+	@tail -3 $(BUILD)/final/merge_gds.log
+
+# hand-off views
+# Each corner's timing view comes from a session of its own, and from
+# constraints without the driving cells, which would count twice at the top.
+VIEWS := $(BUILD)/views
+export VIEWS
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+	$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEWS)
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(TOP).v $@
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(TOP)_slow.lib: export VIEW_CORNER = slow
+$(VIEWS)/$(TOP)_fast.lib: export VIEW_CORNER = fast
+$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(BUILD)/final/$(TOP).def $(VIEWS)/$(TOP)_func.sdc flow/views.tcl
+	$(call run_layout,views_$(VIEW_CORNER),flow/views.tcl)
+
 # checks for every landing
 flow-ci: place check-floorplan
 
@@ -99,8 +190,8 @@ early: $(BUILD)/3_place.odb
 # layout picture for the README
 picture: $(BUILD)/$(TOP).png
 
-$(BUILD)/$(TOP).png: $(BUILD)/3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+$(BUILD)/$(TOP).png: $(BUILD)/final/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -138,3 +229,56 @@ cases:
 
 model-test:
 	python3 tests/model_test.py
+# unit tests
+# Each unit's testbench runs against vectors that its script writes from the
+# model into build/.
+UNIT_SIM = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
+UNIT_MODELS := tests/models/sg13g2_slgcp_1.v
+
+unit-tests: unit-input unit-detector unit-symbol-path unit-siso
+
+.PHONY: unit-input unit-detector unit-symbol-path unit-siso
+
+unit-input:
+	python3 tests/units/input_vectors.py --out build/input > build/input.log
+	$(UNIT_SIM) --Mdir build/input/obj_tb --top-module input_tb tests/units/input_tb.v \
+		rtl/sample_input.v rtl/capture_control.v rtl/clock_gate.v $(UNIT_MODELS) > build/input/build.log 2>&1
+	build/input/obj_tb/Vinput_tb | grep -E "passed|failed" | tail -1 | tee build/input/result.log
+	grep -q " 0 failed" build/input/result.log
+
+unit-detector:
+	python3 tests/units/detector_test.py --lanes $(LANES)
+
+unit-symbol-path:
+	python3 tests/units/symbol_path_gen.py > build/symbol_path.log
+	$(UNIT_SIM) --Mdir build/symbol_path/obj --top-module symbol_path_tb tests/units/symbol_path_tb.v \
+		rtl/channel_estimator.v rtl/soft_demapper.v rtl/derotation_phase.v rtl/sine_table.v \
+		rtl/cordic_vectoring.v rtl/clock_gate.v $(UNIT_MODELS) > build/symbol_path/build.log 2>&1
+	build/symbol_path/obj/Vsymbol_path_tb | grep -E "passed|failed" | tail -1 | tee build/symbol_path/result.log
+	grep -q " 0 failed" build/symbol_path/result.log
+
+unit-siso:
+	python3 tests/units/siso_vectors.py 1 > build/siso.log
+	$(UNIT_SIM) --Mdir build/siso/obj --top-module siso_tb tests/units/siso_tb.v \
+		rtl/siso_decoder.v rtl/siso_state_metric.v rtl/siso_branch_buffer.v rtl/siso_alpha_buffer.v \
+		rtl/siso_llr_unit.v rtl/clock_gate.v $(UNIT_MODELS) > build/siso/build.log 2>&1
+	build/siso/obj/Vsiso_tb | grep -E "passed|failed" | tail -1 | tee build/siso/result.log
+	grep -q " 0 failed" build/siso/result.log
+
+# continuous integration
+# Every step runs even after one fails; the summary line counts them.
+CI_STEPS := model-test unit-tests signoff-ci flow-ci equiv-ci early
+
+.PHONY: ci signoff-ci
+
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci:
+	@mkdir -p build
+	@pass=0; fail=0; for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "step $$step failed"; fi; \
+	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+include checks.mk

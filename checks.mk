@@ -1,0 +1,1 @@
+# Own checks: scan shift, four-state simulation, power and gating figures.
