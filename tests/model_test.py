@@ -122,7 +122,7 @@ def test_receiver(rng):
     check(details.iterations == 1, "apsk noiseless 960: one iteration")
 
     # moderate noise, iteration limit 8: decoded, stopped early
-    for modulation, length, sigma in ((transmitter.QPSK, 922, 330.0), (transmitter.APSK16, 960, 90.0)):
+    for modulation, length, sigma in ((transmitter.QPSK, 922, 400.0), (transmitter.APSK16, 960, 350.0)):
         settings = make_settings(rng, modulation, length)
         burst = transmitter.Burst(settings, rng, gain=500.0, sigma=sigma, offset=rng.randint(-16, 16),
                                   channel_id=rng.randrange(256))
@@ -131,13 +131,13 @@ def test_receiver(rng):
         seconds = time.time() - start
         name = "noisy %s %d" % ("apsk" if modulation else "qpsk", length)
         details = check_burst(receiver, 0, burst, True, name)
-        check(details.iterations < 8, name + ": early stop")
+        check(1 < details.iterations < 8, name + ": early stop after more than one iteration")
         check(details.detection["offset"] == burst.offset + 16, name + ": timing offset")
         print("%s: %d iterations, %.1f s" % (name, details.iterations, seconds))
 
     # the largest burst with eight iterations, for the model's speed
     settings = make_settings(rng, transmitter.APSK16, 960)
-    burst = transmitter.Burst(settings, rng, gain=500.0, sigma=90.0, crc_error=True, channel_id=5)
+    burst = transmitter.Burst(settings, rng, gain=500.0, sigma=350.0, crc_error=True, channel_id=5)
     start = time.time()
     receiver = run(settings_packets(settings, 8) + burst.words())
     seconds = time.time() - start

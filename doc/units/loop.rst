@@ -62,24 +62,24 @@ For the largest case (32 hypotheses on four lanes, K = 960) the phases take:
 Phase                           Cycles                                  At K = 960
 =============================== ======================================= ===========
 IDLE to DETECT                  3                                       3
-Search                          ceil(H/LANES) x 1,056 + at most 30      8,478
+Search                          ceil(H/LANES) x 1,056 + 2 LANES + 18    8,474
 Estimation                      1 + at most 120                         121
-Code-1 half                     K + 3 steps + 19 lead-in + SISO tail    1,078
-                                (at most 94) + 2
-Code-2 half                     as code 1, plus 6 for the verdict       1,084
+Iteration                       2 (K + 3) + 2 x 19 lead-in + 2 x 103    2,179
+                                SISO tail + drains and CRC verdict
 FINISH and RELEASE              2                                       2
 =============================== ======================================= ===========
 
-A burst that stops after n iterations takes at most 8,602 + 2,162 n cycles
-here, against the budget of 34,000/LANES + 2,300 n = 8,500 + 2,300 n. The
-margin is 34 cycles for n = 1 and 448 cycles for n = 4 (17,252 against
-17,700). Search and SISO tail are the bounds that the detector and the SISO
-give; the rest is fixed by this unit.
+The iteration figure was measured in the unit testbench with the SISO's RTL
+(1,085 cycles from ``siso_start`` to ``siso_done`` for one half). A burst
+that stops after n iterations thus takes 8,600 + 2,179 n cycles, against the
+budget of 34,000/LANES + 2,300 n = 8,500 + 2,300 n. The margin is 21 cycles
+for n = 1 and 384 cycles for n = 4 (17,316 against 17,700). Search and SISO
+tail are what the detector and the SISO take; the rest is fixed by this unit.
 
 The output drain of a burst overlaps the next slot's detection, so in a steady
 stream the interval between successive status words is the loop time above.
-Note that the status word leaves about 36 cycles per data word after the
-burst's decoding ends (1,080 cycles at K = 960 without backpressure), so for a
+Note that the status word leaves 35 cycles per data word after the burst's
+decoding ends (about 1,050 cycles at K = 960 without backpressure), so for a
 burst that finds the loop idle the time from capture to its status word is
 the loop time plus that drain.
 
@@ -202,11 +202,11 @@ symbols are never written by a half, so without them the demapper would use
 an earlier burst's values (or random contents after power-up). Tail bits keep
 a zero a priori value in every half.
 
-The SISO returns results window by window, reversed within a window. Since
-the window length is even, the two steps of a symbol arrive one after the
-other. The first is parked in a 16-bit register, and the second forms a
-single byte-masked write of the whole word. A write with an empty mask is
-not issued. The write waits in its register while the demapper reads, which
+The SISO returns results window by window, reversed within a window, and
+every window starts on an even step, so the two steps of a symbol arrive one
+after the other. The first is parked in a 16-bit register, and the second
+forms a single byte-masked write of the whole word. A write with an empty
+mask is not issued. The write waits in its register while the demapper reads, which
 takes the port in every cycle that it wants. Reads come at most every other
 cycle, so a write waits at most one cycle, and the next pair is complete two
 results later.
@@ -368,7 +368,15 @@ lengths, slots without a burst, backpressure and a reset in mid-drain.
 behavioural memories and simple stand-ins for the detector, the symbol path
 and the SISO, and compares the output words and the bank contents after
 every burst with the loop model driven by the same stand-ins
-(``tests/units/turbo_control_vectors.py``). It also checks that steps come on
-consecutive cycles, that no memory port is asked for two accesses at once,
-and covers the wait for a slow output drain. ``tests/model_test.py`` checks
-the code, the CRC and the whole block model.
+(``tests/units/turbo_control_vectors.py``). Built with ``REAL_SISO = 1``, the
+same testbench runs the SISO's RTL in place of its stand-in, and the vectors
+come from the SISO model (``--siso``). It also checks that steps come on
+consecutive cycles and start 19 cycles after ``siso_start``, that no memory
+port is asked for two accesses at once, and covers the wait for a slow output
+drain.
+
+``tests/model_test.py`` checks the code, the CRC and the whole block model:
+blocks encoded with the code model go through the receiver model without
+noise and with moderate noise (decoded bits, CRC verdict, early stop after
+more than one iteration), a block with a broken CRC runs to the iteration
+limit, and empty and short slots give their status word alone.

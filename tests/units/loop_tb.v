@@ -257,6 +257,9 @@ module loop_tb;
             end
             count = decoded ? (size + 31) / 32 : 0;
             check(!output_busy, "output drain ends");
+            if (mode == 0) begin
+                check(timeout <= 35 * count + 2, "drain of 35 cycles a word");
+            end
             check(words_seen == count + 1, "output word count");
             check(hold_errors == 0, "output held while not ready");
             for (w = 0; w < count; w = w + 1) begin

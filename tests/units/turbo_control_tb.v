@@ -391,6 +391,7 @@ module turbo_control_tb #(
     integer     window_out;
     integer     result_index;
     integer     window_end;
+    integer     window_start;
     integer     result_wait;
     reg         hard_zero;
     reg         window_done;
@@ -423,6 +424,7 @@ module turbo_control_tb #(
         if (half_running) begin
             if (result_index < 0) begin
                 window_end = (steps_total + steps_total % 2 - 1) % 32 + 1 + 32 * window_out;
+                window_start = window_out == 0 ? 0 : window_end - 32;
                 if (window_end > steps_total) window_end = steps_total;
                 if (steps_in >= steps_total || steps_in >= window_end + 32) begin
                     result_wait = result_wait + 1;
@@ -438,7 +440,7 @@ module turbo_control_tb #(
                 stand_in_extrinsic <= 8'd3 * {{2{in_systematic[result_index][5]}}, in_systematic[result_index]} + 8'd5 * {{2{in_parity[result_index][5]}}, in_parity[result_index]} + in_apriori[result_index] + 8'd7 * result_index[7:0];
                 stand_in_hard <= hard_zero ? 1'b0 : (in_systematic[result_index][0] ^ in_apriori[result_index][0] ^ result_index[0]);
                 stand_in_parity_extrinsic <= {{2{in_systematic[result_index][5]}}, in_systematic[result_index]} - 8'd2 * {{2{in_parity[result_index][5]}}, in_parity[result_index]} + result_index[7:0];
-                if (result_index == 0 || result_index == window_end - 32) begin
+                if (result_index == window_start) begin
                     window_out = window_out + 1;
                     result_index = -1;
                     if (window_end >= steps_total) begin
@@ -528,6 +530,7 @@ module turbo_control_tb #(
     integer    lead_errors;
     integer    iteration_start;
     integer    iteration_cycles;
+    integer    iteration_length;
     reg        found_flag [0:63];
     integer    expected_count;
     reg [31:0] expected_words [0:4095];
@@ -539,11 +542,13 @@ module turbo_control_tb #(
             drain_waits = drain_waits + 1;
         end
         if (siso_start) begin
-            if (!u_control.code2 && !u_control.first && cycles - iteration_start > iteration_cycles) begin
+            // from the second iteration on, so that no drain wait is counted
+            if (!u_control.code2 && !u_control.first && iteration_start > 0 && cycles - iteration_start > iteration_cycles) begin
                 iteration_cycles = cycles - iteration_start;
+                iteration_length = cfg_block_length;
             end
             if (!u_control.code2) begin
-                iteration_start = cycles;
+                iteration_start = u_control.first ? 0 : cycles;
             end
             half_start = cycles;
         end
@@ -594,6 +599,7 @@ module turbo_control_tb #(
         lead_errors = 0;
         iteration_start = 0;
         iteration_cycles = 0;
+        iteration_length = 0;
         rst_n = 1'b0;
         slot_pending = 1'b0;
         perm_write = 1'b0;
@@ -687,7 +693,7 @@ module turbo_control_tb #(
         check(collisions == 0, "no port collision, requests every other cycle");
         check(gaps == 0, "steps on consecutive cycles");
         check(lead_errors == 0, "first step 19 cycles after siso_start");
-        $display("halves %0d, longest half %0d cycles, longest iteration %0d cycles, %0d cycles waiting for the drain", halves, half_cycles, iteration_cycles, drain_waits);
+        $display("halves %0d, longest half %0d cycles, longest iteration %0d cycles (K = %0d), %0d cycles waiting for the drain", halves, half_cycles, iteration_cycles, iteration_length, drain_waits);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $stop;

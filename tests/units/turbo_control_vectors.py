@@ -63,6 +63,7 @@ def scenarios(rng):
     yield dict(size=100, modulation=0, puncture=0xAAAA, limit=4, hard_zero=False, found=0)
     yield dict(size=962 - 2, modulation=1, puncture=rng.getrandbits(16), limit=2, hard_zero=False, found=1)
     yield dict(size=922, modulation=0, puncture=rng.getrandbits(16), limit=2, hard_zero=False, found=1)
+    yield dict(size=960, modulation=1, puncture=0xAAAA, limit=3, hard_zero=False, found=1)
     yield dict(size=2 * rng.randint(16, 480), modulation=1, puncture=rng.getrandbits(16), limit=3,
                hard_zero=False, found=1)
 
