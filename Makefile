@@ -24,6 +24,8 @@ LIB_FAST := $(call kit_view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcel
 SRAM_LIB_FAST := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
 CELL_GDS := $(call kit_view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
 SRAM_GDS := $(foreach m,$(SRAM_MACROS),$(call kit_view,gds,$(m).gds,sg13g2_sram))
+# extraction rules of the kit, which sign-off uses too
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 TECH_LEF := $(call kit_view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 CELL_LEF := $(call kit_view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 SRAM_LEF := $(foreach m,$(SRAM_MACROS),$(call kit_view,lef,$(m).lef,sg13g2_sram))
@@ -32,7 +34,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 export TOP LANES THREADS RTL_FILES SDC_FUNC SDC_SHIFT LIB_SLOW SRAM_LIB_SLOW LIB_FAST SRAM_LIB_FAST TECH_LEF CELL_LEF SRAM_LEF \
-	CELL_GDS SRAM_GDS PLATFORM_DIR BUILD NETLIST
+	CELL_GDS SRAM_GDS RCX_RULES PLATFORM_DIR BUILD NETLIST
 
 include tools/tools.mk
 
@@ -53,7 +55,7 @@ endef
 LAYOUT_COMMON := flow/open.tcl $(SDC_FUNC)
 LATE_COMMON := flow/open_corners.tcl $(SDC_FUNC)
 KIT_VIEWS := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
-LATE_VIEWS := $(KIT_VIEWS) $(LIB_FAST) $(SRAM_LIB_FAST)
+LATE_VIEWS := $(KIT_VIEWS) $(LIB_FAST) $(SRAM_LIB_FAST) $(RCX_RULES)
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),LANES=$(LANES) $(KIT_VIEWS) $(SYNTH_VERSION))
@@ -121,21 +123,25 @@ $(BUILD)/6_finish.odb: $(BUILD)/finish.stamp
 	$(call run_layout,6_finish,flow/finish.tcl)
 	@cat $(BUILD)/6_finish.figures
 
-# ECO on the finished database, for the last violations
+# ECO on the finished database, for the last violations; its result
+# replaces the finished files for sign-off
 eco: $(BUILD)/7_eco.odb
 
 $(BUILD)/7_eco.odb: $(BUILD)/eco.stamp
 	$(call run_layout,7_eco,flow/eco.tcl)
 	@cat $(BUILD)/7_eco.figures
+	$(call final_files,7_eco)
 
-# sign-off files from the last routed stage: the ECO's once it has run
-FINAL_STAGE ?= $(if $(wildcard $(BUILD)/7_eco.odb),7_eco,6_finish)
+# sign-off files
+define final_files
+	@mkdir -p $(BUILD)/final
+	cp $(BUILD)/$(1).def $(BUILD)/final/$(TOP).def
+	cp $(BUILD)/$(1).v $(BUILD)/final/$(TOP).v
+	cp $(BUILD)/$(1).odb $(BUILD)/final/$(TOP).odb
+endef
 
-$(BUILD)/final/$(TOP).def: $(BUILD)/6_finish.odb $(wildcard $(BUILD)/7_eco.odb)
-	@mkdir -p $(@D)
-	cp $(BUILD)/$(FINAL_STAGE).def $@
-	cp $(BUILD)/$(FINAL_STAGE).v $(BUILD)/final/$(TOP).v
-	cp $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/final/$(TOP).odb
+$(BUILD)/final/$(TOP).def: $(BUILD)/6_finish.odb
+	$(call final_files,6_finish)
 
 # GDS merge of the cells' and macros' layouts into the routed DEF (KLayout)
 gds: $(BUILD)/final/$(TOP).gds
@@ -152,7 +158,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/merge_gds.py
 VIEWS := $(BUILD)/views
 export VIEWS
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-	$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+	$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEWS)
@@ -174,6 +180,9 @@ $(VIEWS)/$(TOP)_fast.lib: export VIEW_CORNER = fast
 $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(BUILD)/final/$(TOP).def $(VIEWS)/$(TOP)_func.sdc flow/views.tcl
 	$(call run_layout,views_$(VIEW_CORNER),flow/views.tcl)
 
+# the slow session also writes the abstract and the parasitics
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef: $(VIEWS)/$(TOP)_slow.lib
+
 # checks for every landing
 flow-ci: place check-floorplan
 
@@ -190,8 +199,8 @@ early: $(BUILD)/3_place.odb
 # layout picture for the README
 picture: $(BUILD)/$(TOP).png
 
-$(BUILD)/$(TOP).png: $(BUILD)/final/$(TOP).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+$(BUILD)/$(TOP).png: $(BUILD)/final/$(TOP).def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE=$@ openroad -no_splash -exit flow/final_picture.tcl > $(BUILD)/picture.log 2>&1
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -235,9 +244,9 @@ model-test:
 UNIT_SIM = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
 UNIT_MODELS := tests/models/sg13g2_slgcp_1.v
 
-unit-tests: unit-input unit-detector unit-symbol-path unit-siso
+unit-tests: unit-input unit-detector unit-symbol-path unit-siso unit-loop unit-turbo
 
-.PHONY: unit-input unit-detector unit-symbol-path unit-siso
+.PHONY: unit-input unit-detector unit-symbol-path unit-siso unit-loop unit-turbo
 
 unit-input:
 	python3 tests/units/input_vectors.py --out build/input > build/input.log
@@ -264,6 +273,24 @@ unit-siso:
 		rtl/siso_llr_unit.v rtl/clock_gate.v $(UNIT_MODELS) > build/siso/build.log 2>&1
 	build/siso/obj/Vsiso_tb | grep -E "passed|failed" | tail -1 | tee build/siso/result.log
 	grep -q " 0 failed" build/siso/result.log
+
+unit-loop:
+	@mkdir -p build/loop
+	$(UNIT_SIM) --Mdir build/loop/obj_loop --top-module loop_tb tests/units/loop_tb.v \
+		rtl/crc_check.v rtl/decoded_output.v rtl/clock_gate.v $(UNIT_MODELS) > build/loop/build_loop.log 2>&1
+	build/loop/obj_loop/Vloop_tb | grep -E "passed|failed" | tail -1 | tee build/loop/result_loop.log
+	grep -q " 0 failed" build/loop/result_loop.log
+
+# turbo control with the real SISO behind it
+unit-turbo:
+	@mkdir -p build/loop
+	python3 tests/units/turbo_control_vectors.py --siso build/loop/turbo_vectors_siso.hex > build/loop/vectors.log
+	$(UNIT_SIM) -GREAL_SISO=1 --Mdir build/loop/obj_turbo --top-module turbo_control_tb tests/units/turbo_control_tb.v \
+		rtl/turbo_control.v rtl/crc_check.v rtl/decoded_output.v rtl/siso_decoder.v rtl/siso_state_metric.v \
+		rtl/siso_branch_buffer.v rtl/siso_alpha_buffer.v rtl/siso_llr_unit.v rtl/clock_gate.v $(UNIT_MODELS) \
+		> build/loop/build_turbo.log 2>&1
+	build/loop/obj_turbo/Vturbo_control_tb | grep -E "passed|failed" | tail -1 | tee build/loop/result_turbo.log
+	grep -q " 0 failed" build/loop/result_turbo.log
 
 # continuous integration
 # Every step runs even after one fails; the summary line counts them.

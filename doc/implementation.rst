@@ -232,6 +232,171 @@ The tools' own command lines stand in ``tools/`` (see its README). Lanes are
 set with ``make LANES=N``, and ``BUILD`` and ``RTL_FILES`` can be given on
 the command line to try the flow on another top.
 
+Clock tree
+----------
+
+The tree is built by ``flow/cts.tcl`` on the placed design. Its root is the
+``clk_core`` pin at the centre of the south pin gap, and it drives a
+``sg13g2_buf_16``. The tree uses buffers only (``sg13g2_buf_2`` to
+``sg13g2_buf_16``), so that every net in it carries the clock with its own
+polarity and a clock gate can hang on any of them. Leaf clusters hold eight
+sinks at most, which is the kit's fanout limit, and the skew bound of
+0.15 ns keeps the port registers near the mean arrival that the port
+budgets count from.
+
+The 55 clock gates stay where synthesis put them, each with its subtree:
+the unit gates, the gates that synthesis inferred inside the units, and
+the six gates in the SRAM wrappers, which drive one macro clock pin each.
+The tree builder leaves a gated net of ten sinks or fewer unbuffered, and
+sign-off counts such a net as a clock without a tree, so each of these
+(eight in the present netlist, the SRAM gates among them) gets one
+``sg13g2_buf_2`` after its gate. The command pipe's 146 flops are on
+ungated leaves in their regions at the west and east edges.
+
+SRAM clocks early
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are clocked 0.3 to 0.5 ns ahead of the mean register
+arrival at the slow corner. That gives the read path the same amount more,
+and it covers the macros' address hold, which is 0.85 ns at the slow
+corner. We aim at 0.4 to 0.5 ns, the upper part of that window, because
+the lead shrinks to less than half at the fast corner, where hold into the
+SRAMs binds. Each SRAM's gate is moved up its branch towards the root, one
+tree level (about 0.1 to 0.15 ns) at a time, until the macro pin is inside
+the window. A gate that ends up too early gets a ``sg13g2_buf_1`` in front
+of it. Buffers that fed only the moved gate are removed. The stage stops
+with an error when a macro is outside the window. The placement estimates
+of the lead agree with sign-off's extraction within 0.02 ns.
+
+Take ``u_capture_bank0`` as an example. After the tree is built its clock
+pin arrives with the registers, so its gate moves up until the pin is
+0.45 ns ahead of the 1.71 ns mean. Sign-off reads 0.448 ns at the slow
+corner and 0.195 ns at the fast one. The paths into the SRAM lose the same
+time of setup, which their 5 ns of slack easily covers.
+
+After the tree
+~~~~~~~~~~~~~~
+
+Once the tree stands, ``::clock_tree_built`` is set and the functional
+constraints are read again, so that the port budgets count from the mean
+register arrival. Repair then runs on both corners at once (slow and fast
+Liberty of the cells and of the SRAMs): ``repair_design``, setup with
+0.1 ns in hand, and hold with 0.1 ns in hand, which the SRAM inputs need at
+the fast corner. Detailed placement follows. The stage prints the lead of
+every SRAM clock and the spread of the command pipe's two stages against
+the mean.
+
+=========================  ======================================
+Item                       Present netlist (slow corner, estimated)
+=========================  ======================================
+Clock buffers              about 1,700, depth 8 to 10
+Latency                    1.60 to 1.74 ns, mean 1.71 ns
+Tree skew                  0.13 ns
+SRAM clock lead            0.41 to 0.45 ns
+Command pipe stages        within 0.07 ns of the mean
+Hold buffers               about 50
+=========================  ======================================
+
+The ``scan_en`` net keeps the buffer tree that placement gave it, which
+holds every net to a fanout of eight.
+
+Routing
+-------
+
+``flow/route.tcl`` routes globally on Metal2 to Metal5 with the capacity of
+Metal2 reduced by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%. Metal2
+takes most of the pin access and Metal3 the through-bus in the band, so
+these keep the most room. With these values the first routes overflow on
+about 1,700 gcell edges and the global router clears them in about six
+extra rounds. The stage stops with an error if any overflow remains, and
+also if setup misses by more than 0.3 ns or hold by more than 0.1 ns on the
+global routes, so that detailed routing only starts on a design that nearly
+meets timing. Repair on the global routes runs only when setup misses or
+hold has less than 0.05 ns in hand.
+
+Antennas are repaired with ``sg13g2_antennanp`` diodes at a 30% margin.
+Fill follows before detailed routing, with plain fill cells only
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), because the kit's decap cells
+break rule M1.b. Detailed routing is kept to Metal1 to Metal5, since
+TopMetal1 carries the grid and TopMetal2 belongs to the chip. It has an
+hour of wall time at most and the router's own antenna cure at the end.
+The stage then rechecks the routed database and counts antenna and wiring
+faults. Its timing reports still read the global-route estimates, and
+extraction is left to the finish stage.
+
+Finish and ECO
+--------------
+
+``flow/finish.tcl`` checks the routed database again (router markers,
+antennas, wiring), extracts parasitics, reports both corners and the clock
+plan as built (``6_finish.clock.rpt``), and writes the finished database,
+DEF and netlist (fill cells left out of the netlist).
+
+``flow/eco.tcl`` works on that routed database. It extracts parasitics and,
+when setup misses or hold has less than 0.05 ns in hand at the fast corner,
+it removes the fill, opens an incremental global route, repairs the design
+rules, setup and hold (0.1 ns in hand), and legalizes. Every net whose pins
+changed or moved has its wires destroyed, the incremental global route is
+closed, and the detailed router routes only those. Fill is put back. The
+present design needs it for hold into the SRAMs, which loses about 0.2 ns
+between the global-route estimate and extraction.
+
+Both stages use the kit's extraction rules and the kit's 20 ohm per via
+cut, as sign-off does. The platform's wire values set the estimates, but
+its via values are ten times lower, so they are replaced in every stage
+after placement. Even so, the layout tool's own extraction reads the mean
+clock arrival about 0.5 ns below sign-off's (1.10 ns against 1.61 ns at the
+slow corner), and hold into the SRAMs about 0.2 ns worse. The ECO repairs
+to that reading, which leaves sign-off some 0.08 ns of hold in hand.
+
+GDS and views
+-------------
+
+``make gds`` streams the final DEF with KLayout, with the platform's
+technology file and layer map, and merges the standard cells' and the
+SRAMs' GDS into it. The merge fails if any master used in the design has no
+layout. Pin shapes (datatype 2) are also copied to the drawing layer of
+their metal, so that the chip's wires meet metal at every pin.
+
+``make views`` writes the hand-off views into ``build/brx/views/``. Each
+corner's Liberty comes from a session of its own, with the functional
+constraints less the ``set_driving_cell`` lines, because with both corners
+loaded a timing model takes the slow clock-to-output into the fast view.
+
+=========================  ====================================
+View                       File
+=========================  ====================================
+Layout                     ``brx.gds``
+Abstract                   ``brx.lef``
+Timing, slow and fast      ``brx_slow.lib``, ``brx_fast.lib``
+Netlist                    ``brx.v``
+Parasitics                 ``brx.spef`` (slow session)
+Constraints                ``brx_func.sdc``, ``brx_shift.sdc``
+=========================  ====================================
+
+Late stages
+~~~~~~~~~~~
+
+=======================  ===============  ==========================================
+Stage                    Make target      Outputs in ``build/brx/``
+=======================  ===============  ==========================================
+clock tree and repair    ``make cts``     ``4_cts.odb``, ``4_cts.def``, reports, figures
+routing                  ``make route``   ``5_route.odb``, ``5_route.def``,
+                                          ``5_route.congestion.rpt``, reports
+finish                   ``make finish``  ``6_finish.*``, ``final/brx.def``,
+                                          ``final/brx.v``, ``final/brx.odb``
+ECO                      ``make eco``     ``7_eco.*``, and ``final/`` again
+GDS                      ``make gds``     ``final/brx.gds``
+views                    ``make views``   ``views/``
+picture                  ``make picture`` ``brx.png``
+=======================  ===============  ==========================================
+
+Every stage has a content stamp like the earlier ones, so editing
+``flow/route.tcl`` reruns routing and what follows it, and nothing before.
+On eight threads the clock tree takes about 40 s, routing 30 s, finish and
+ECO under a minute each. Sign-off of slack, electrical, clocks, routing and
+antennas on the final DEF takes about nine minutes.
+
 Placed timing
 -------------
 

@@ -1,0 +1,183 @@
+# brx clock tree
+
+set stage_input $::env(BUILD)/3_place.odb
+source flow/open_corners.tcl
+read_sdc $::env(SDC_FUNC)
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Arrival of the clock's rising edge at a pin, midway between early and late.
+proc clock_arrival {pin corner} {
+    set text [with_output_to_variable report {report_arrival -scene $corner -digits 6 $pin}]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        error "cts: no rising clock arrival at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Driver instance of a net, or "" for a port.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# SRAM clock pin behind a macro gate and the buffer that the gate may drive
+proc sram_clock_pin {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    while {1} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                return [get_pins [$inst getName]/A_CLK]
+            }
+            set net [[$inst findITerm X] getNet]
+        }
+    }
+}
+
+# clock gates by what they drive
+# A macro gate drives one SRAM clock pin and nothing else.
+set macro_gates {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    lappend gates $inst
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_gates $inst
+        }
+    }
+}
+puts "cts: [llength $gates] clock gates, [llength $macro_gates] of them in front of SRAMs"
+
+# tree
+# The root is the clk_core pin at the centre of the south edge. Leaves hold
+# eight sinks at most, the kit's fanout limit. Buffers only, so that every
+# net of the tree has the clock's polarity and a gate can hang on any of them.
+# The skew bound keeps port registers near the mean arrival.
+set max_skew 0.15
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 \
+    -max_skew $max_skew \
+    -no_inverters \
+    -apply_ndr none
+
+# Gated nets that the builder left unbuffered (ten sinks or fewer) get one
+# buffer, so that every register and macro hangs below a built tree.
+set lone 0
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name [$gate getName]_leaf -net_name [$net getName]_leaf
+        incr lone
+    }
+}
+puts "cts: $lone small gated nets buffered"
+
+estimate_parasitics -placement
+read_constraints
+set mean [mean_clock_arrival clk_core slow]
+puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $mean]
+
+# SRAM clocks early
+# The SRAM clock pins run 0.3 to 0.5 ns ahead of the mean register arrival
+# at the slow corner, which widens the read window and covers the macros'
+# address hold. We aim at the upper part, 0.4 to 0.5 ns, because the lead
+# shrinks to less than half at the fast corner, where hold into the SRAMs
+# binds. Placement estimates read these leads within about 0.02 ns of
+# sign-off's extraction. A macro gate whose SRAM is late moves one level up
+# its branch, towards the root, and one that is too early gets a buffer in
+# front. Buffers left without loads go.
+proc move_up {gate} {
+    set input [$gate findITerm CLK]
+    set old [$input getNet]
+    set driver [net_driver $old]
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        error "cts: [$gate getName] already hangs on the clock root"
+    }
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set driver [net_driver $old]
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $next
+    }
+}
+
+set lead_min 0.4
+set lead_max 0.5
+for {set pass 1} {$pass <= 8} {incr pass} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk_core slow]
+    set moves 0
+    foreach gate $macro_gates {
+        set lead [expr {$mean - [clock_arrival [sram_clock_pin $gate] slow]}]
+        if {$lead < $lead_min} {
+            move_up $gate
+            incr moves
+        } elseif {$lead > $lead_max} {
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$gate getName]/CLK] \
+                -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay
+            incr moves
+        }
+    }
+    if {!$moves} {
+        break
+    }
+}
+
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk_core slow]
+foreach gate $macro_gates {
+    set pin [sram_clock_pin $gate]
+    set ahead_slow [expr {$mean - [clock_arrival $pin slow]}]
+    set ahead_fast [expr {[mean_clock_arrival clk_core fast] - [clock_arrival $pin fast]}]
+    puts [format "cts: %s clocked %.3f ns (slow) and %.3f ns (fast) ahead of the registers" [$gate getName] $ahead_slow $ahead_fast]
+    if {$ahead_slow < $lead_min || $ahead_slow > $lead_max} {
+        error "cts: the SRAM behind [$gate getName] is outside its clock window"
+    }
+}
+
+# command pipe against the mean
+foreach stage {west east} {
+    set arrivals [lmap pin [get_pins u_command_pipe.${stage}_*/CLK] {clock_arrival $pin slow}]
+    puts [format "cts: command pipe %s stage %.3f to %.3f ns against a mean of %.3f ns" $stage \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+}
+
+# repair
+# Setup at the slow corner, hold at both with 0.1 ns in hand, which the
+# SRAM inputs need at the fast corner.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_timing_reports 4_cts
+report_clock_skew > $::env(BUILD)/4_cts.skew.rpt
+write_figures 4_cts [dict create clock propagated mean_clock_ns [format %.3f [mean_clock_arrival clk_core slow]]]
+write_stage 4_cts
