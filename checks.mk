@@ -1,1 +1,137 @@
 # Own checks: scan shift, four-state simulation, power and gating figures.
+
+CHECK_THREADS := 4
+include tools/checks_tools.mk
+
+# The layout under check: the finished block, with the parasitics that the
+# views step extracts from it.
+CHECK_NETLIST ?= $(BUILD)/final/brx.v
+CHECK_DEF ?= $(BUILD)/final/brx.def
+CHECK_SPEF ?= $(BUILD)/views/brx.spef
+CHECK_DIR := build/checks
+
+LIB_TYP := $(call kit_view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
+SRAM_LIB_TYP := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_typ_1p20V_25C.lib,sg13g2_sram))
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF)
+
+.PHONY: checks scan-shift reset-x power clock-gating clock-tree
+
+checks: scan-shift reset-x power clock-gating clock-tree
+
+# A simulation passes when it reached $finish and its last line is $(2).
+# $(1): run name (log and status file), $(2): verdict line
+define check_sim_verdict
+	grep -qE '$(CHECK_SIM_FINISHED)' $(1).status
+	test "$$(tail -n 1 $(1).log)" = "$(2)"
+endef
+
+# scan shift
+# Every flop of the netlist must sit on one of the eight chains, and each
+# chain must pass a pattern from scan_in to scan_out unchanged at 25 MHz.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_CYCLES ?= 3000
+
+scan-shift:
+	@test -f $(CHECK_NETLIST) || { echo "scan-shift: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/shift.status
+	flops=$$(grep -cE '^ *sg13g2_s?df[a-z0-9_]* ' $(CHECK_NETLIST)); \
+	timeout 900 $(call CHECK_SIM,$(SCAN_DIR)/shift) --top scan_shift_tb tests/scan_shift_tb.sv \
+		$(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +flops=$$flops +cycles=$(SCAN_CYCLES) +period_ns=40 \
+		> $(SCAN_DIR)/shift.log 2>&1; \
+	grep -E '^chain|^FIGURE|^SCAN|ERROR|rror:' $(SCAN_DIR)/shift.log
+	$(call check_sim_verdict,$(SCAN_DIR)/shift,SCAN PASS)
+
+# four-state reset
+# The RTL runs from unknown registers and memories through a reset and one
+# full burst of each constellation.
+XCHECK_DIR := $(CHECK_DIR)/reset_x
+XCHECK_RUNS := qpsk_max apsk_max
+
+reset-x:
+	@mkdir -p $(XCHECK_DIR)
+	@for run in $(XCHECK_RUNS); do \
+		rm -f $(XCHECK_DIR)/$$run.status; \
+		timeout 900 $(call CHECK_SIM,$(XCHECK_DIR)/$$run) --top reset_x_tb tests/reset_x_tb.sv \
+			$(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) +test=$$run +period_ns=10 \
+			> $(XCHECK_DIR)/$$run.log 2>&1; \
+		echo "$$run:"; grep -E '^FIGURE|^XCHECK|ERROR|rror:' $(XCHECK_DIR)/$$run.log | sed 's/^/    /'; \
+	done
+	@for run in $(XCHECK_RUNS); do \
+		grep -qE '$(CHECK_SIM_FINISHED)' $(XCHECK_DIR)/$$run.status && \
+		test "$$(tail -n 1 $(XCHECK_DIR)/$$run.log)" = "XCHECK PASS" || { echo "reset-x: $$run failed"; exit 1; }; \
+	done
+
+# power
+# The workload runs once on the netlist for its window boundaries, then once
+# a window with activity recorded from the window's start to its end. A run
+# is redone only when the netlist, the bench or the case changes.
+POWER_DIR := $(CHECK_DIR)/power
+POWER_WINDOWS := full quarter idle quiet
+POWER_BENCH = tb/brx_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS)
+POWER_SAIF = $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window).saif)
+
+$(POWER_DIR)/inputs.stamp: FORCE
+	@test -f $(CHECK_NETLIST) || { echo "power: no netlist $(CHECK_NETLIST)"; exit 1; }
+	$(call stamp,$(CHECK_NETLIST) tb/brx_tb.sv tests/cases/workload.in.hex tests/cases/workload.out.hex,$(CHECK_NETLIST) $(CHECK_SIM_VERSION))
+
+$(POWER_DIR)/workload.log: $(POWER_DIR)/inputs.stamp
+	@rm -f $(POWER_DIR)/workload.status
+	timeout 1800 $(call CHECK_SIM,$(POWER_DIR)/workload) --top brx_tb $(POWER_BENCH) +test=workload +period_ns=10 \
+		> $@.new 2>&1 || true
+	@grep -E '^FIGURE|^BENCH|ERROR' $@.new
+	grep -qE '$(CHECK_SIM_FINISHED)' $(POWER_DIR)/workload.status
+	test "$$(tail -n 1 $@.new)" = "BENCH PASS"
+	@mv $@.new $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/workload.log checks/saif_pins.py
+	@start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" {print $$3 * 1000}' $<); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" {print $$3 * 1000}' $<); \
+	test -n "$$start" -a -n "$$end" || { echo "power: no $* window in the workload log"; exit 1; }; \
+	echo "power: $* window from $$start to $$end ps"; \
+	rm -f $(POWER_DIR)/$*.status; \
+	timeout 3600 $(call CHECK_SIM,$(POWER_DIR)/$*) --top brx_tb $(POWER_BENCH) +test=workload +period_ns=10 \
+		$(call CHECK_SIM_WINDOW,$(POWER_DIR)/$*.nets.saif,$$start,$$end) > $(POWER_DIR)/$*.log 2>&1; \
+	grep -qE "$(call CHECK_SIM_STOPPED,$$end)" $(POWER_DIR)/$*.status || { echo "power: the $* run did not reach $$end ps"; exit 1; }; \
+	! grep -E '^ERROR|BENCH FAIL' $(POWER_DIR)/$*.log || exit 1; \
+	python3 checks/saif_pins.py --netlist $(CHECK_NETLIST) --scope brx_tb/dut \
+		--duration-ps $$((end - start)) $(POWER_DIR)/$*.nets.saif $@.new && mv $@.new $@
+
+# The four windows run side by side on one thread each, which is faster than
+# one after another on four.
+$(POWER_SAIF): CHECK_THREADS := 1
+
+power:
+	@test -f $(CHECK_DEF) || { echo "power: no layout $(CHECK_DEF)"; exit 1; }
+	@$(MAKE) --no-print-directory -j 4 $(POWER_SAIF)
+	@for window in $(POWER_WINDOWS); do \
+		rm -f $(POWER_DIR)/$$window.figures; \
+		$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_TYP) $(SRAM_LIB_TYP)" POWER_DIR=$(POWER_DIR) POWER_WINDOW=$$window \
+			POWER_SCOPE=brx_tb/dut $(call CHECK_LAYOUT,$(POWER_DIR)/$$window.power.log,checks/power.tcl) \
+			|| { tail -5 $(POWER_DIR)/$$window.power.log; exit 1; }; \
+		grep '^FIGURE' $(POWER_DIR)/$$window.power.log; \
+	done
+	@tclsh checks/power_ratios.tcl $(POWER_DIR) "quarter 40 idle 15 quiet -" > $(POWER_DIR)/ratios.log; \
+	status=$$?; cat $(POWER_DIR)/ratios.log; exit $$status
+
+# clock gating share
+GATING_DIR := $(CHECK_DIR)/gating
+
+clock-gating:
+	@test -f $(CHECK_DEF) || { echo "clock-gating: no $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(GATING_DIR)
+	$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" GATING_DIR=$(GATING_DIR) \
+		GATING_EXCLUDE='u_command_pipe.*' GATING_TARGET=90 \
+		$(call CHECK_LAYOUT,$(GATING_DIR)/clock_gating.log,checks/clock_gating.tcl) || { tail -5 $(GATING_DIR)/clock_gating.log; exit 1; }
+	@grep -E '^FIGURE|^clock gating' $(GATING_DIR)/clock_gating.log
+
+# utilization, and the clock tree at the port registers
+TREE_DIR := $(CHECK_DIR)/clock_tree
+
+clock-tree:
+	@test -f $(CHECK_DEF) || { echo "clock-tree: no $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(TREE_DIR)
+	$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" TREE_DIR=$(TREE_DIR) TREE_MAX_FANOUT=64 \
+		$(call CHECK_LAYOUT,$(TREE_DIR)/clock_tree.log,checks/clock_tree.tcl) || { tail -5 $(TREE_DIR)/clock_tree.log; exit 1; }
+	@grep -E '^FIGURE|^clock tree' $(TREE_DIR)/clock_tree.log

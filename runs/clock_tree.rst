@@ -16,31 +16,42 @@ than 64 register clock pins.
 Result
 ------
 
-The routed layout does not exist yet. The script was run on the clock tree
-stage of the flow (``4_cts.def``, 70,434 instances, parasitics estimated from
-the placement), which was built from an earlier placement than the one the
-other checks used.
+The script was run on two stages of the flow: the clock tree stage
+(``4_cts.def``, 70,434 instances) and the routed stage (``5_route.def``,
+71,053 instances). Both were read without extracted parasitics, so wires are
+estimated from the placement. The clock tree stage was built from an earlier
+placement than the one the other checks used. The finished layout
+(``final/brx.def``, after the hold ECO) gives the routed figures again, apart
+from the utilization (54.6% and 43.9%). Each cell of the table below holds the
+clock tree stage's figure, then the routed one.
 
-==========  =========  ============  ===========  =========
-Interface   Registers  Latency (ns)  Offset (ns)  Skew (ns)
-==========  =========  ============  ===========  =========
-s_axis in   71         2.425         0.099        0.052
-s_axis out  13         2.425         0.099        0.014
-m_axis out  43         2.416         0.090        0.019
-m_axis in   38         2.416         0.090        0.013
-cmd in      73         2.673         0.347        0.353
-cmd out     73         2.400         0.074        0.006
-==========  =========  ============  ===========  =========
+==========  =========  ==============  ==============  ==============
+Interface   Registers  Latency (ns)    Offset (ns)     Skew (ns)
+==========  =========  ==============  ==============  ==============
+s_axis in   71         2.425 / 2.046   0.099 / 0.004   0.052 / 0.093
+s_axis out  13         2.425 / 2.115   0.099 / 0.072   0.014 / 0.304
+m_axis out  43         2.416 / 2.021   0.090 / -0.022  0.019 / 0.027
+m_axis in   38         2.416 / 2.021   0.090 / -0.022  0.013 / 0.028
+cmd in      73         2.673 / 2.304   0.347 / 0.262   0.353 / 0.095
+cmd out     73         2.400 / 2.067   0.074 / 0.024   0.006 / 0.017
+==========  =========  ==============  ==============  ==============
 
-Over all flops the latency runs from 1.934 ns to 2.826 ns, with a mean of
-2.326 ns, and the widest clock net drives 8 register clock pins. The
-utilization is 54.6% (cells and macros over the core) and 43.9% for the
-standard cells over the core area left by the macros.
+==========================  =============  =============
+Figure                      Clock tree     Routed
+==========================  =============  =============
+latency over all flops      1.934 - 2.826  1.601 - 2.369
+mean latency                2.326          2.043
+widest clock net (sinks)    8              8
+utilization                 54.6%          54.7%
+standard-cell utilization   43.9%          44.0%
+==========================  =============  =============
 
-The first stage of the command pipe stands out. Its clock arrives 0.35 ns
-after the mean, with 0.35 ns of spread among its own flops, while the second
-stage at the east edge is within 0.08 ns of the mean. This is a figure for
-the clock tree work, not a diagnosis.
+Utilization is cells and macros over the core. The standard-cell figure is
+the cells over the core area that the macros leave. The first stage of the
+command pipe arrives latest of the interfaces at both stages (0.26 ns after
+the mean in the routed layout), and the registers behind ``s_axis_tready``
+spread by 0.30 ns there. These are figures for the clock tree work, not a
+diagnosis.
 
 Seen to fail
 ------------
