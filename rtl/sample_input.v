@@ -67,6 +67,7 @@ module sample_input #(
     localparam END_BITS = 36;
 
     wire gated_clk;
+    wire settings_clk;
 
     // stream framing
     reg frame_slot;
@@ -294,7 +295,20 @@ module sample_input #(
     reg [15:0] live_puncture;
     reg [3:0]  live_iterations;
 
-    always @(posedge clk or negedge rst_n) begin
+    // settings clock gate
+    // The live settings and the snapshots change only when a packet is
+    // applied or a slot starts or ends, so their own gate stays shut through
+    // a slot's capture, when the unit gate is open.
+    wire settings_enable = ~rst_n | apply | word_first | word_end;
+
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (settings_enable),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             live_pilot <= 64'd0;
             live_freq <= 32'd0;
@@ -350,7 +364,7 @@ module sample_input #(
     reg [END_BITS-1:0]   end_snapshot0;
     reg [END_BITS-1:0]   end_snapshot1;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             start_snapshot0 <= {START_BITS{1'b0}};
             start_snapshot1 <= {START_BITS{1'b0}};
@@ -363,7 +377,7 @@ module sample_input #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             end_snapshot0 <= {END_BITS{1'b0}};
             end_snapshot1 <= {END_BITS{1'b0}};
