@@ -117,20 +117,19 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(call run_layout,5_route,flow/route.tcl)
 	@cat $(BUILD)/5_route.figures
 
-finish: $(BUILD)/final/$(TOP).def
+finish: $(BUILD)/6_finish.odb
 
 $(BUILD)/6_finish.odb: $(BUILD)/finish.stamp
 	$(call run_layout,6_finish,flow/finish.tcl)
 	@cat $(BUILD)/6_finish.figures
 
-# ECO on the finished database, for the last violations; its result
-# replaces the finished files for sign-off
+# ECO on the finished database, for the last violations; its result is
+# what sign-off and the hand-off views read
 eco: $(BUILD)/7_eco.odb
 
 $(BUILD)/7_eco.odb: $(BUILD)/eco.stamp
 	$(call run_layout,7_eco,flow/eco.tcl)
 	@cat $(BUILD)/7_eco.figures
-	$(call final_files,7_eco)
 
 # sign-off files
 define final_files
@@ -140,8 +139,8 @@ define final_files
 	cp $(BUILD)/$(1).odb $(BUILD)/final/$(TOP).odb
 endef
 
-$(BUILD)/final/$(TOP).def: $(BUILD)/6_finish.odb
-	$(call final_files,6_finish)
+$(BUILD)/final/$(TOP).def: $(BUILD)/7_eco.odb
+	$(call final_files,7_eco)
 
 # GDS merge of the cells' and macros' layouts into the routed DEF (KLayout)
 gds: $(BUILD)/final/$(TOP).gds
@@ -307,5 +306,14 @@ ci:
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "step $$step failed"; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# sign-off
+# The whole layout to GDS and views, the sign-off command, then the own
+# checks on the same layout.
+.PHONY: signoff
+
+signoff: gds views picture
+	signoff run signoff/$(TOP).toml
+	$(MAKE) --no-print-directory checks
 
 include checks.mk
