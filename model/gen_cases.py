@@ -610,6 +610,11 @@ def empty_short():
     case.grid(detect_threshold=threshold, empty_threshold=1000)
     case.send_burst(burst)
     case.slot(noisy, 71)
+
+    # A searched slot of zeros ties every hypothesis at every offset, so its
+    # status word shows the tie rule's choice across lanes and rounds
+    random_grid(case, 6, 5, detect_threshold=1, empty_threshold=0)
+    case.slot([(0, 0)] * 200, 72)
     case.end()
     return case
 
