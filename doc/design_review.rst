@@ -6,7 +6,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. Every finding below has its fix in the
 specification. The last column names the bench run (``+test=NAME``) or flow
 run that covers it, and the status column says whether that test exists and
-passes, with the run that showed it.
+passes, with the run that showed it. Sign-off run 1 is the whole sign-off
+run recorded in ``runs/signoff_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ passes, with the run that showed it.
        Addresses never wrap; an over-long slot is an error.
      - ``qpsk_max`` (offsets -16, 0, +16 at K = 922), ``apsk_max``,
        ``errors`` (overlength slot)
-     - STATUS_1
+     - exists, passes (bench in sign-off run 1)
    * - 2
      - The 16-APSK feedback bank cannot take code-2 writes in interleaved
        order (about 1,900 accesses on one port in 1,060 cycles), and its a
@@ -41,7 +42,7 @@ passes, with the run that showed it.
        each burst's first code-1 half.
      - ``apsk_max`` against the model; the four-state simulation from reset
        through a 16-APSK burst
-     - STATUS_2
+     - exists, passes (bench and reset_x run)
    * - 3
      - With the CRC checked in the next code-1 half, a burst passing after
        one iteration took about 11,730 cycles against 10,800.
@@ -51,7 +52,7 @@ passes, with the run that showed it.
        half.
      - ``early_stop`` (limit 8, passes at 1 to 4 iterations, bound asserted
        per burst)
-     - STATUS_3
+     - exists, passes (bench in sign-off run 1)
    * - 4
      - Idle and quarter load left out empty slots; with a full search on
        every noise-only slot, idle is about 32% and quarter load about 49%.
@@ -60,7 +61,7 @@ passes, with the run that showed it.
        test on the slot energy summed during capture skips the search.
      - ``workload`` (three windows), ``empty_short`` (bursts just above and
        noise just below the threshold), the power-ratio script
-     - STATUS_4
+     - exists; workload and empty_short pass; ratios in the power run
    * - 5
      - At three lanes a 32-hypothesis grid takes 11,616 cycles against
        11,333; two lanes fall under 5,000 bursts/s; the unit table summed
@@ -71,7 +72,7 @@ passes, with the run that showed it.
        synthesis.
      - first synthesis cell count; ``workload`` burst_cycles against the
        goal
-     - STATUS_5
+     - done (first synthesis run); burst_cycles 19,109 meets the three-lane bound, the locked four-lane goal stays open
    * - 6
      - Tail steps went through the permutation table and extrinsic banks,
        reading unwritten entries (unknown in a four-state run) or code 1's
@@ -80,14 +81,14 @@ passes, with the run that showed it.
      - For k >= K no table or bank access and zero a priori; code 2 takes
        its tail LLRs from its own tail symbols.
      - the four-state simulation; ``apsk_max`` and ``qpsk_max`` bit-exact
-     - STATUS_6
+     - exists, passes (reset_x run, bench)
    * - 7
      - A burst that became correct in its last allowed iteration was
        reported as failed.
      - medium
      - The code-2 CRC covers every iteration, the last one included.
      - ``early_stop`` (a burst that first passes in the limit iteration)
-     - STATUS_7
+     - exists, passes (early_stop passes at the limit of 8)
    * - 8
      - A configuration packet held capture until the loop drained, costing
        about 1,000 cycles between two slots.
@@ -95,7 +96,7 @@ passes, with the run that showed it.
      - Only a permutation packet waits; other packets go into the snapshots
        of the slots that follow.
      - ``config`` (packets between back-to-back slots)
-     - STATUS_8
+     - exists, passes; a header can still wait at a slot boundary while both banks are busy (interface, tready)
    * - 9
      - The a priori path was counted as five cycles in one place and six in
        another.
@@ -104,7 +105,7 @@ passes, with the run that showed it.
        register; the limit is six.
      - the SISO and loop unit tests; the path is drawn in the loop section
        of the specification
-     - STATUS_9
+     - no separate assertion; the SISO and turbo-control unit tests check every result that the alignment feeds
    * - 10
      - SRAM input hold is 0.85 ns on the address at the slow corner, and
        clocking the macros early was optional.
@@ -112,7 +113,7 @@ passes, with the run that showed it.
      - SRAM clock pins clocked 0.3 to 0.5 ns ahead of their registers, as
        part of the clock plan.
      - hold at the fast and slow corners in sign-off
-     - STATUS_10
+     - exists, passes (slack in sign-off run 1)
    * - 11
      - The size bar of 62,000 cells lets synthesis pass up to 93,000 cells,
        which the floorplan cannot hold.
@@ -121,7 +122,7 @@ passes, with the run that showed it.
        size is held by the 31,000-cell plan, 53% utilization and the
        floorplan check.
      - first synthesis count; the floorplan check
-     - STATUS_11
+     - done (size check and floorplan check pass)
    * - 12
      - Short and empty slots were searched over words they never wrote, so
        a short slot found an older burst again, and gate-level runs gave a
@@ -131,4 +132,4 @@ passes, with the run that showed it.
        shorter than the search span is not searched.
      - ``empty_short`` (a short slot after a full burst in the same bank);
        gate-level runs from random and all-ones starts
-     - STATUS_12
+     - exists, passes (empty_short; gatesim in sign-off run 1)

@@ -7,14 +7,13 @@ foreach lef $::env(SRAM_LEF) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Macros and the Metal5 wires; the TopMetal1 stripes
-# and the dense lower layers would hide the rest, and make the file large.
+# Macros and the Metal4 and Metal5 wires; the TopMetal1 stripes and the
+# dense lower layers would hide the rest, and make the file large.
 save_image -width 640 \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/Metal1 false} \
     -display_option {Layers/Metal2 false} \
     -display_option {Layers/Metal3 false} \
-    -display_option {Layers/Metal4 false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE)
