@@ -615,6 +615,20 @@ def empty_short():
     # status word shows the tie rule's choice across lanes and rounds
     random_grid(case, 6, 5, detect_threshold=1, empty_threshold=0)
     case.slot([(0, 0)] * 200, 72)
+
+    # Two frequency bins on one frequency make hypotheses 2 and 3 equal: the
+    # first sits in the last lane of round 0, the second in lane 0 of round
+    # 1. A noise slot whose best rate is the middle one must keep hypothesis 2.
+    case.grid(freq_start=0, freq_step=0, rate_start=-16384, rate_step=16384,
+              freq_bins=2, rate_bins=3, detect_threshold=(1 << 24) - 1, empty_threshold=0)
+    for _ in range(64):
+        noisy = tx.noise_samples(rng, 200.0)
+        result = detector.detect(noisy, len(noisy), 0, 0, search_config(case.settings), lanes=LANES)
+        if (result["freq_index"], result["rate_index"]) == (0, 1):
+            break
+    else:
+        raise RuntimeError("no noise slot whose best rate is the middle one")
+    case.slot(noisy, 73)
     case.end()
     return case
 
