@@ -147,6 +147,38 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
 }
 
+# fanout limit
+# A macro gate moved up its branch is one more load on a buffer there. A tree
+# net that then drives more than eight pins, the kit's limit, hands that many
+# of its other loads to a new buffer, so the SRAM leads stay as they are.
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    set movable {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend loads $iterm
+        if {[lsearch -exact $macro_gates [$iterm getInst]] < 0} {
+            lappend movable "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set excess [expr {[llength $loads] - 8}]
+    if {$excess <= 0} {
+        continue
+    }
+    set moved [lrange $movable 0 $excess]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $moved] \
+        -buffer_name [$inst getName]_split -net_name [$net getName]_split
+    incr split
+}
+puts "cts: $split tree nets split to keep eight loads or fewer"
+
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk_core slow]
 foreach gate $macro_gates {
