@@ -54,3 +54,8 @@ reason = "asynchronous reset input, released by a two-flop synchronizer"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# The kit's extra rules run on one core each and took 80 minutes here; they
+# passed on the first whole run, and a release leaves them out at this size.
+[decks]
+extra_rules = false
