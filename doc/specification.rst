@@ -9,7 +9,7 @@ engine. Decoded bits and one status word per slot leave on an AXI4-Stream
 master. A 72-bit command bus for the downlink modulator crosses the block in
 two register stages. The block runs on one clock, ``clk_core``, at 100 MHz in
 IHP SG13G2, and is hardened as one flat level with six SRAM macros and about
-31,000 standard cells.
+63,000 standard cells (planned at 31,000; the run records give the count).
 
 What is seen at the ports is given in :doc:`interface`. This document
 explains how the block works inside, why it is sized as it is, and how it is
@@ -351,17 +351,20 @@ outside the command pipe must sit behind a clock gate.
 Floorplan
 ---------
 
-The core holds the standard cells at 53% utilization plus 660,000 um2 of
-macros: three 1024x32 macros of 416.64 x 336.46 um and three 1024x16 macros
-of 236.8 x 336.46 um. With about 680,000 um2 of cells that is 2.5 mm2, about
-2,010 um wide and 1,260 um high (1.6:1, the long side along the through-bus).
+The core holds the standard cells and the macros at 53% utilization. The
+macros are 660,000 um2: three 1024x32 macros of 416.64 x 336.46 um and three
+1024x16 macros of 236.8 x 336.46 um. The plan assumed about 680,000 um2 of
+cells, for a core of 2.5 mm2. The frozen RTL has 1,163,000 um2 of cells after
+the scan swap, so the core is (1,163,000 + 660,000) / 0.53 = 3.44 mm2:
+2,345.76 um wide and 1,466.64 um high (1.6:1, the long side along the
+through-bus), in a die of 2,365.92 x 1,489.32 um.
 
 The macros sit in two rows flush with the core's south and north edges, pins
 facing the central band. The south row (MX, pins up) holds, west to east, the
 feedback bank, capture bank 0, a gap for the south pins and the clock, and
 capture bank 1. The north row (R0, pins down) holds the permutation table and
 the two extrinsic banks, with extrinsic bank 1 near the centre. This leaves a
-band of 1,260 - 2 x 336.5 = 587 um with no macro across the whole width, where
+band of 1,466.6 - 2 x 336.5 = 794 um with no macro across the whole width, where
 the 73 through-bus wires cross on Metal3 clear of the macros' Metal1 to Metal4
 obstructions. Macros are 40 um apart, keep 10 um halos, and the channels
 between them carry soft placement blockages.
@@ -377,6 +380,16 @@ stripes, which are the block's power pins. Over each SRAM, Metal5 stripes
 cross its Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to
 the chip. Signals route on Metal1 to Metal5. Static drop is at most 2.5% on
 each rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dcba1bf, with three correlator lanes. Synthesis
+gives 62,888 cells (57,455 without buffers and ties) and 10,692 flops, all of
+them scan flops after the swap. At 53% utilization this gives a core of
+2,345.76 x 1,466.64 um in a die of 2,365.92 x 1,489.32 um. The plan's 31,000
+cells is corrected to this count, as the first synthesis records. From here
+on an RTL change needs a reason from a report, a review or a failing test.
 
 Units
 -----

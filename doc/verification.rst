@@ -260,4 +260,35 @@ squared are not resolved by the 32-symbol pilot, and a burst found in the
 wrong rate bin does not decode, so such grids are not exercised. Output words
 are checked against the model, so a fault shared by the model and the RTL is
 caught only where it changes the decoded bits of a passing burst. The LANES
-parameter is checked only at its default of four.
+parameter is checked only at its default of three.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic and
+runs every bench run against each. The first whole sign-off run caught 26 of
+30 and 16 of 20. The survivors, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Status
+   * - tie rule of the detector inverted across rounds
+     - killed since: ``empty_short`` ties two equal hypotheses in different
+       rounds, and the mutant then reports frequency bin 1 in place of 0
+   * - one constant bit of a lane's accumulator clear (adds 32 to every
+       segment of one lane)
+     - killed since: the searched slot of zeros in ``empty_short`` gives that
+       lane the best metric, as the mutant run of CI showed
+   * - the SISO's parity-zero compare stuck at 1
+     - open, not analysed in full: it changes only the parity extrinsic,
+       which reaches the outputs through the 16-APSK feedback alone
+   * - reset of the SISO's forward-metric access flop removed
+     - open, not analysed in full: the runs reset the block before every
+       burst, and gate-level runs from random starts pass
+   * - four enables that only save power (the loop's datapath gate, two lane
+       operand isolations, an SRAM read register)
+     - open: a stuck-open enable changes no output; the power check and the
+       gating share measure these, not the bench
