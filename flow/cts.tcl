@@ -198,6 +198,26 @@ foreach stage {west east} {
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 }
 
+# reset synchronizer
+# In shift mode the reset pin's minimum input delay is zero, and the two
+# synchronizer flops sit high in the tree, so at the fast corner the pin's
+# release could reach their clear pins before their clock edge (removal).
+# A delay cell in front of those two pins alone keeps the removal check; the
+# functional repair below sees only the functional mode and would not add it.
+set sync_clears [get_pins {u_reset_sync.stage1*/RESET_B u_reset_sync.stage2*/RESET_B}]
+if {[llength $sync_clears] != 2} {
+    error "cts: expected the two clear pins of the reset synchronizer"
+}
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $sync_clears \
+    -buffer_name reset_sync_delay -net_name reset_sync_delayed
+# Repair would take the cell out again, since functional timing has no use
+# for it. The buffer's name gets a number appended.
+set sync_delay [get_cells reset_sync_delay*]
+if {[llength $sync_delay] != 1} {
+    error "cts: expected one delay cell in front of the reset synchronizer"
+}
+set_dont_touch $sync_delay
+
 # repair
 # Setup at the slow corner, hold at both with 0.1 ns in hand, which the
 # SRAM inputs need at the fast corner.
