@@ -274,6 +274,22 @@ pin arrives with the registers, so its gate moves up until the pin is
 corner and 0.195 ns at the fast one. The paths into the SRAM lose the same
 time of setup, which their 5 ns of slack easily covers.
 
+A gate moved up its branch is one more load on the buffer it now hangs
+on. Any tree net that then drives more than eight pins hands the excess of
+its other loads to a new ``sg13g2_buf_8``, so the SRAM leads stay where the
+moves put them. One net needed it in the frozen netlist.
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+In shift mode the reset pin is an ordinary input with a minimum delay of
+zero, and it has a removal check at every flop that it clears. The two
+synchronizer flops are clocked slightly after the mean at the fast corner,
+and the pin reached them through one buffer, 5 ps too early. The stage puts
+a ``sg13g2_dlygate4sd3_1`` in front of their two clear pins and marks it
+dont-touch, since functional repair, which does not see this check, would
+remove it.
+
 After the tree
 ~~~~~~~~~~~~~~
 
