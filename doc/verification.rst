@@ -267,7 +267,8 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic and
 runs every bench run against each. The first whole sign-off run caught 26 of
-30 and 16 of 20. The survivors, and what answers each:
+30 and 16 of 20, the fourth 28 of 30 and 16 of 20. The survivors of the
+first, and what answers each:
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +279,11 @@ runs every bench run against each. The first whole sign-off run caught 26 of
    * - tie rule of the detector inverted across rounds
      - killed since: ``empty_short`` ties two equal hypotheses in different
        rounds, and the mutant then reports frequency bin 1 in place of 0
+       (a copy of the RTL with the mutant fails that run)
    * - one constant bit of a lane's accumulator clear (adds 32 to every
        segment of one lane)
      - killed since: the searched slot of zeros in ``empty_short`` gives that
-       lane the best metric, as the mutant run of CI showed
+       lane the best metric, as the fourth run showed
    * - the SISO's parity-zero compare stuck at 1
      - open, not analysed in full: it changes only the parity extrinsic,
        which reaches the outputs through the 16-APSK feedback alone

@@ -115,6 +115,35 @@ once a SPEF of the same layout exists:
    make power CHECK_NETLIST=build/brx/final/brx.v CHECK_DEF=build/brx/final/brx.def \
        CHECK_SPEF=build/brx/views/brx.spef
 
+Frozen RTL, final layout
+------------------------
+
+The input unit's settings and snapshots were then put behind their own clock
+gate (commit dcba1bf), since the 771 flops on the bare clock were most of
+idle power. The check ran again on the final layout of commit be868f1, with
+parasitics extracted from it by the views step (``brx.spef``).
+
+==============  ======  =======  =====  =====
+Power (mW)      Full    Quarter  Idle   Quiet
+==============  ======  =======  =====  =====
+standard cells  26.753  8.959    1.538  1.432
+total           30.212  9.406    1.566  1.434
+==============  ======  =======  =====  =====
+
+================  =========  ======  ======
+Ratio to full     Measured   Target  Result
+================  =========  ======  ======
+quarter load      33.5%      40%     met
+idle              5.7%       15%     met
+quiet             5.4%       none
+================  =========  ======  ======
+
+The gating share on the same layout is 99.82% (10,527 of 10,546 flops
+outside the command pipe). Sign-off's own power check of the full-load
+window reads 36.8 mW in total on a layout of the same RTL (run 2), against
+30.2 mW here. The two annotate activity in their own ways; each ratio above
+uses this check's figures throughout.
+
 Seen to fail
 ------------
 
@@ -137,6 +166,6 @@ given a 30% quarter-load target fails with
 Not checked
 -----------
 
-Glitches are not counted, since the netlist runs without delays. No run so
-far had extracted parasitics, so every figure here is an estimate. The SRAM
+Glitches are not counted, since the netlist runs without delays. The
+figures before the final layout rest on estimated parasitics. The SRAM
 figures rest on the kit's typical macro model and are estimates too.
