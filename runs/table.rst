@@ -6,12 +6,19 @@ says otherwise. Area includes the 659,570 um2 of the six macros. Rows of
 the layout flow read extracted parasitics from the finish stage on, and a
 sign-off row is ``signoff run --only slack,electrical,clocks,routing,antenna``
 on the final DEF of the run above it. A commit with an asterisk is the
-working tree on top of it. Records: ``route_first.rst`` (run 1),
-``sram_clock_lead.rst`` (runs 2 and 3).
+working tree on top of it. A ``whole`` row is a whole sign-off run, its hold
+the worst of every corner and mode (run 3's is the shift-mode removal
+miss). Records: ``first_synthesis.rst``
+(synth-1), ``placement_reset.rst`` (place-1 and place-2),
+``route_first.rst`` (route-1), ``sram_clock_lead.rst`` (routes 2 and 3),
+``signoff_1.rst`` to ``signoff_4.rst``.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area (um2)
 ========  ========  ==========  =========  ========  ========  ========  =====  ==========
+synth-1   5c92397   synthesis   -2.272                                          1,666,634
+place-1   5c92397*  placement   -0.564     -0.564    -0.516    0.098            1,852,300
+place-2   f745976   placement   1.632      0.000     -0.499                     1,849,152
 route-1   501ae73*  finish      1.939      0.000     -0.124    0         0      1,883,970
 route-1   501ae73*  sign-off    1.899                0.067               0
 eco-1     501ae73*  ECO         1.929      0.000     0.101     0         0      1,882,642
@@ -21,4 +28,16 @@ eco-2     501ae73*  sign-off    1.746                0.072               0
 route-3   501ae73*  finish      2.008      0.000     -0.093    0         0      1,882,241
 eco-3     501ae73*  ECO         1.610      0.000     0.103     0         0      1,880,330
 eco-3     501ae73*  sign-off    1.428                0.080               0
+whole-1   91142c7   sign-off    1.428                0.080               0      1,880,330
+eco-4     c26c6ec   ECO         2.083      0.000     0.100     0         0      1,887,103
+whole-2   c26c6ec   sign-off    2.051                0.023               0
+eco-5     28aeacf   ECO         2.081      0.000     0.101     0         0      1,884,503
+whole-3   28aeacf   sign-off    2.036                -0.005              0
+eco-6     be868f1   ECO         2.081      0.000     0.101     0         0      1,884,549
+whole-4   be868f1   sign-off    2.052                0.094               0
 ========  ========  ==========  =========  ========  ========  ========  =====  ==========
+
+The synthesis row is the tool's own estimate with ideal clocks and wires,
+before any repair; its worst path was the raw reset pin to ``s_axis_tready``.
+Placement rows use ideal clocks. The place-1 overflow is the global placer's
+final density overflow.
