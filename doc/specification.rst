@@ -11,7 +11,7 @@ two register stages. The block runs on one clock, ``clk_core``, at 100 MHz in
 IHP SG13G2, and is hardened as one flat level with six SRAM macros and about
 63,000 standard cells (planned at 31,000; the run records give the count).
 
-What is seen at the ports is given in :doc:`interface`. This document
+What is seen at the ports is given in *Interface of the brx block*. This document
 explains how the block works inside, why it is sized as it is, and how it is
 laid out.
 
@@ -236,33 +236,36 @@ Throughput
 A search covers H hypotheses, 33 timing offsets and 32 pilot symbols. The
 capture bank gives one sample a cycle to all lanes, and each lane tests one
 hypothesis, so a search takes ceil(H / LANES) x 33 x 32 cycles plus at most
-30 of pipeline fill: 8,478 cycles for 32 hypotheses on four lanes. Estimation
-takes at most 120 cycles. A half-iteration streams K + 3 trellis steps and
-then drains the SISO's two windows (64 steps) and about 30 cycles of
-pipeline: at most 1,060 cycles at K = 960, so 2,130 an iteration.
+30 of pipeline fill. The block has three lanes, so the grid holds at most 30
+hypotheses (with three lanes a 32-hypothesis grid would take 11 rounds,
+11,616 cycles, against a budget of 34,000 / 3 = 11,333), and a full search
+takes 10 x 1,056 + 23 = 10,583 cycles. Estimation takes 108 cycles. A
+half-iteration streams K + 3 trellis steps, which start 19 cycles after the
+half, and the SISO issues its last result 102 cycles after the last step
+(3W + 6, see its section): 1,085 cycles at K = 960, so 2,179 an iteration.
 
-.. list-table:: Loop time per burst at K = 960, four lanes
+.. list-table:: Loop time per burst at K = 960, three lanes, 30 hypotheses
    :header-rows: 1
    :widths: 20 40 40
 
    * - Iterations n
-     - 8,478 + 120 + 2,130 n
-     - Budget 8,500 + 2,300 n
+     - 10,583 + 108 + 2,179 n
+     - Budget 11,333 + 2,300 n
    * - 1
-     - 10,728
-     - 10,800
+     - 12,870
+     - 13,633
    * - 4
-     - 17,118
-     - 17,700
+     - 19,407
+     - 20,533 (and at most 20,000)
 
-A full QPSK slot (K = 922) is about 300 cycles shorter. The output of the
-previous burst (ceil(K/32) words after 960 reads) overlaps with the next
-detection. At 17,700 cycles a burst the block handles 5,650 bursts a second.
-
-With three lanes a 32-hypothesis search would take 11 rounds, 11,616 cycles,
-against a budget of 11,333, so with three, five or six lanes the grid is
-limited to 30 hypotheses. Two lanes would take about 25,600 cycles a burst,
-under 5,000 bursts a second.
+A full QPSK slot (K = 922) is about 80 cycles shorter: the workload run
+measures 19,109 cycles between status words at full load, 5,230 bursts a
+second. The output of the previous burst (ceil(K/32) words after 960 reads)
+overlaps with the next detection. Two lanes would take about 25,600 cycles a
+burst, under 5,000 bursts a second. With four lanes and 32 hypotheses the
+same loop would take about 17,000 cycles, within the four-lane budget of
+17,700; the lane count follows from the first synthesis, as its run record
+explains.
 
 Clocks and reset
 ----------------

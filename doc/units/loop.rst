@@ -304,7 +304,7 @@ Ports
 
 Every module also has ``clk``, ``rst_n`` and ``scan_en``.
 
-.. list-table:: turbo_control, ports other than the contract's slot, detector, symbol path and SISO ports
+.. list-table:: turbo_control, ports other than those to the input side, detector, symbol path and SISO
    :header-rows: 1
    :widths: 30 8 8 54
 
