@@ -6,8 +6,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. Every finding below has its fix in the
 specification. The last column names the bench run (``+test=NAME``) or flow
 run that covers it, and the status column says whether that test exists and
-passes, with the run that showed it. Sign-off run 1 is the whole sign-off
-run recorded in ``runs/signoff_1.rst``.
+passes, with the run that showed it. Sign-off run 4 is the whole sign-off
+run recorded in ``runs/signoff_4.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ run recorded in ``runs/signoff_1.rst``.
        Addresses never wrap; an over-long slot is an error.
      - ``qpsk_max`` (offsets -16, 0, +16 at K = 922), ``apsk_max``,
        ``errors`` (overlength slot)
-     - exists, passes (bench in sign-off run 1)
+     - exists, passes (bench in sign-off run 4)
    * - 2
      - The 16-APSK feedback bank cannot take code-2 writes in interleaved
        order (about 1,900 accesses on one port in 1,060 cycles), and its a
@@ -52,7 +52,7 @@ run recorded in ``runs/signoff_1.rst``.
        half.
      - ``early_stop`` (limit 8, passes at 1 to 4 iterations, bound asserted
        per burst)
-     - exists, passes (bench in sign-off run 1)
+     - exists, passes (bench in sign-off run 4)
    * - 4
      - Idle and quarter load left out empty slots; with a full search on
        every noise-only slot, idle is about 32% and quarter load about 49%.
@@ -113,7 +113,7 @@ run recorded in ``runs/signoff_1.rst``.
      - SRAM clock pins clocked 0.3 to 0.5 ns ahead of their registers, as
        part of the clock plan.
      - hold at the fast and slow corners in sign-off
-     - exists, passes (slack in sign-off run 1)
+     - exists, passes (slack in sign-off run 4)
    * - 11
      - The size bar of 62,000 cells lets synthesis pass up to 93,000 cells,
        which the floorplan cannot hold.
@@ -132,4 +132,4 @@ run recorded in ``runs/signoff_1.rst``.
        shorter than the search span is not searched.
      - ``empty_short`` (a short slot after a full burst in the same bank);
        gate-level runs from random and all-ones starts
-     - exists, passes (empty_short; gatesim in sign-off run 1)
+     - exists, passes (empty_short; gatesim in sign-off run 4)
