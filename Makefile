@@ -237,6 +237,7 @@ cases:
 
 model-test:
 	python3 tests/model_test.py
+	python3 tests/estimator_reach.py
 # unit tests
 # Each unit's testbench runs against vectors that its script writes from the
 # model into build/.

@@ -79,9 +79,11 @@ The loop handles a slot in three phases:
    a slot with a framing or length error are not searched. Otherwise the
    correlator lanes test every hypothesis of the search grid at every timing
    offset, and the best one is compared with the detection threshold.
-#. **Estimation.** The estimator correlates both pilot blocks with the
-   pattern, after removing the detected frequency and Doppler rate, and
-   derives the gain, the phase at each block and an SNR estimate.
+#. **Estimation.** The estimator correlates the preamble and the four short
+   pilot blocks with the pattern, after removing the detected frequency and
+   Doppler rate. It unwraps the phase block by block and derives the gain,
+   a phase line for each stretch of data between neighbouring blocks and an
+   SNR estimate.
 #. **Decoding.** Each half-iteration streams the burst's data symbols from
    the capture bank through the estimator's derotator and the demapper into
    the SISO decoder, one trellis step a cycle. Code-1 halves run in natural
@@ -98,9 +100,14 @@ Slots and bursts
 A slot is at most 1,024 samples, one capture bank. A burst starts nominally
 at sample 16 so that the whole timing search of -16 to +16 samples stays in
 the bank. Burst symbol n (0 to Nsym - 1) is slot sample 16 + t + n for a
-timing offset t. Symbols 0 to 31 are the preamble pilot, 32 to 32 + Nd - 1
-the data, and the last 32 the postamble pilot, both pilots carrying the
-configured pattern.
+timing offset t. Symbols 0 to 31 are the preamble pilot. The Nd data symbols
+follow, with four pilot blocks of eight symbols among them: blocks 1 to 3
+stand in front of the data symbols with index t1 = Nd >> 5, t2 = Nd >> 3 and
+t3 = (3 Nd) >> 3, and block 4 ends the burst. The preamble carries the
+configured 32-symbol pattern, and block j carries its symbols 8 (j - 1) to
+8 j - 1. A full QPSK burst (Nd = 928) thus has pilot blocks at symbols 0, 61,
+156, 396 and 984. The short blocks let the estimator follow the phase across
+the burst without whole-cycle ambiguity (see the symbol path).
 
 .. list-table:: Burst sizes
    :header-rows: 1

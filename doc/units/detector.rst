@@ -462,4 +462,6 @@ The rate is weakly resolved by a 32-symbol pilot with non-coherent segments,
 because a rate error mostly turns whole segments, which the magnitude ignores.
 A pair with nearly the same f + 15.5 r (both in cycles per symbol) as the
 true pair can win, so a noisy burst is often found one rate bin away. The
-residual is left to the channel estimator, which sees both pilot blocks.
+channel estimator follows a residual frequency of up to 1/32 cycle per symbol
+through its pilot blocks, but a residual rate of a whole bin bends the phase
+by far more than a cycle across a full burst, and such a burst is lost.

@@ -3,6 +3,8 @@
 from .fixed import saturate, wrap
 
 PILOT_SYMBOLS = 32
+BLOCK_SYMBOLS = 8
+BLOCKS = 4
 PHASE_BITS = 25
 CORDIC_STEPS = 12
 
@@ -20,7 +22,7 @@ GAIN_NUMERATOR = 13490 << 14
 GAIN_QUOTIENT_BITS = 21
 MINIMUM_MAGNITUDE = 128
 SNR_QUOTIENT_BITS = 9
-SLOPE_QUOTIENT_BITS = 18
+SLOPE_QUOTIENT_BITS = 21
 
 SYMBOL_BITS = 9
 
@@ -28,13 +30,29 @@ SYMBOL_BITS = 9
 def data_symbols(modulation, block_length):
     """Nd: data symbols of a burst."""
     if modulation:
-        return (block_length >> 1) + 3
-    return block_length + 6
+        return ((block_length >> 1) + 3) & 0x3FF
+    return (block_length + 6) & 0x3FF
 
 
-def postamble_start(modulation, block_length):
-    """Burst index of the first postamble symbol, also the distance between the pilot block centres."""
-    return (PILOT_SYMBOLS + data_symbols(modulation, block_length)) & 0x3FF
+def block_thresholds(data_count):
+    """Data indices in front of which pilot blocks 1, 2 and 3 stand."""
+    return [data_count >> 5, data_count >> 3, (3 * data_count) >> 3]
+
+
+def block_starts(data_count):
+    """Burst index of the first symbol of each 8-symbol pilot block; block 4 ends the burst."""
+    first, second, third = block_thresholds(data_count)
+    return [(PILOT_SYMBOLS + first) & 0x3FF,
+            (PILOT_SYMBOLS + BLOCK_SYMBOLS + second) & 0x3FF,
+            (PILOT_SYMBOLS + 2 * BLOCK_SYMBOLS + third) & 0x3FF,
+            (PILOT_SYMBOLS + 3 * BLOCK_SYMBOLS + data_count) & 0x3FF]
+
+
+def burst_position(index, thresholds):
+    """Burst index of data request index (32 + data index)."""
+    data = (index - PILOT_SYMBOLS) & 0x3FF
+    segment = sum(1 for threshold in thresholds if data >= threshold)
+    return (index + BLOCK_SYMBOLS * segment) & 0x3FF, segment
 
 
 def split_sample(word):
@@ -128,8 +146,8 @@ class Estimate:
         self.offset = 0
         self.rate = 0
         self.modulation = 0
-        self.linear = 0
-        self.constant = 0
+        self.thresholds = [0, 0, 0]
+        self.segments = [(0, 0)] * BLOCKS
         self.mantissa = 128
         self.shift = 14
         self.snr = 0
@@ -137,7 +155,46 @@ class Estimate:
         self.noncoherent = 0
         self.magnitudes = []
         self.angles = []
-        self.slope = 0
+        self.residuals = []
+        self.slopes = []
+        self.corrections = []
+
+
+def signed_quotient(value, divisor):
+    """(|value| << 8) / divisor by restoring division, with the sign of value."""
+    numerator = abs(value) << 8
+    bits = divide(numerator >> SLOPE_QUOTIENT_BITS, divisor,
+                  numerator & ((1 << SLOPE_QUOTIENT_BITS) - 1), SLOPE_QUOTIENT_BITS)
+    quotient = 0
+    for bit in bits:
+        quotient = 2 * quotient + bit
+    return -quotient if value < 0 else quotient
+
+
+def correlate(result, samples, cfg_pilot, first, pattern, count, linear, constant):
+    """Sum of count pilot products from burst index first, pattern symbols from pattern on."""
+    acc_real = 0
+    acc_imag = 0
+    for m in range(count):
+        n = (first + m) & 0x3FF
+        word = read_sample(samples, result.offset + n)
+        index = phase_index(n, linear, constant, result.rate, True)
+        real, imag = rotate(word, index, None)
+        real >>= 7
+        imag >>= 7
+        symbol_number = pattern + m
+        sign_real = 1 - 2 * ((cfg_pilot >> (2 * symbol_number)) & 1)
+        sign_imag = 1 - 2 * ((cfg_pilot >> (2 * symbol_number + 1)) & 1)
+        v_real = real * sign_real + imag * sign_imag
+        v_imag = imag * sign_real - real * sign_imag
+        acc_real += v_real
+        acc_imag += v_imag
+        result.noncoherent += abs(v_real) + abs(v_imag)
+    result.correlations.append((acc_real, acc_imag))
+    magnitude, angle = cordic(acc_real, acc_imag)
+    result.magnitudes.append(magnitude)
+    result.angles.append(angle)
+    return angle
 
 
 def estimate(samples, detect_offset, detect_freq, detect_rate, cfg_pilot, cfg_modulation, cfg_block_length):
@@ -150,47 +207,54 @@ def estimate(samples, detect_offset, detect_freq, detect_rate, cfg_pilot, cfg_mo
     result.rate = rate
     result.modulation = cfg_modulation & 1
     linear = ((freq << 9) - rate) & mask
-    post = postamble_start(result.modulation, cfg_block_length & 0x3FF)
+    data_count = data_symbols(result.modulation, cfg_block_length & 0x3FF)
+    result.thresholds = block_thresholds(data_count)
+    starts = block_starts(data_count)
 
-    noncoherent = 0
-    for start in (0, post):
-        acc_real = 0
-        acc_imag = 0
-        for m in range(PILOT_SYMBOLS):
-            n = (start + m) & 0x3FF
-            word = read_sample(samples, result.offset + n)
-            index = phase_index(n, linear, 0, rate, True)
-            real, imag = rotate(word, index, None)
-            real >>= 7
-            imag >>= 7
-            sign_real = 1 - 2 * ((cfg_pilot >> (2 * m)) & 1)
-            sign_imag = 1 - 2 * ((cfg_pilot >> (2 * m + 1)) & 1)
-            v_real = real * sign_real + imag * sign_imag
-            v_imag = imag * sign_real - real * sign_imag
-            acc_real += v_real
-            acc_imag += v_imag
-            noncoherent += abs(v_real) + abs(v_imag)
-        result.correlations.append((acc_real, acc_imag))
-    result.noncoherent = noncoherent
+    # preamble quarters on the detector's hypothesis alone
+    quarters = []
+    for quarter in range(BLOCKS):
+        first = BLOCK_SYMBOLS * quarter
+        quarters.append(correlate(result, samples, cfg_pilot, first, first, BLOCK_SYMBOLS, linear, 0))
+    steps = [wrap(quarters[q] - quarters[q - 1], 16) for q in range(1, BLOCKS)]
 
-    for acc_real, acc_imag in result.correlations:
-        magnitude, angle = cordic(acc_real, acc_imag)
-        result.magnitudes.append(magnitude)
-        result.angles.append(angle)
+    # phase at the preamble centre (n = 15.5) and slope across it, 2^-24 cycle per symbol
+    anchor = (quarters[0] + ((3 * steps[0] + 2 * steps[1] + steps[2]) >> 2)) & 0xFFFF
+    slope = 8 * (steps[0] + 2 * steps[1] + steps[2])
+    result.slopes.append(slope)
+
+    # blocks one by one, each derotated on the line through the anchor
+    previous = 0
+    for block in range(BLOCKS):
+        distance = (starts[block] - 12) & 0x3FF
+        constant = ((anchor << 9) - 31 * slope) & mask
+        angle = correlate(result, samples, cfg_pilot, starts[block], BLOCK_SYMBOLS * block,
+                          BLOCK_SYMBOLS, (linear + 2 * slope) & mask, constant)
+        residual = wrap(angle, 16)
+        result.residuals.append(residual)
+        correction = signed_quotient(residual, (distance - previous) & 0x3FF)
+        result.corrections.append(correction)
+        segment_slope = slope + correction
+        result.segments[block] = ((linear + 2 * segment_slope) & mask,
+                                  ((anchor << 9) - 31 * segment_slope - 2 * previous * correction) & mask)
+        if block < BLOCKS - 1:
+            slope += signed_quotient(residual, distance)
+            result.slopes.append(slope)
+        previous = distance
 
     # SNR: L1 norm of the coherent sums over the sum of the L1 norms
     coherent = sum(abs(a) + abs(b) for a, b in result.correlations)
-    if noncoherent == 0:
+    if result.noncoherent == 0:
         result.snr = 0
     else:
-        bits = divide(coherent, 2 * noncoherent, 0, SNR_QUOTIENT_BITS)
+        bits = divide(coherent, 2 * result.noncoherent, 0, SNR_QUOTIENT_BITS)
         quotient = 0
         for bit in bits:
             quotient = 2 * quotient + bit
         result.snr = min(quotient, 255)
 
     # gain: mantissa and shift of 13490 / H
-    total = max(result.magnitudes[0] + result.magnitudes[1], MINIMUM_MAGNITUDE)
+    total = max(sum(result.magnitudes), MINIMUM_MAGNITUDE)
     bits = divide(GAIN_NUMERATOR >> GAIN_QUOTIENT_BITS, total,
                   GAIN_NUMERATOR & ((1 << GAIN_QUOTIENT_BITS) - 1), GAIN_QUOTIENT_BITS)
     window = 0
@@ -204,28 +268,15 @@ def estimate(samples, detect_offset, detect_freq, detect_rate, cfg_pilot, cfg_mo
                 shift = step - 6
     result.mantissa = window
     result.shift = shift
-
-    # phase slope between the block centres, 2^-24 cycle per symbol
-    delta = wrap(result.angles[1] - result.angles[0], 16)
-    numerator = abs(delta) << 8
-    bits = divide(numerator >> SLOPE_QUOTIENT_BITS, post,
-                  numerator & ((1 << SLOPE_QUOTIENT_BITS) - 1), SLOPE_QUOTIENT_BITS)
-    quotient = 0
-    for bit in bits:
-        quotient = 2 * quotient + bit
-    slope = -quotient if delta < 0 else quotient
-    result.slope = slope
-
-    result.linear = (linear + 2 * slope) & mask
-    result.constant = ((result.angles[0] << 9) - 31 * slope) & mask
     return result
 
 
-def symbol(result, samples, n):
-    """Derotated, gain-normalized symbol n as (real, imag), 9-bit signed, 1.0 = 32."""
-    n &= 0x3FF
+def symbol(result, samples, index):
+    """Derotated, gain-normalized data symbol of request index (32 + data index), 9-bit signed, 1.0 = 32."""
+    n, segment = burst_position(index, result.thresholds)
+    linear, constant = result.segments[segment]
     word = read_sample(samples, result.offset + n)
-    index = phase_index(n, result.linear, result.constant, result.rate, result.modulation == 0)
+    index = phase_index(n, linear, constant, result.rate, result.modulation == 0)
     real, imag = rotate(word, index, result.mantissa)
     shift = result.shift
     real = ((real >> (shift - 1)) + 1) >> 1

@@ -3,6 +3,7 @@
 import math
 
 from . import code
+from .estimator import block_thresholds
 
 # Packet opcodes
 PILOT = 1
@@ -67,14 +68,23 @@ def apsk_point(b0, b1, b2, b3, ring_ratio):
 
 
 def modulate(stream, pilot, modulation, ring_ratio):
-    """Burst symbols 0 .. 63 + Nd: preamble, data, postamble."""
+    """Burst symbols 0 .. 63 + Nd: the preamble, then the data with 8-symbol pilot blocks."""
     if modulation == QPSK:
         count = len(stream) // 2
     else:
         count = len(stream) // 4
+    thresholds = block_thresholds(count)
     symbols = [pilot_point(pilot, m, m) for m in range(32)]
+
+    def pilot_block(block):
+        for m in range(8):
+            symbols.append(pilot_point(pilot, 8 * block + m, len(symbols)))
+
     for d in range(count):
-        n = 32 + d
+        for block, threshold in enumerate(thresholds):
+            if d == threshold:
+                pilot_block(block)
+        n = len(symbols)
         if modulation == QPSK:
             b0, b1 = stream[2 * d], stream[2 * d + 1]
             point = complex(1 - 2 * b0, 1 - 2 * b1)
@@ -83,9 +93,10 @@ def modulate(stream, pilot, modulation, ring_ratio):
         else:
             point = apsk_point(*stream[4 * d:4 * d + 4], ring_ratio)
         symbols.append(point)
-    for m in range(32):
-        n = 32 + count + m
-        symbols.append(pilot_point(pilot, m, n))
+    for block, threshold in enumerate(thresholds):
+        if threshold >= count:
+            pilot_block(block)
+    pilot_block(3)
     return symbols
 
 
