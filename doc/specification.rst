@@ -246,7 +246,7 @@ hypothesis, so a search takes ceil(H / LANES) x 33 x 32 cycles plus at most
 30 of pipeline fill. The block has three lanes, so the grid holds at most 30
 hypotheses (with three lanes a 32-hypothesis grid would take 11 rounds,
 11,616 cycles, against a budget of 34,000 / 3 = 11,333), and a full search
-takes 10 x 1,056 + 23 = 10,583 cycles. Estimation takes 108 cycles. A
+takes 10 x 1,056 + 23 = 10,583 cycles. Estimation takes 328 cycles. A
 half-iteration streams K + 3 trellis steps, which start 19 cycles after the
 half, and the SISO issues its last result 102 cycles after the last step
 (3W + 6, see its section): 1,085 cycles at K = 960, so 2,179 an iteration.
@@ -256,13 +256,13 @@ half, and the SISO issues its last result 102 cycles after the last step
    :widths: 20 40 40
 
    * - Iterations n
-     - 10,583 + 108 + 2,179 n
+     - 10,583 + 328 + 2,179 n
      - Budget 11,333 + 2,300 n
    * - 1
-     - 12,870
+     - 13,090
      - 13,633
    * - 4
-     - 19,407
+     - 19,627
      - 20,533 (and at most 20,000)
 
 A full QPSK slot (K = 922) is about 80 cycles shorter: the workload run

@@ -206,7 +206,7 @@ with random contents in gate-level runs. The plusargs are ``+test=<run>``.
 
 The detection, decoding and drain resets are placed from the loop's cycle
 counts: a search over H hypotheses takes ceil(H/4) x 1,056 + 30 cycles, and
-the estimate at most 120 more.
+the estimate 328 more.
 
 Throughput and power windows
 ----------------------------

@@ -1,12 +1,13 @@
 `default_nettype none
 
 // Channel estimator and symbol derotator of the burst loop.
-// On estimate_start it reads both 32-symbol pilot blocks through the symbol
-// pipeline, correlates them with the pilot pattern, turns each block sum into
-// phase and magnitude with a CORDIC and derives phase slope, gain and SNR
-// estimate with two serial dividers. estimate_done follows 108 cycles after
-// the start. Afterwards each requested symbol leaves derotated and
-// gain-normalized on the symbol port 11 cycles later, in any request order.
+// On estimate_start the preamble quarters and then the four short pilot
+// blocks go through the unit's own symbol pipeline, one block at a time. A
+// CORDIC turns each group sum into angle and magnitude, and one serial
+// divider unwraps the phase block by block into a phase line per data
+// segment, so estimate_done follows 328 cycles after the start. Afterwards
+// every data request is mapped to its burst symbol and segment and leaves
+// derotated and gain-normalized 11 cycles later, in any request order.
 module channel_estimator (
     input  wire        clk,
     input  wire        rst_n,
@@ -33,39 +34,41 @@ module channel_estimator (
     output reg  [8:0]  symbol_imag
 );
 
-  // estimation schedule, cycles after estimate_start
-  localparam [6:0] PRE_FIRST = 7'd8;
-  localparam [6:0] POST_FIRST = 7'd40;
-  localparam [6:0] POST_LAST = 7'd71;
-  localparam [6:0] PRE_SAVE = 7'd53;
-  localparam [6:0] POST_DONE = 7'd72;
-  localparam [6:0] SNR_LOAD = 7'd73;
-  localparam [6:0] SNR_LAST = 7'd82;
-  localparam [6:0] SNR_SAVE = 7'd83;
-  localparam [6:0] GAIN_LOAD = 7'd85;
-  localparam [6:0] SLOPE_LAST = 7'd103;
-  localparam [6:0] GAIN_LAST = 7'd106;
-  localparam [6:0] FINISH = 7'd107;
-  localparam [6:0] DONE = 7'd108;
+  // estimation stages and their phases
+  localparam [1:0] IDLE = 2'd0;
+  localparam [1:0] PREAMBLE = 2'd1;
+  localparam [1:0] BLOCKS = 2'd2;
+  localparam [1:0] FINISH = 2'd3;
+  localparam [6:0] PREAMBLE_LAST = 7'd99;
+  localparam [6:0] ANCHOR_READY = 7'd78;
+  localparam [6:0] BLOCK_LAST = 7'd50;
+  localparam [6:0] GROUP_LOAD = 7'd16;
+  localparam [6:0] GROUP_ANGLE = 7'd29;
+  localparam [6:0] SEGMENT_READY = 7'd22;
+  localparam [6:0] SNR_LOAD = 7'd17;
+  localparam [6:0] SNR_SAVE = 7'd27;
+  localparam [6:0] FINISH_LAST = 7'd22;
 
-  reg  [6:0]  count;
-  wire        estimating = (count != 7'd0);
+  reg  [1:0]  stage;
+  reg  [6:0]  phase;
+  reg  [1:0]  block;
+
+  wire estimating = (stage != IDLE);
+  wire preamble = (stage == PREAMBLE);
+  wire blocks = (stage == BLOCKS);
+  wire finish = (stage == FINISH);
 
   reg  [2:0]  pad_valid;
-  reg  [9:0]  pad_number_0;
-  reg  [9:0]  pad_number_1;
-  reg  [9:0]  pad_number_2;
   reg         request_valid;
-  reg  [9:0]  request_number;
-  reg  [9:0]  number_1;
-  reg  [9:0]  number_2;
   reg         valid_2;
   reg         valid_3;
   reg         valid_4;
   reg         valid_5;
   reg         valid_6;
+  reg         term_valid;
+  reg         term_first;
 
-  wire unit_enable = estimate_start | estimating | symbol_request | (|pad_valid) | request_valid
+  wire unit_enable = estimate_start | estimating | estimate_done | symbol_request | (|pad_valid) | request_valid
                    | estimator_read | valid_2 | valid_3 | valid_4 | valid_5 | valid_6
                    | apriori_request | symbol_valid;
 
@@ -78,37 +81,148 @@ module channel_estimator (
       .gated_clk(gated_clk)
   );
 
-  // parameters of the burst
-  reg         [5:0]  offset;
-  reg  signed [15:0] rate;
-  reg         [9:0]  distance;
-  reg         [24:0] linear;
-  reg         [24:0] constant;
-  reg         [3:0]  shift;
-  reg         [8:0]  quotient;
+  // schedule
+  wire last_phase = preamble ? (phase == PREAMBLE_LAST) : finish ? (phase == FINISH_LAST) : (phase == BLOCK_LAST);
 
-  wire [9:0] postamble = cfg_modulation ? {1'b0, cfg_block_length[9:1]} + 10'd35 : cfg_block_length + 10'd38;
-  wire [24:0] rate_wide = {{9{detect_rate[15]}}, detect_rate};
-
-  // schedule counter
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 7'd0;
+      stage <= IDLE;
+      phase <= 7'd0;
       estimate_done <= 1'b0;
     end else begin
-      estimate_done <= (count == FINISH);
+      estimate_done <= finish & (phase == FINISH_LAST);
       if (estimate_start) begin
-        count <= 7'd1;
-      end else if (count == DONE) begin
-        count <= 7'd0;
+        stage <= PREAMBLE;
+        phase <= 7'd0;
       end else if (estimating) begin
-        count <= count + 7'd1;
+        if (last_phase) begin
+          phase <= 7'd0;
+          if (preamble) begin
+            stage <= BLOCKS;
+          end else if (finish) begin
+            stage <= IDLE;
+          end else if (block == 2'd3) begin
+            stage <= FINISH;
+          end
+        end else begin
+          phase <= phase + 7'd1;
+        end
       end
     end
   end
 
-  // request delay up to the fixed latency, pilot requests join at its last stage
-  wire pilot_request = estimate_start | ((count != 7'd0) & (count < 7'd64));
+  // The block number advances in the last phase before a block, so in the
+  // preamble it is 3 and in the finish stage 0. Slot block - 1 is then the
+  // source of every phase line update.
+  always @(posedge gated_clk) begin
+    if (estimate_start) begin
+      block <= 2'd3;
+    end else if (last_phase & (preamble | blocks)) begin
+      block <= block + 2'd1;
+    end
+  end
+
+  // preamble quarters: requests in phases 0 to 7 of every 16, CORDIC loads at 16 to 64
+  wire quarter_window = (phase[6:4] != 3'd0) & (~phase[6] | (phase[5:4] == 2'd0));
+  wire quarter_load = preamble & quarter_window & (phase[3:0] == 4'd0);
+  wire quarter_angle = preamble & quarter_window & (phase[3:0] == 4'd13);
+  wire quarter_first = (phase[6:4] == 3'd1);
+  wire quarter_second = (phase[6:4] == 3'd2);
+  wire quarter_third = (phase[6:4] == 3'd3);
+  wire quarter_last = (phase[6:4] == 3'd4);
+  wire anchor_ready = preamble & (phase == ANCHOR_READY);
+
+  // blocks
+  wire block_begin = blocks & (phase == 7'd0);
+  // a block before the current one still waits for its segment line
+  wire segment_due = (blocks & (block != 2'd0)) | finish;
+  wire segment_load = segment_due & (phase == 7'd0);
+  wire segment_ready = segment_due & (phase == SEGMENT_READY);
+  wire residual_load = blocks & (phase == GROUP_ANGLE) & (block != 2'd3);
+  wire last_block = blocks & (block == 2'd3);
+
+  wire pilot_issue = (preamble & ~phase[6] & ~phase[3]) | (blocks & (phase[6:3] == 4'd0));
+  wire group_load = quarter_load | (blocks & (phase == GROUP_LOAD));
+  wire group_angle = quarter_angle | (blocks & (phase == GROUP_ANGLE));
+
+  // Every phase line update reads slot block - 1 through the derotation
+  // multiplexers. In the cycle before, no pilot is in their stages, and
+  // segments 2 and 3 are set to that slot.
+  wire       update_next = (last_phase & (preamble | blocks)) | (segment_due & (phase == SEGMENT_READY - 7'd1));
+  wire [1:0] update_source = last_phase ? block : block - 2'd1;
+
+  // burst parameters and segment thresholds (t + 32)
+  reg         [5:0]  offset;
+  reg  signed [15:0] rate;
+  reg         [9:0]  data_count;
+  reg         [7:0]  second_threshold;
+  reg         [8:0]  third_threshold;
+
+  wire [9:0]  data_symbols = cfg_modulation ? {1'b0, cfg_block_length[9:1]} + 10'd3 : cfg_block_length + 10'd6;
+  wire [9:0]  first_threshold = {4'd0, 1'b1, data_count[9:5]};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [11:0] triple_count = {2'd0, data_count} + {1'd0, data_count, 1'd0};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [24:0] rate_wide = {{9{detect_rate[15]}}, detect_rate};
+
+  always @(posedge gated_clk) begin
+    if (estimate_start) begin
+      offset <= detect_offset;
+      rate <= detect_rate;
+      data_count <= data_symbols;
+    end
+    if (preamble & (phase == 7'd0)) begin
+      second_threshold <= {1'b0, data_count[9:3]} + 8'd32;
+      third_threshold <= triple_count[11:3] + 9'd32;
+    end
+  end
+
+  // data requests: thresholds reached, then burst position, then delay
+  reg  [9:0]  index_held;
+  reg  [2:0]  index_reach;
+  reg  [9:0]  position;
+  reg  [1:0]  position_segment;
+  reg  [9:0]  position_delayed;
+  reg  [1:0]  segment_delayed;
+
+  // An index below 32 wraps to a data index of 992 or more, past every
+  // threshold. The thresholds are ordered, so the reach bits are a
+  // thermometer code of the segment.
+  wire       index_low = (symbol_index[9:5] == 5'd0);
+  wire [2:0] reach = {index_low | (symbol_index >= {1'b0, third_threshold}),
+                      index_low | (symbol_index >= {2'd0, second_threshold}),
+                      index_low | (symbol_index >= first_threshold)};
+  wire [1:0] reach_segment = {index_reach[1], index_reach[0] ^ index_reach[1] ^ index_reach[2]};
+
+  always @(posedge gated_clk) begin
+    index_held <= symbol_index;
+    index_reach <= reach;
+    position <= index_held + {5'd0, reach_segment, 3'd0};
+    position_segment <= reach_segment;
+    position_delayed <= position;
+    segment_delayed <= position_segment;
+  end
+
+  // request register, shared by data and pilot requests
+  reg  [9:0]  request_number;
+  reg  [1:0]  request_segment;
+  reg  [9:0]  number_1;
+  reg  [9:0]  number_2;
+  reg  [1:0]  segment_1;
+  reg  [1:0]  segment_2;
+  reg  [1:0]  segment_3;
+  reg  [9:0]  block_base;
+
+  always @(*) begin
+    case (block)
+      2'd0: block_base = first_threshold;
+      2'd1: block_base = {2'd0, second_threshold};
+      2'd2: block_base = {1'd0, third_threshold};
+      default: block_base = data_count + 10'd32;
+    endcase
+  end
+
+  wire [9:0] block_start = block_base + {5'd0, block, 3'd0};
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,35 +234,53 @@ module channel_estimator (
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
       valid_6 <= 1'b0;
+      term_valid <= 1'b0;
+      term_first <= 1'b0;
     end else begin
       pad_valid <= {pad_valid[1:0], symbol_request};
-      request_valid <= pilot_request | pad_valid[2];
+      request_valid <= pilot_issue | pad_valid[2];
       estimator_read <= request_valid;
       valid_2 <= estimator_read;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
       valid_5 <= valid_4;
       valid_6 <= valid_5;
+      term_valid <= valid_6 & estimating;
+      term_first <= valid_6 & ~term_valid;
     end
   end
 
   always @(posedge gated_clk) begin
-    pad_number_0 <= symbol_index;
-    pad_number_1 <= pad_number_0;
-    pad_number_2 <= pad_number_1;
+    // pilot numbers count up from the block start, data numbers come mapped
     if (estimate_start) begin
       request_number <= 10'd0;
-    end else if (count == 7'd32) begin
-      request_number <= distance;
-    end else if (pilot_request) begin
-      request_number <= request_number + 10'd1;
+    end else if (block_begin) begin
+      request_number <= block_start;
+    end else if (estimating) begin
+      request_number <= request_number + {9'd0, request_valid};
     end else begin
-      request_number <= pad_number_2;
+      request_number <= position_delayed;
     end
+    request_segment <= estimating ? block : segment_delayed;
     estimator_address <= {4'd0, offset} + request_number;
     number_1 <= request_number;
     number_2 <= number_1;
+    segment_1 <= request_segment;
+    if (update_next) begin
+      segment_2 <= update_source;
+      segment_3 <= update_source;
+    end else begin
+      segment_2 <= segment_1;
+      segment_3 <= segment_2;
+    end
   end
+
+  // phase lines of the four segments, also the pilot lines during estimation
+  reg  [24:0] slot_linear [0:3];
+  reg  [24:0] slot_constant [0:3];
+
+  wire [24:0] linear = slot_linear[segment_2];
+  wire [24:0] constant = slot_constant[segment_3];
 
   // phase of the symbol
   wire [7:0] phase_index;
@@ -165,7 +297,7 @@ module channel_estimator (
       .phase_index(phase_index)
   );
 
-  // a priori read tag for the demapper
+  // a priori read tag for the demapper, data index n - 32 - 8 x segment
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       apriori_request <= 1'b0;
@@ -175,7 +307,7 @@ module channel_estimator (
   end
 
   always @(posedge gated_clk) begin
-    apriori_address <= delayed_number - 10'd32;
+    apriori_address <= delayed_number - {4'd0, 1'b1, segment_3, 3'd0};
   end
 
   // derotation weights
@@ -191,6 +323,10 @@ module channel_estimator (
       .cosine_negative(cosine_negative),
       .sine_negative(sine_negative)
   );
+
+  // the mantissa comes from the gain division
+  reg  [8:0]  quotient;
+  reg  [3:0]  shift;
 
   // the product keeps its top seven bits only
   /* verilator lint_off UNUSEDSIGNAL */
@@ -257,12 +393,12 @@ module channel_estimator (
     end
   end
 
-  // pilot correlation terms
+  // pilot correlation terms; pilot terms arrive in pattern order, the
+  // preamble's 32 and then the blocks' 8 each
   wire signed [12:0] reduced_real = product_real[19:7];
   wire signed [12:0] reduced_imag = product_imag[19:7];
-  wire        [4:0]  pilot_position = count[4:0] + 5'd25;
-  wire        [1:0]  pilot_symbol = cfg_pilot[{pilot_position, 1'b0} +: 2];
 
+  reg        [4:0]  pattern;
   reg signed [13:0] pilot_sum;
   reg signed [13:0] pilot_difference;
   reg        [1:0]  pilot_bits;
@@ -270,102 +406,254 @@ module channel_estimator (
   always @(posedge gated_clk) begin
     pilot_sum <= {reduced_real[12], reduced_real} + {reduced_imag[12], reduced_imag};
     pilot_difference <= {reduced_real[12], reduced_real} - {reduced_imag[12], reduced_imag};
-    pilot_bits <= pilot_symbol;
+    pilot_bits <= cfg_pilot[{pattern, 1'b0} +: 2];
+    if (estimate_start) begin
+      pattern <= 5'd0;
+    end else if (valid_6 & estimating) begin
+      pattern <= pattern + 5'd1;
+    end
   end
 
-  // block sums, the pilot signs pick and negate sum or difference
+  // group sums; the pilot signs pick and negate sum or difference
   wire               pattern_equal = (pilot_bits[0] == pilot_bits[1]);
-  wire signed [18:0] sum_wide = {{5{pilot_sum[13]}}, pilot_sum};
-  wire signed [18:0] difference_wide = {{5{pilot_difference[13]}}, pilot_difference};
-  wire signed [18:0] term_real = pattern_equal ? sum_wide : difference_wide;
-  wire signed [18:0] term_imag = pattern_equal ? difference_wide : sum_wide;
-  wire        [13:0] sum_magnitude = pilot_sum[13] ? -pilot_sum : pilot_sum;
-  wire        [13:0] difference_magnitude = pilot_difference[13] ? -pilot_difference : pilot_difference;
+  wire        [16:0] sum_wide = {{3{pilot_sum[13]}}, pilot_sum};
+  wire        [16:0] difference_wide = {{3{pilot_difference[13]}}, pilot_difference};
+  wire        [16:0] term_real = pattern_equal ? sum_wide : difference_wide;
+  wire        [16:0] term_imag = pattern_equal ? difference_wide : sum_wide;
+  wire               negate_real = pilot_bits[0];
+  wire               negate_imag = ~pilot_bits[1];
+  wire               sum_sign = pilot_sum[13];
+  wire               difference_sign = pilot_difference[13];
 
-  reg signed [18:0] block_real;
-  reg signed [18:0] block_imag;
+  reg signed [16:0] block_real;
+  reg signed [16:0] block_imag;
   reg        [18:0] noncoherent;
   reg        [18:0] coherent;
 
-  wire               accumulating = (count >= PRE_FIRST) & (count <= POST_LAST);
-  wire               block_start = (count == PRE_FIRST) | (count == POST_FIRST);
-  wire signed [18:0] block_real_base = block_start ? 19'sd0 : block_real;
-  wire signed [18:0] block_imag_base = block_start ? 19'sd0 : block_imag;
-  wire        [18:0] noncoherent_base = (count == PRE_FIRST) ? 19'd0 : noncoherent;
-  wire        [18:0] block_real_magnitude = block_real[18] ? -block_real : block_real;
-  wire        [18:0] block_imag_magnitude = block_imag[18] ? -block_imag : block_imag;
-  wire        [18:0] coherent_base = (count == POST_FIRST) ? 19'd0 : coherent;
+  wire [16:0] block_real_base = term_first ? 17'd0 : block_real;
+  wire [16:0] block_imag_base = term_first ? 17'd0 : block_imag;
+  wire        block_real_sign = block_real[16];
+  wire        block_imag_sign = block_imag[16];
 
   always @(posedge gated_clk) begin
-    if (accumulating) begin
-      block_real <= pilot_bits[0] ? block_real_base - term_real : block_real_base + term_real;
-      block_imag <= pilot_bits[1] ? block_imag_base + term_imag : block_imag_base - term_imag;
-      noncoherent <= noncoherent_base + {5'd0, sum_magnitude} + {5'd0, difference_magnitude};
+    if (term_valid) begin
+      block_real <= block_real_base + (term_real ^ {17{negate_real}}) + {16'd0, negate_real};
+      block_imag <= block_imag_base + (term_imag ^ {17{negate_imag}}) + {16'd0, negate_imag};
     end
-    if ((count == POST_FIRST) | (count == POST_DONE)) begin
-      coherent <= coherent_base + block_real_magnitude + block_imag_magnitude;
+    if (estimate_start) begin
+      noncoherent <= 19'd0;
+    end else if (term_valid) begin
+      noncoherent <= noncoherent + {5'd0, pilot_sum ^ {14{sum_sign}}} + {18'd0, sum_sign}
+                   + {5'd0, pilot_difference ^ {14{difference_sign}}} + {18'd0, difference_sign};
+    end
+    if (estimate_start) begin
+      coherent <= 19'd0;
+    end else if (group_load) begin
+      coherent <= coherent + {2'd0, block_real ^ {17{block_real_sign}}} + {18'd0, block_real_sign}
+                + {2'd0, block_imag ^ {17{block_imag_sign}}} + {18'd0, block_imag_sign};
     end
   end
 
-  // phase and magnitude of each block
-  wire [19:0] magnitude;
+  // angle and magnitude of each group; a preamble quarter starts from
+  // minus the previous quarter's angle and so gives the step between them
+  reg  [15:0] angle_offset;
+  wire [17:0] magnitude;
   wire [15:0] angle;
 
   cordic_vectoring u_cordic_vectoring (
       .clk(gated_clk),
       .rst_n(rst_n),
-      .load((count == POST_FIRST) | (count == POST_DONE)),
+      .load(group_load),
       .x_in(block_real),
       .y_in(block_imag),
+      .angle_in(angle_offset),
       .magnitude(magnitude),
       .angle(angle)
   );
 
-  // the pre block's magnitude becomes the gain divisor once both are known
-  reg  [15:0] angle_pre;
-  reg  [19:0] magnitude_pre;
-
-  wire [19:0] magnitude_sum = magnitude_pre + magnitude;
+  // The eight group magnitudes stay below 2^17 each (see the CORDIC).
+  reg  [19:0] magnitude_sum;
 
   always @(posedge gated_clk) begin
-    if (count == PRE_SAVE) begin
-      angle_pre <= angle;
-      magnitude_pre <= magnitude;
-    end else if (count == GAIN_LOAD) begin
-      magnitude_pre <= (magnitude_sum < 20'd128) ? 20'd128 : magnitude_sum;
+    if (estimate_start) begin
+      magnitude_sum <= 20'd0;
+    end else if (group_angle) begin
+      magnitude_sum <= magnitude_sum + {2'd0, magnitude};
+    end
+  end
+
+  // preamble anchor 4 A = 4 a0 + 3 d1 + 2 d2 + d3 and slope G_0 / 8 = d1 + 2 d2 + d3
+  reg         [17:0] anchor;
+  reg  signed [18:0] preamble_slope;
+
+  wire [17:0] angle_wide = {{2{angle[15]}}, angle};
+  wire [17:0] anchor_single = (quarter_second | quarter_last) ? angle_wide : 18'd0;
+  wire [17:0] anchor_double = (quarter_second | quarter_third) ? {angle_wide[16:0], 1'b0} : 18'd0;
+  wire [18:0] slope_increment = {{3{angle[15]}}, angle};
+
+  // The third quarter's step counts twice in the slope, so it is added again
+  // one cycle later, while the CORDIC still holds it. The operand then comes
+  // straight from a register and the decode stays off the carry chain.
+  wire slope_again = preamble & (phase == 7'd62);
+
+  always @(posedge gated_clk) begin
+    if (estimate_start) begin
+      angle_offset <= 16'd0;
+      preamble_slope <= 19'sd0;
+    end else if (quarter_angle) begin
+      angle_offset <= quarter_last ? 16'd0 : angle_offset - angle;
+      if (quarter_first) begin
+        anchor <= {angle, 2'd0};
+      end else begin
+        anchor <= anchor + anchor_single + anchor_double;
+        preamble_slope <= preamble_slope + slope_increment;
+      end
+    end else if (slope_again) begin
+      preamble_slope <= preamble_slope + slope_increment;
+    end
+  end
+
+  // first symbol of the current and the previous pilot group; the preamble
+  // counts as a group at 12, whose centre is the origin of the distances T
+  reg  [9:0]  block_first;
+  reg  [9:0]  previous_first;
+
+  always @(posedge gated_clk) begin
+    if (estimate_start) begin
+      block_first <= 10'd12;
+    end else if (block_begin) begin
+      previous_first <= block_first;
+      block_first <= block_start;
+    end
+  end
+
+  // Slope divider: |e| x 2^8 over T or L in 21 restoring steps, while the
+  // weighted quotient collects multiplier x quotient (mod 2^25) bit by bit.
+  // For the preamble it only multiplies |G_0| by 31, bits rotating through.
+  reg  [9:0]  slope_remainder;
+  reg  [20:0] slope_quotient;
+  reg         slope_negative;
+  reg  [9:0]  slope_divisor;
+  reg  [11:0] slope_multiplier;
+  reg  [24:0] weighted_quotient;
+  reg         slope_pass;
+  reg  [4:0]  slope_steps;
+
+  wire        divide_load = residual_load | segment_load;
+  wire [15:0] residual_magnitude = angle[15] ? -angle : angle;
+  wire [17:0] preamble_negated = -preamble_slope[17:0];
+  wire [17:0] preamble_magnitude = preamble_slope[18] ? preamble_negated[17:0] : preamble_slope[17:0];
+  wire [9:0]  divisor_offset = segment_load ? previous_first : 10'd12;
+
+  wire [10:0] slope_trial = {slope_remainder, slope_quotient[20]};
+  wire [10:0] slope_difference = slope_trial - {1'b0, slope_divisor};
+  wire        slope_fits = ~slope_difference[10];
+  wire        quotient_bit = slope_pass ? slope_quotient[20] : slope_fits;
+  wire [24:0] weighted_doubled = {weighted_quotient[23:0], 1'b0};
+  wire [24:0] weighted_sum = weighted_doubled + {13'd0, slope_multiplier};
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_steps <= 5'd0;
+    end else if (anchor_ready | divide_load) begin
+      slope_steps <= 5'd21;
+    end else if (slope_steps != 5'd0) begin
+      slope_steps <= slope_steps - 5'd1;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (anchor_ready) begin
+      slope_quotient <= {preamble_magnitude, 3'd0};
+      slope_negative <= preamble_slope[18];
+      slope_multiplier <= 12'd31;
+      slope_pass <= 1'b1;
+      weighted_quotient <= 25'd0;
+    end else if (divide_load) begin
+      slope_remainder <= {7'd0, residual_magnitude[15:13]};
+      slope_quotient <= {residual_magnitude[12:0], 8'd0};
+      slope_negative <= angle[15];
+      slope_divisor <= block_first - divisor_offset;
+      slope_multiplier <= segment_load ? {1'b0, previous_first, 1'b0} + 12'd7 : 12'd31;
+      slope_pass <= 1'b0;
+      weighted_quotient <= 25'd0;
+    end else if (slope_steps != 5'd0) begin
+      slope_remainder <= slope_fits ? slope_difference[9:0] : slope_trial[9:0];
+      slope_quotient <= {slope_quotient[19:0], quotient_bit};
+      weighted_quotient <= quotient_bit ? weighted_sum : weighted_doubled;
+    end
+  end
+
+  // Phase line updates from slot block - 1: at a block's start into its own
+  // slot with the new G (F + 2 G, 2^9 A - 31 G), and 22 phases later back
+  // into slot block - 1 with the segment's correction D.
+  wire [1:0]  destination_block = block_begin ? block : block - 2'd1;
+  wire [24:0] doubled_quotient = {3'd0, slope_quotient, 1'b0};
+  wire [24:0] linear_sum = linear + (doubled_quotient ^ {25{slope_negative}}) + {24'd0, slope_negative};
+  wire [24:0] constant_sum = constant + (weighted_quotient ^ {25{~slope_negative}}) + {24'd0, ~slope_negative};
+
+  always @(posedge gated_clk) begin
+    if (estimate_start) begin
+      slot_linear[3] <= {detect_freq, 9'd0} - rate_wide;
+      slot_constant[3] <= 25'd0;
+    end else if (anchor_ready) begin
+      slot_constant[3] <= {anchor[17:2], 9'd0};
+    end else if (block_begin | segment_ready) begin
+      slot_linear[destination_block] <= linear_sum;
+      slot_constant[destination_block] <= constant_sum;
     end
   end
 
   // divider for the SNR ratio, then for the gain mantissa and shift.
   // The mantissa stays in the quotient register until the next estimation.
-  reg  [19:0] remainder;
+  reg  [19:0] ratio_remainder;
   reg         frozen;
+  reg         ratio_gain;
+  reg  [4:0]  ratio_steps;
 
-  wire [19:0] divisor = (count > GAIN_LOAD) ? magnitude_pre : {noncoherent, 1'b0};
-  wire        gain_bit = (count == 7'd87) | (count == 7'd88) | (count == 7'd91);
-  wire [20:0] trial = {remainder, gain_bit};
+  wire        snr_load = last_block & (phase == SNR_LOAD);
+  wire        snr_save = last_block & (phase == SNR_SAVE);
+  wire        gain_load = last_block & (phase == GROUP_ANGLE);
+  wire [19:0] gain_divisor = (magnitude_sum[19:7] == 13'd0) ? 20'd128 : magnitude_sum;
+  wire [19:0] divisor = ratio_gain ? gain_divisor : {noncoherent, 1'b0};
+  // 13490 x 2^14 is 105 x 2^21 plus bits 19, 18 and 15, shifted in at
+  // steps 1, 2 and 5. The shift register holds s - 1 for the rounding stage,
+  // so a freeze at step t = 21 - steps gives 14 - steps.
+  wire        gain_bit = ratio_gain & ((ratio_steps == 5'd20) | (ratio_steps == 5'd19) | (ratio_steps == 5'd16));
+  wire [20:0] trial = {ratio_remainder, gain_bit};
   wire [20:0] trial_difference = trial - {1'b0, divisor};
   wire        fits = ~trial_difference[20];
   wire [19:0] trial_remainder = fits ? trial_difference[19:0] : trial[19:0];
-  wire        snr_step = (count > SNR_LOAD) & (count <= SNR_LAST);
-  wire        gain_step = (count > GAIN_LOAD) & (count <= GAIN_LAST);
-  wire [3:0]  freeze_shift = count[3:0] - 4'd13;
+  wire [3:0]  freeze_shift = 4'd14 - ratio_steps[3:0];
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio_steps <= 5'd0;
+    end else if (snr_load) begin
+      ratio_steps <= 5'd9;
+    end else if (gain_load) begin
+      ratio_steps <= 5'd21;
+    end else if (ratio_steps != 5'd0) begin
+      ratio_steps <= ratio_steps - 5'd1;
+    end
+  end
 
   always @(posedge gated_clk) begin
-    if (count == SNR_LOAD) begin
-      remainder <= {1'b0, coherent};
+    if (snr_load) begin
+      ratio_remainder <= {1'b0, coherent};
       quotient <= 9'd0;
-    end else if (count == GAIN_LOAD) begin
-      remainder <= 20'd105;
+      ratio_gain <= 1'b0;
+    end else if (gain_load) begin
+      ratio_remainder <= 20'd105;
       quotient <= 9'd0;
       frozen <= 1'b0;
       shift <= 4'd13;
-    end else if (snr_step) begin
-      remainder <= trial_remainder;
-      quotient <= {quotient[7:0], fits};
-    end else if (gain_step) begin
-      remainder <= trial_remainder;
-      if (!frozen) begin
+      ratio_gain <= 1'b1;
+    end else if (ratio_steps != 5'd0) begin
+      ratio_remainder <= trial_remainder;
+      if (!ratio_gain) begin
+        quotient <= {quotient[7:0], fits};
+      end else if (!frozen) begin
         quotient <= {quotient[7:0], fits};
         if (quotient[6]) begin
           frozen <= 1'b1;
@@ -378,7 +666,7 @@ module channel_estimator (
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       snr_estimate <= 8'd0;
-    end else if (count == SNR_SAVE) begin
+    end else if (snr_save) begin
       if (noncoherent == 19'd0) begin
         snr_estimate <= 8'd0;
       end else if (quotient[8]) begin
@@ -386,45 +674,6 @@ module channel_estimator (
       end else begin
         snr_estimate <= quotient[7:0];
       end
-    end
-  end
-
-  // divider for the phase slope between the block centres
-  reg  [9:0]  slope_remainder;
-  reg  [17:0] slope_quotient;
-  reg         slope_negative;
-
-  wire [15:0] angle_difference = angle - angle_pre;
-  wire [15:0] angle_magnitude = angle_difference[15] ? -angle_difference : angle_difference;
-  wire [10:0] slope_trial = {slope_remainder, slope_quotient[17]};
-  wire [10:0] slope_difference = slope_trial - {1'b0, distance};
-  wire        slope_fits = ~slope_difference[10];
-  wire        slope_step = (count > GAIN_LOAD) & (count <= SLOPE_LAST);
-
-  always @(posedge gated_clk) begin
-    if (count == GAIN_LOAD) begin
-      slope_remainder <= {4'd0, angle_magnitude[15:10]};
-      slope_quotient <= {angle_magnitude[9:0], 8'd0};
-      slope_negative <= angle_difference[15];
-    end else if (slope_step) begin
-      slope_remainder <= slope_fits ? slope_difference[9:0] : slope_trial[9:0];
-      slope_quotient <= {slope_quotient[16:0], slope_fits};
-    end
-  end
-
-  // burst parameters, pilot values at the start and decoding values at the end
-  wire [24:0] slope = slope_negative ? -{7'd0, slope_quotient} : {7'd0, slope_quotient};
-
-  always @(posedge gated_clk) begin
-    if (estimate_start) begin
-      offset <= detect_offset;
-      rate <= detect_rate;
-      distance <= postamble;
-      linear <= {detect_freq, 9'd0} - rate_wide;
-      constant <= 25'd0;
-    end else if (count == FINISH) begin
-      linear <= linear + {slope[23:0], 1'b0};
-      constant <= {angle_pre, 9'd0} - {slope[19:0], 5'd0} + slope;
     end
   end
 

@@ -1,34 +1,38 @@
 `default_nettype none
 
 // Vectoring CORDIC, one micro-rotation a cycle: twelve cycles after load it
-// holds the angle of (x_in, y_in) in 2^-16 cycle and its magnitude times
-// the CORDIC gain (about 1.6468). A negative x is first turned by half a cycle.
+// holds the angle of (x_in, y_in) plus angle_in in 2^-16 cycle, and the
+// magnitude times the CORDIC gain (about 1.6468). A negative x is first
+// turned by half a cycle.
 module cordic_vectoring (
     input  wire               clk,
     input  wire               rst_n,
     input  wire               load,
-    input  wire signed [18:0] x_in,
-    input  wire signed [18:0] y_in,
-    output wire        [19:0] magnitude,
+    input  wire signed [16:0] x_in,
+    input  wire signed [16:0] y_in,
+    input  wire        [15:0] angle_in,
+    output wire        [17:0] magnitude,
     output wire        [15:0] angle
 );
 
-  reg signed [19:0] x;
-  reg signed [19:0] y;
+  // Group sums stay within +-46,080 per component, so the magnitude with
+  // the CORDIC gain stays below 107,400 and fits 18 signed bits.
+  reg signed [17:0] x;
+  reg signed [17:0] y;
   reg        [15:0] z;
   reg        [3:0]  step;
   reg               running;
 
   // half-cycle turn for the left half plane
-  wire               flip = x_in[18];
-  wire signed [19:0] x_wide = {x_in[18], x_in};
-  wire signed [19:0] y_wide = {y_in[18], y_in};
-  wire signed [19:0] x_start = flip ? -x_wide : x_wide;
-  wire signed [19:0] y_start = flip ? -y_wide : y_wide;
+  wire               flip = x_in[16];
+  wire signed [17:0] x_wide = {x_in[16], x_in};
+  wire signed [17:0] y_wide = {y_in[16], y_in};
+  wire signed [17:0] x_start = flip ? -x_wide : x_wide;
+  wire signed [17:0] y_start = flip ? -y_wide : y_wide;
 
-  wire signed [19:0] x_shifted = x >>> step;
-  wire signed [19:0] y_shifted = y >>> step;
-  wire               clockwise = ~y[19];
+  wire signed [17:0] x_shifted = x >>> step;
+  wire signed [17:0] y_shifted = y >>> step;
+  wire               clockwise = ~y[17];
 
   // atan(2^-step) in 2^-16 cycle
   reg [13:0] arctangent;
@@ -54,7 +58,7 @@ module cordic_vectoring (
     if (load) begin
       x <= x_start;
       y <= y_start;
-      z <= {flip, 15'd0};
+      z <= {angle_in[15] ^ flip, angle_in[14:0]};
     end else if (running) begin
       if (clockwise) begin
         x <= x + y_shifted;
@@ -84,6 +88,7 @@ module cordic_vectoring (
     end
   end
 
+  // x never falls below its start, which is not negative
   assign magnitude = x;
   assign angle = z;
 

@@ -3,9 +3,10 @@ Symbol path
 
 The symbol path turns captured samples into channel LLRs for the decoder. It
 has two units. ``channel_estimator`` estimates phase, gain and SNR of a burst
-from its two pilot blocks and afterwards serves symbol requests: each request
-names a burst symbol n, and the unit reads the sample, derotates it, scales it
-to a fixed amplitude and hands it to ``soft_demapper``. The demapper computes
+from its pilots and afterwards serves symbol requests: each request names a
+data symbol, and the unit finds its burst symbol n, reads the sample,
+derotates it, scales it to a fixed amplitude and hands it to
+``soft_demapper``. The demapper computes
 max-log extrinsic LLRs for pi/4-QPSK and 16-APSK, using a priori values from
 the feedback bank for 16-APSK. A request in cycle c gives its LLRs in cycle
 c + 16, for any order of requests.
@@ -32,7 +33,7 @@ Ports
    * - ``estimate_done``
      - out
      - 1
-     - pulse, exactly 108 cycles after ``estimate_start``
+     - pulse, exactly 328 cycles after ``estimate_start``
    * - ``detect_offset``, ``detect_freq``, ``detect_rate``
      - in
      - 6, 16, 16
@@ -56,11 +57,11 @@ Ports
    * - ``symbol_request``, ``symbol_index``
      - in
      - 1, 10
-     - request of burst symbol n
+     - request of data symbol d, as index 32 + d
    * - ``apriori_request``, ``apriori_address``
      - out
      - 1, 10
-     - to the demapper: a data symbol ``n - 32`` is on its way, four cycles after the request register
+     - to the demapper: data symbol d (the request index less 32) is on its way, four cycles after the request register
    * - ``symbol_valid``, ``symbol_real``, ``symbol_imag``
      - out
      - 1, 9, 9
@@ -122,12 +123,13 @@ Numeric formats
      - 8-bit signed, 127 stands for 1.0 during estimation
    * - rotated sample
      - 20-bit signed product of a 12-bit sample and the weights
-   * - pilot block sums
-     - 19-bit signed per component
+   * - pilot group sums
+     - 17-bit signed per component (at most 46,080 in magnitude)
    * - block angle
      - 16 bits, unit 2^-16 cycle
-   * - phase slope
-     - signed, unit 2^-24 cycle per symbol
+   * - phase slopes G and S, corrections D
+     - signed, unit 2^-24 cycle per symbol, magnitudes of G and S below 2^22 and of D
+       below 2^21; each quotient of a division is kept as 21-bit magnitude and the sign of e
    * - gain
      - mantissa m (128 to 255, unit 1/256) and shift s (1 to 14)
    * - symbol
@@ -140,81 +142,197 @@ Numeric formats
 Estimation
 ----------
 
-The estimator reuses its symbol pipeline for the pilots. In the 64 cycles
-after ``estimate_start`` it injects the preamble symbols n = 0..31 and the
-postamble symbols n = 32 + Nd .. 63 + Nd (Nd = K + 6 for QPSK and K/2 + 3 for
-16-APSK) as requests, derotated by the detector's hypothesis alone::
+The pilots of a burst are the 32-symbol preamble and four blocks of eight
+symbols spread through the data (see the burst format in the specification).
+A single pair of pilot blocks at both ends of the burst cannot work. A
+frequency error of 1/960 cycle per symbol, which the detector's 8-symbol
+segments cannot see, turns the phase by one whole cycle between them, and a
+linear interpolation between the two measured phases is then flat. We
+therefore measure the phase slope across the preamble, use it to predict the
+phase of the first short block, which is close, and work outwards block by
+block. Each prediction is good to a small fraction of a cycle, so the
+measured residual of every block can be taken modulo one cycle without
+ambiguity. The data are derotated by a linear interpolation between
+neighbouring blocks.
 
-    P(n) = 2 (f n + r n (n - 1) / 2) + 2^22 [n odd]    (unit 2^-25 cycle)
+Block positions depend only on Nd. Blocks 1 to 3 stand in front of the data
+symbols with data index t1 = Nd >> 5, t2 = Nd >> 3 and t3 = (3 Nd) >> 3, and
+block 4 follows the last data symbol. Block j (1 to 4) starts at burst index
+s_j = 32 + t_j + 8 (j - 1), with t4 = Nd, and carries pilot pattern symbols
+8 (j - 1) to 8 j - 1. For a full QPSK burst (Nd = 928) the blocks start at
+61, 156, 396 and 984.
 
-with f = ``detect_freq`` x 2^8 and r = ``detect_rate`` in 2^-24 cycle. The
-2^22 term removes the pi/4 rotation of odd pilot symbols. The mantissa is
-bypassed, so the weights are the table values, and the rotated sample is
-reduced to 13 bits by ``>>> 7`` (floor).
+================ ============================================================
+Quantity         Definition
+================ ============================================================
+T_j              s_j - 12, the distance from the preamble centre (n = 15.5)
+                 to the centre of block j (s_j + 3.5), T_0 = 0
+L_j              T_j - T_(j-1), the length of segment j
+================ ============================================================
 
-Each reduced sample R is multiplied by the conjugate pilot symbol
-p = (1 - 2 s0) + j (1 - 2 s1), which takes only signs and swaps, and summed
-over its block. The non-coherent sum N adds ``|Re v| + |Im v|`` of every
-product v over both blocks. For a burst on the detector's hypothesis each
-block sum is about 63.5 h, where h is the complex channel gain per unit of
-amplitude.
+Every pilot symbol goes through the symbol pipeline as a request,
+derotated by a phase P(n) of the form used for the data below. The mantissa
+is bypassed, so the weights are the table values, and the rotated sample is
+reduced to 13 bits by ``>>> 7`` (floor). Each reduced sample R is multiplied
+by the conjugate pilot symbol p = (1 - 2 s0) + j (1 - 2 s1), which takes only
+signs and swaps, and summed over its group of eight. The non-coherent sum N
+adds ``|Re v| + |Im v|`` of every product v over all 64 pilots. For a burst
+on the detector's hypothesis each group sum is about 15.9 h, where h is the
+complex channel gain per unit of amplitude.
 
 A vectoring CORDIC with 12 micro-rotations, one a cycle, gives angle and
-magnitude of each block sum. A negative real part first turns the vector by
+magnitude of each group sum. A negative real part first turns the vector by
 half a cycle. The angles use the table atan(2^-i) = 8192, 4836, 2555, 1297,
-651, 326, 163, 81, 41, 20, 10, 5 (unit 2^-16 cycle), and the magnitude carries
-the CORDIC gain 1.6468.
+651, 326, 163, 81, 41, 20, 10, 5 (unit 2^-16 cycle), and the magnitude
+carries the CORDIC gain 1.6468. Angle differences and residuals are taken
+as signed 16-bit values, that is modulo one cycle into -1/2 to +1/2.
 
-Two restoring dividers, one quotient bit a cycle, finish the estimation:
+The estimation runs in five steps:
 
-* SNR: q = floor(256 L / N) in nine steps, where L is the sum of
-  ``|Re| + |Im|`` of both block sums. ``snr_estimate`` = min(q, 255), or 0
-  when N = 0.
-* Gain: the quotient of 13490 x 2^14 by H = max(M_pre + M_post, 128), MSB
-  first. The mantissa m is the first eight quotient bits from the leading one
-  on, and s = t - 6 when the leading one is the quotient bit found at step t
-  (t from 0). 13490 is 8192 times the CORDIC gain, which makes the normalized
-  pilot points 32 (1 + j).
-* Slope: S = (A_post - A_pre) x 2^8 / D, truncated toward zero, with the angle
-  difference taken as a signed 16-bit value and D = 32 + Nd the distance
-  between the centres of the two blocks (n = 15.5 and n = 47.5 + Nd).
+#. **Preamble.** The four quarters of the preamble (n = 0 to 7, 8 to 15, 16
+   to 23, 24 to 31) are derotated by the detector's hypothesis alone::
 
-The decoding parameters are then::
+       P(n) = 2 (f n + r n (n - 1) / 2) + 2^22 [n odd]    (unit 2^-25 cycle)
 
-    linear = f x 2 - r + 2 S,    constant = A_pre x 2^9 - 31 S    (modulo 2^25)
+   with f = ``detect_freq`` x 2^8 and r = ``detect_rate`` in 2^-24 cycle.
+   The 2^22 term removes the pi/4 rotation of odd pilot symbols. With the
+   quarter angles a0 to a3 and the steps d_i = a_i - a_(i-1), the anchor
+   phase at the preamble centre and the first slope are::
 
-so that P(n) = constant + n (linear + r n) is twice the detector's phase plus
-the residual phase A_pre + S (n - 15.5) of the linear interpolation between
-the block centres.
+       A = a0 + ((3 d1 + 2 d2 + d3) >>> 2)    (mod 2^16, unit 2^-16 cycle)
+       G_0 = 8 (d1 + 2 d2 + d3)               (unit 2^-24 cycle per symbol)
 
-.. list-table:: Estimation schedule, in cycles after ``estimate_start``
+   A is the mean of the unwrapped quarter angles and G_0 the difference of
+   the two half means over 16 symbols. Each step is unambiguous for a
+   residual frequency of up to 1/16 cycle per symbol.
+
+#. **Block j = 1 to 4.** The block is derotated on the line through the
+   anchor with slope G_(j-1)::
+
+       P(n) = C + n (F + 2 G_(j-1) + r n),    C = 2^9 A - 31 G_(j-1)    (mod 2^25)
+
+   with F = f x 2 - r. Its angle is the residual e_j. Two divisions follow,
+   each the quotient of ``|e_j| x 2^8`` by the divisor in 21 restoring steps,
+   with the sign of e_j::
+
+       D_j = e_j x 2^8 / L_j    (the segment's slope correction)
+       G_j = G_(j-1) + e_j x 2^8 / T_j    (for j = 1 to 3 only)
+
+   The unwrapped phase of block j is the prediction plus e_j, so the line
+   through the anchor with slope G_j passes through block j as well, and
+   segment j (from block j - 1 to block j, the preamble for j = 1) has slope
+   S_j = G_(j-1) + D_j.
+
+#. **Segments.** The data symbols in front of block j use segment j::
+
+       F_j = F + 2 S_j,    C_j = 2^9 A - 31 S_j - 2 T_(j-1) D_j    (mod 2^25)
+
+   so that P(n) = C_j + n (F_j + r n) is twice the detector's phase plus the
+   residual phase A + G_(j-1) (n - 15.5) + D_j (n - 15.5 - T_(j-1)), which
+   runs from the phase of block j - 1 to that of block j.
+
+#. **SNR.** q = floor(256 L / N) in nine steps, where L is the sum of
+   ``|Re| + |Im|`` of all eight group sums. ``snr_estimate`` = min(q, 255),
+   or 0 when N = 0.
+
+#. **Gain.** The quotient of 13490 x 2^14 by H = max(M, 128), where M is the
+   sum of the eight group magnitudes, MSB first. The mantissa m is the first
+   eight quotient bits from the leading one on, and s = t + 1 when the
+   leading one is the quotient bit found at step t (t from 0). 13490 is 8192
+   times the CORDIC gain, which makes the normalized pilot points 32 (1 + j).
+
+``tests/estimator_reach.py`` checks how far the unwrapping reaches. It
+sends bursts from the test transmitter whose frequency lies anywhere within
++-1/32 cycle per symbol of the detector's hypothesis, and compares the phase
+line of every data symbol with the true phase. Over 300 full QPSK bursts at
+Es/N0 = 1 dB no line strays by more than a quarter cycle, and the mean
+distance is 0.023 cycle. The same holds for 16-APSK at K = 960 and 6 dB, for
+the shortest QPSK block, and with a residual rate of 8 x 2^-24 cycle per
+symbol squared at 3 dB. The price is noise. An 8-symbol block measures its
+phase less well than a 32-symbol postamble did: the same comparison on the
+two-block model, with every frequency on the grid, gave 0.011 cycle at 1 dB.
+From the cosine of the error we estimate the difference at about 0.1 dB of
+Es/N0; it was not measured by decoding.
+
+Note that a residual Doppler rate bends the phase
+between blocks. The prediction from the anchor is a straight line, so over a
+full burst the unwrapping tolerates a residual of only a few 2^-24 cycle per
+symbol squared, far less than one bin of the rate grid (see the limits of
+the detector).
+
+The estimation follows a fixed schedule. Pilot requests enter the request
+register like data requests, eight in a row for each group, and each group
+sum is complete 15 cycles after its first request. The preamble quarters are
+16 cycles apart because the CORDIC takes 13 cycles a group. Each short block
+can be requested only once the slope G of the block before it is known, so
+the blocks are 51 cycles apart. The division by L_j of one block runs while
+the next block is requested and summed. A single restoring divider does both
+divisions, and while it finds a quotient Q one bit a cycle it also builds
+M x Q modulo 2^25 (Horner's rule, one add a step) for M = 31 or
+M = 31 + 2 T_(j-1). The phase line updates then take one add each::
+
+    F + 2 D,    C - M D    (D = +-Q, mod 2^25)
+
+The unit keeps four phase lines (F_j, C_j), one per segment, and during the
+estimation each first holds the pilot line of its block. The pilot line of
+block j + 1 is that of block j updated with D = e_j x 2^8 / T_j and M = 31,
+and the line of segment j is the pilot line of block j updated with D_j and
+M = 31 + 2 T_(j-1). The detector's line (F, 0) of the preamble waits in the
+place of segment 4's line. Its constant becomes 2^9 A once the anchor is
+known, and the update with G_0 and M = 31 turns it into the pilot line of
+block 1. For that update the divider only passes the bits of ``|G_0|``
+through to the multiplier.
+
+.. list-table:: Estimation schedule, in cycles after ``estimate_start``, with t_j = 101 + 51 (j - 1) for block j
    :header-rows: 1
 
    * - Cycles
      - Step
-   * - 1 to 64
-     - pilot requests, capture bank reads in cycles 2 to 65
-   * - 8 to 39, 40 to 71
-     - preamble and postamble block sums
-   * - 40 to 52, 72 to 84
-     - CORDIC on the preamble and on the postamble sum
-   * - 73 to 82
-     - SNR division, ``snr_estimate`` valid from cycle 84
-   * - 85 to 106
-     - gain division (21 steps) and slope division (18 steps)
-   * - 107
-     - decoding parameters
-   * - 108
+   * - 0
+     - detector results taken, Nd, the detector's line (F, 0)
+   * - 1
+     - thresholds t2 + 32 and t3 + 32
+   * - 2 to 9, 18 to 25, 34 to 41, 50 to 57
+     - preamble quarter requests, capture bank reads one cycle later
+   * - 17, 33, 49, 65
+     - quarter sum complete, CORDIC load
+   * - 30, 46, 62, 78
+     - quarter angle, step d_i, anchor and G_0 sums
+   * - 79
+     - constant 2^9 A written, multiplication of ``|G_0|`` by 31 (cycles 80 to 100)
+   * - t_j
+     - pilot line of block j written; for j > 1 division by L_(j-1) starts (21 steps)
+   * - t_j + 1 to t_j + 8
+     - pilot requests of block j, reads one cycle later
+   * - t_j + 16
+     - group sum complete, CORDIC load
+   * - t_j + 22
+     - for j > 1, phase line of segment j - 1 written
+   * - t_j + 29
+     - residual e_j; for j < 4 division by T_j (cycles t_j + 30 to t_j + 50)
+   * - 271 to 281
+     - SNR division (9 steps), ``snr_estimate`` valid from cycle 282
+   * - 283 to 304
+     - gain division (21 steps)
+   * - 305 to 326
+     - division by L_4
+   * - 327
+     - phase line of segment 4 written
+   * - 328
      - ``estimate_done``
+
+Blocks 1 to 4 start at cycles 101, 152, 203 and 254.
 
 SNR estimate
 ------------
 
-The estimate is the coherence of the pilots: the L1 norm of the coherent block
-sums over the sum of the L1 norms of the single products. A noise-free burst
-gives 255, noise alone about 40. The expected value rises with the SNR, but 64
-pilot symbols leave a spread of about +-25 below 6 dB. Averages of 60 QPSK
-bursts from the model:
+The estimate is the coherence of the pilots: the L1 norm of the eight
+coherent group sums over the sum of the L1 norms of the single products. A
+noise-free burst gives 255 and noise alone about 90 (57 to 131 in 40 noise
+slots). The expected value rises with the SNR, but 64 pilot symbols leave a
+spread of about +-25 below 6 dB. Averages of 60 full QPSK bursts from the
+model, with frequencies anywhere within half a bin of the hypothesis
+(``tests/estimator_reach.py --snr-table``):
 
 .. list-table::
    :header-rows: 1
@@ -229,21 +347,23 @@ bursts from the model:
      - 15
      - 20
    * - mean ``snr_estimate``
-     - 133
-     - 168
+     - 147
+     - 176
      - 201
-     - 223
-     - 243
-     - 248
-     - 254
-     - 254
+     - 222
+     - 234
+     - 242
+     - 247
+     - 249
 
 Derotation and normalization
 ----------------------------
 
-For a data symbol the phase is computed from n alone, in two multiply-add
-stages: the slope ``linear + rate n`` and then ``constant + n slope``, both
-modulo 2^25. Requests may therefore come in any order. The top eight bits form
+A data request first finds its burst symbol n and its segment j: the data
+index d is compared with t1, t2 and t3, and n = 32 + d + 8 (j - 1). The
+phase is then computed from n and the segment's line alone, in two
+multiply-add stages: the slope ``F_j + rate n`` and then ``C_j + n slope``,
+both modulo 2^25. Requests may therefore come in any order. The top eight bits form
 the table index, plus 32 on odd n for QPSK bursts (16-APSK data symbols are
 not rotated). The table holds 127 sin and 127 cos of the first octant at
 half-step angles, so each index stands for the centre of its 1/256 cycle and
@@ -316,8 +436,12 @@ Latency
 
    * - Cycle
      - Register contents
-   * - c + 1 to c + 3
-     - request delay (the cheapest place for the three spare cycles)
+   * - c + 1
+     - request index and the thresholds it reaches (``index >= t_j + 32`` or ``index < 32``)
+   * - c + 2
+     - burst position ``n = index + 8 x segment`` and the segment
+   * - c + 3
+     - delay
    * - c + 4
      - request register, pilot requests enter here
    * - c + 5
@@ -348,15 +472,24 @@ registers.
 Verification
 ------------
 
-``tests/units/symbol_path_gen.py`` builds eight slots with a simple burst
-generator of its own (QPSK and 16-APSK, K from 32 to 960, ring ratios 84 to
-255, offsets -16 to +16, clipping, a short slot that loses its postamble and
-an empty slot), runs the models and writes stimuli and expected results into
-``build/symbol_path/``. It also checks that the model's hard decisions are
-right on the clean high-SNR slots. ``tests/units/symbol_path_tb.v`` drives
-both units with behavioural capture and feedback banks and compares
-``estimate_done`` timing, ``snr_estimate``, every read, every symbol and every
-LLR word and its cycle for 4,096 requests in runs, jumps and pauses, with the
-a priori enable toggled between runs, and a reset during an estimation. Run it
-from the repository root with Verilator ``--binary --timing`` after the
-generator. It prints ``N passed, N failed``.
+``tests/units/symbol_path_gen.py`` builds sixteen slots with a simple burst
+generator of its own, which places the pilot blocks and the data symbols with
+the model's ``block_starts`` and ``burst_position``. The slots cover QPSK and
+16-APSK, K from 32 to 960, ring ratios 84 to 255, offsets -16 to +16,
+clipping, a short slot that loses its last pilot block and an empty slot.
+Eight of them are clean bursts whose frequency lies off the detector's
+hypothesis by +-68, +-34 and random amounts within +-2048 (1/32 cycle per
+symbol), among them QPSK and 16-APSK at K = 32, where block 1 stands right
+behind the preamble or one symbol later. The script runs the models, writes
+stimuli and expected results into ``build/symbol_path/`` and checks that the
+model's hard decisions are right on the clean high-SNR slots.
+``tests/units/symbol_path_tb.v`` drives both units with behavioural capture
+and feedback banks. It compares the ``estimate_done`` timing, ``snr_estimate``,
+every pilot read of the estimation at its scheduled cycle, every data read,
+every symbol and every LLR word and its cycle for 8,192 requests in runs,
+jumps and pauses, with the a priori enable toggled between runs. A few jumps
+go to request indices outside the data, which the unit maps modulo 1024 like
+the model. A reset in the middle of the first estimation must cancel it: no
+``estimate_done``, no read and an SNR estimate of 0. Run it from the
+repository root with ``make unit-symbol-path``, which runs the generator and
+then Verilator ``--binary --timing``. It prints ``N passed, N failed``.

@@ -4,15 +4,20 @@
 // Unit test of channel_estimator and soft_demapper against the models
 module symbol_path_tb;
 
-  localparam CASES = 8;
+  localparam CASES = 16;
   localparam SLOT_WORDS = 1024;
-  localparam CONFIG_WORDS = 12;
+  localparam CONFIG_WORDS = 16;
   localparam MAX_REQUESTS = 512;
-  localparam DONE_CYCLES = 108;
+  localparam DONE_CYCLES = 328;
   localparam SYMBOL_CYCLES = 11;
   localparam LLR_CYCLES = 16;
   localparam FEEDBACK_CYCLES = 9;
   localparam READ_CYCLES = 5;
+
+  // pilot reads: preamble quarters 16 cycles apart from here, block b at BLOCK_READ + 51 b
+  localparam PREAMBLE_READ = 3;
+  localparam BLOCK_READ = 103;
+  localparam BLOCK_PERIOD = 51;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -161,7 +166,13 @@ module symbol_path_tb;
   reg [7:0]  feedback_history;
   reg [9:0]  feedback_address_history [0:7];
   reg        decoding = 1'b0;
+  reg        estimating = 1'b0;
   reg        reset_held = 1'b0;
+  integer    start_cycle;
+  integer    pilot_time;
+  integer    block_index;
+  reg        pilot_expected;
+  reg [9:0]  pilot_number;
 
   initial begin
     read_history = 8'd0;
@@ -205,6 +216,27 @@ module symbol_path_tb;
         check(estimator_address == expect_read_address[cycle % 256], "estimator_address");
       end
     end
+    // pilot reads of the estimation at their scheduled cycles
+    if (rst_n && estimating) begin
+      pilot_time = cycle - start_cycle;
+      pilot_expected = 1'b0;
+      pilot_number = 10'd0;
+      if (pilot_time >= PREAMBLE_READ && pilot_time < PREAMBLE_READ + 64 && ((pilot_time - PREAMBLE_READ) % 16) < 8) begin
+        pilot_expected = 1'b1;
+        pilot_number = 8 * ((pilot_time - PREAMBLE_READ) / 16) + (pilot_time - PREAMBLE_READ) % 16;
+      end
+      for (block_index = 0; block_index < 4; block_index = block_index + 1) begin
+        if (pilot_time >= BLOCK_READ + BLOCK_PERIOD * block_index && pilot_time < BLOCK_READ + BLOCK_PERIOD * block_index + 8) begin
+          pilot_expected = 1'b1;
+          pilot_number = config_memory[case_base * CONFIG_WORDS + 12 + block_index][9:0]
+                       + pilot_time - BLOCK_READ - BLOCK_PERIOD * block_index;
+        end
+      end
+      check(estimator_read == pilot_expected, "pilot read timing");
+      if (pilot_expected) begin
+        check(estimator_address == {4'd0, detect_offset} + pilot_number, "pilot read address");
+      end
+    end
     if (!rst_n && reset_held) begin
       check(!llr_valid && !symbol_valid && !feedback_read && !estimator_read && !estimate_done, "idle in reset");
     end
@@ -216,7 +248,6 @@ module symbol_path_tb;
   end
 
   // estimation of one slot, with the start in the current cycle
-  integer start_cycle;
   integer request;
   integer request_count;
   integer gap;
@@ -227,12 +258,14 @@ module symbol_path_tb;
     begin
       estimate_start = 1'b1;
       start_cycle = cycle;
+      estimating = 1'b1;
       @(negedge clk);
       estimate_start = 1'b0;
-      while (!estimate_done && cycle - start_cycle < 200) begin
+      while (!estimate_done && cycle - start_cycle < DONE_CYCLES + 100) begin
         @(negedge clk);
       end
-      check(estimate_done && cycle - start_cycle == DONE_CYCLES, "estimate_done after 108 cycles");
+      check(estimate_done && cycle - start_cycle == DONE_CYCLES, "estimate_done timing");
+      estimating = 1'b0;
       @(negedge clk);
       check(!estimate_done, "estimate_done is a pulse");
       check(snr_estimate == config_memory[case_base * CONFIG_WORDS + 9][7:0], "snr_estimate");
@@ -257,6 +290,8 @@ module symbol_path_tb;
   endtask
 
   integer index;
+  reg     done_seen;
+  reg     read_seen;
 
   initial begin
     repeat (3) @(negedge clk);
@@ -276,8 +311,14 @@ module symbol_path_tb;
         rst_n = 1'b0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
-        repeat (120) @(negedge clk);
-        check(!estimate_done && snr_estimate == 8'd0, "reset cancels the estimation");
+        done_seen = 1'b0;
+        read_seen = 1'b0;
+        repeat (DONE_CYCLES + 20) begin
+          @(negedge clk);
+          done_seen = done_seen | estimate_done;
+          read_seen = read_seen | estimator_read;
+        end
+        check(!done_seen && !read_seen && snr_estimate == 8'd0, "reset cancels the estimation");
       end
 
       estimate;
@@ -297,7 +338,7 @@ module symbol_path_tb;
         expect_symbol[(cycle + SYMBOL_CYCLES) % 256] = 1'b1;
         expect_symbol_value[(cycle + SYMBOL_CYCLES) % 256] = symbol_memory[index * MAX_REQUESTS + request];
         expect_read[(cycle + READ_CYCLES) % 256] = 1'b1;
-        expect_read_address[(cycle + READ_CYCLES) % 256] = {4'd0, detect_offset} + number;
+        expect_read_address[(cycle + READ_CYCLES) % 256] = {4'd0, detect_offset} + entry[19:10];
         if (cfg_modulation && entry[23]) begin
           expect_feedback[(cycle + FEEDBACK_CYCLES) % 256] = 1'b1;
           expect_feedback_address[(cycle + FEEDBACK_CYCLES) % 256] = number - 10'd32;
