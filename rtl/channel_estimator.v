@@ -4,10 +4,11 @@
 // On estimate_start the preamble quarters and then the four short pilot
 // blocks go through the unit's own symbol pipeline, one block at a time. A
 // CORDIC turns each group sum into angle and magnitude, and one serial
-// divider unwraps the phase block by block into a phase line per data
-// segment, so estimate_done follows 328 cycles after the start. Afterwards
-// every data request is mapped to its burst symbol and segment and leaves
-// derotated and gain-normalized 11 cycles later, in any request order.
+// divider unwraps the phase block by block, moving a single phase line from
+// pilot block to pilot block and finally onto the data, so estimate_done
+// follows 328 cycles after the start. Afterwards every data request is mapped
+// to its burst symbol and leaves derotated and gain-normalized 11 cycles
+// later, in any request order.
 module channel_estimator (
     input  wire        clk,
     input  wire        rst_n,
@@ -44,7 +45,6 @@ module channel_estimator (
   localparam [6:0] BLOCK_LAST = 7'd50;
   localparam [6:0] GROUP_LOAD = 7'd16;
   localparam [6:0] GROUP_ANGLE = 7'd29;
-  localparam [6:0] SEGMENT_READY = 7'd22;
   localparam [6:0] SNR_LOAD = 7'd17;
   localparam [6:0] SNR_SAVE = 7'd27;
   localparam [6:0] FINISH_LAST = 7'd22;
@@ -111,9 +111,8 @@ module channel_estimator (
     end
   end
 
-  // The block number advances in the last phase before a block, so in the
-  // preamble it is 3 and in the finish stage 0. Slot block - 1 is then the
-  // source of every phase line update.
+  // The block number advances in the last phase before a block, so it is 3
+  // in the preamble and 0 in the finish stage.
   always @(posedge gated_clk) begin
     if (estimate_start) begin
       block <= 2'd3;
@@ -130,26 +129,33 @@ module channel_estimator (
   wire quarter_second = (phase[6:4] == 3'd2);
   wire quarter_third = (phase[6:4] == 3'd3);
   wire quarter_last = (phase[6:4] == 3'd4);
-  wire anchor_ready = preamble & (phase == ANCHOR_READY);
 
-  // blocks
+  // blocks, then the data line
   wire block_begin = blocks & (phase == 7'd0);
-  // a block before the current one still waits for its segment line
-  wire segment_due = (blocks & (block != 2'd0)) | finish;
-  wire segment_load = segment_due & (phase == 7'd0);
-  wire segment_ready = segment_due & (phase == SEGMENT_READY);
-  wire residual_load = blocks & (phase == GROUP_ANGLE) & (block != 2'd3);
   wire last_block = blocks & (block == 2'd3);
+  wire data_ready = finish & (phase == FINISH_LAST);
+
+  // The slope divider's loads are decoded a cycle ahead, because their
+  // selects fan out to about 70 register inputs in front of its adders.
+  reg anchor_ready;
+  reg residual_load;
+  reg data_load;
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_ready <= 1'b0;
+      residual_load <= 1'b0;
+      data_load <= 1'b0;
+    end else begin
+      anchor_ready <= ~estimate_start & preamble & (phase == ANCHOR_READY - 7'd1);
+      residual_load <= ~estimate_start & blocks & (phase == GROUP_ANGLE - 7'd1);
+      data_load <= ~estimate_start & last_block & (phase == BLOCK_LAST);
+    end
+  end
 
   wire pilot_issue = (preamble & ~phase[6] & ~phase[3]) | (blocks & (phase[6:3] == 4'd0));
   wire group_load = quarter_load | (blocks & (phase == GROUP_LOAD));
   wire group_angle = quarter_angle | (blocks & (phase == GROUP_ANGLE));
-
-  // Every phase line update reads slot block - 1 through the derotation
-  // multiplexers. In the cycle before, no pilot is in their stages, and
-  // segments 2 and 3 are set to that slot.
-  wire       update_next = (last_phase & (preamble | blocks)) | (segment_due & (phase == SEGMENT_READY - 7'd1));
-  wire [1:0] update_source = last_phase ? block : block - 2'd1;
 
   // burst parameters and segment thresholds (t + 32)
   reg         [5:0]  offset;
@@ -261,26 +267,18 @@ module channel_estimator (
     end else begin
       request_number <= position_delayed;
     end
-    request_segment <= estimating ? block : segment_delayed;
+    request_segment <= segment_delayed;
     estimator_address <= {4'd0, offset} + request_number;
     number_1 <= request_number;
     number_2 <= number_1;
     segment_1 <= request_segment;
-    if (update_next) begin
-      segment_2 <= update_source;
-      segment_3 <= update_source;
-    end else begin
-      segment_2 <= segment_1;
-      segment_3 <= segment_2;
-    end
+    segment_2 <= segment_1;
+    segment_3 <= segment_2;
   end
 
-  // phase lines of the four segments, also the pilot lines during estimation
-  reg  [24:0] slot_linear [0:3];
-  reg  [24:0] slot_constant [0:3];
-
-  wire [24:0] linear = slot_linear[segment_2];
-  wire [24:0] constant = slot_constant[segment_3];
+  // the phase line, first for the pilots and at the end for the data
+  reg  [24:0] linear;
+  reg  [24:0] constant;
 
   // phase of the symbol
   wire [7:0] phase_index;
@@ -484,12 +482,12 @@ module channel_estimator (
 
   // preamble anchor 4 A = 4 a0 + 3 d1 + 2 d2 + d3 and slope G_0 / 8 = d1 + 2 d2 + d3
   reg         [17:0] anchor;
-  reg  signed [18:0] preamble_slope;
+  reg  signed [17:0] preamble_slope;
 
   wire [17:0] angle_wide = {{2{angle[15]}}, angle};
   wire [17:0] anchor_single = (quarter_second | quarter_last) ? angle_wide : 18'd0;
   wire [17:0] anchor_double = (quarter_second | quarter_third) ? {angle_wide[16:0], 1'b0} : 18'd0;
-  wire [18:0] slope_increment = {{3{angle[15]}}, angle};
+  wire [17:0] slope_increment = {{2{angle[15]}}, angle};
 
   // The third quarter's step counts twice in the slope, so it is added again
   // one cycle later, while the CORDIC still holds it. The operand then comes
@@ -499,7 +497,7 @@ module channel_estimator (
   always @(posedge gated_clk) begin
     if (estimate_start) begin
       angle_offset <= 16'd0;
-      preamble_slope <= 19'sd0;
+      preamble_slope <= 18'sd0;
     end else if (quarter_angle) begin
       angle_offset <= quarter_last ? 16'd0 : angle_offset - angle;
       if (quarter_first) begin
@@ -513,49 +511,40 @@ module channel_estimator (
     end
   end
 
-  // first symbol of the current and the previous pilot group; the preamble
-  // counts as a group at 12, whose centre is the origin of the distances T
-  reg  [9:0]  block_first;
-  reg  [9:0]  previous_first;
-
-  always @(posedge gated_clk) begin
-    if (estimate_start) begin
-      block_first <= 10'd12;
-    end else if (block_begin) begin
-      previous_first <= block_first;
-      block_first <= block_start;
-    end
-  end
-
-  // Slope divider: |e| x 2^8 over T or L in 21 restoring steps, while the
-  // weighted quotient collects multiplier x quotient (mod 2^25) bit by bit.
-  // For the preamble it only multiplies |G_0| by 31, bits rotating through.
+  // Slope divider: |e| x 2^8 over T in 21 restoring steps, while the
+  // weighted quotient collects M x quotient (mod 2^25) bit by bit. M is 31,
+  // or 13 in the last block, whose weighted quotient over 16 gives the data
+  // line's correction 13 c_4 >>> 4, rounded up in magnitude when c_4 < 0.
+  // Two passes only multiply by 31, bits rotating through: the data line's
+  // correction and G_0. G_0 rotates in 21-bit two's complement, and the
+  // weighted quotient starts from its sign bit instead of 0. Shifted up 21
+  // times, that bit adds the 31 x 2^21 (mod 2^25) that the missing sign
+  // extension would have given.
   reg  [9:0]  slope_remainder;
   reg  [20:0] slope_quotient;
   reg         slope_negative;
   reg  [9:0]  slope_divisor;
-  reg  [11:0] slope_multiplier;
   reg  [24:0] weighted_quotient;
   reg         slope_pass;
   reg  [4:0]  slope_steps;
 
-  wire        divide_load = residual_load | segment_load;
   wire [15:0] residual_magnitude = angle[15] ? -angle : angle;
-  wire [17:0] preamble_negated = -preamble_slope[17:0];
-  wire [17:0] preamble_magnitude = preamble_slope[18] ? preamble_negated[17:0] : preamble_slope[17:0];
-  wire [9:0]  divisor_offset = segment_load ? previous_first : 10'd12;
+  wire        data_round = slope_negative & (weighted_quotient[3:0] != 4'd0);
+  wire [20:0] data_correction = weighted_quotient[24:4] + {20'd0, data_round};
 
   wire [10:0] slope_trial = {slope_remainder, slope_quotient[20]};
   wire [10:0] slope_difference = slope_trial - {1'b0, slope_divisor};
   wire        slope_fits = ~slope_difference[10];
   wire        quotient_bit = slope_pass ? slope_quotient[20] : slope_fits;
+  wire        last_division = ~slope_pass & (block == 2'd3);
+  wire [4:0]  multiplier = last_division ? 5'd13 : 5'd31;
   wire [24:0] weighted_doubled = {weighted_quotient[23:0], 1'b0};
-  wire [24:0] weighted_sum = weighted_doubled + {13'd0, slope_multiplier};
+  wire [24:0] weighted_sum = weighted_doubled + {20'd0, multiplier};
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       slope_steps <= 5'd0;
-    end else if (anchor_ready | divide_load) begin
+    end else if (anchor_ready | residual_load | data_load) begin
       slope_steps <= 5'd21;
     end else if (slope_steps != 5'd0) begin
       slope_steps <= slope_steps - 5'd1;
@@ -564,18 +553,20 @@ module channel_estimator (
 
   always @(posedge gated_clk) begin
     if (anchor_ready) begin
-      slope_quotient <= {preamble_magnitude, 3'd0};
-      slope_negative <= preamble_slope[18];
-      slope_multiplier <= 12'd31;
+      slope_quotient <= {preamble_slope, 3'd0};
+      slope_negative <= 1'b0;
       slope_pass <= 1'b1;
-      weighted_quotient <= 25'd0;
-    end else if (divide_load) begin
+      weighted_quotient <= {24'd0, preamble_slope[17]};
+    end else if (residual_load) begin
       slope_remainder <= {7'd0, residual_magnitude[15:13]};
       slope_quotient <= {residual_magnitude[12:0], 8'd0};
       slope_negative <= angle[15];
-      slope_divisor <= block_first - divisor_offset;
-      slope_multiplier <= segment_load ? {1'b0, previous_first, 1'b0} + 12'd7 : 12'd31;
+      slope_divisor <= block_start - 10'd12;
       slope_pass <= 1'b0;
+      weighted_quotient <= 25'd0;
+    end else if (data_load) begin
+      slope_quotient <= data_correction;
+      slope_pass <= 1'b1;
       weighted_quotient <= 25'd0;
     end else if (slope_steps != 5'd0) begin
       slope_remainder <= slope_fits ? slope_difference[9:0] : slope_trial[9:0];
@@ -584,23 +575,23 @@ module channel_estimator (
     end
   end
 
-  // Phase line updates from slot block - 1: at a block's start into its own
-  // slot with the new G (F + 2 G, 2^9 A - 31 G), and 22 phases later back
-  // into slot block - 1 with the segment's correction D.
-  wire [1:0]  destination_block = block_begin ? block : block - 2'd1;
-  wire [24:0] doubled_quotient = {3'd0, slope_quotient, 1'b0};
+  // Phase line updates (F + 2 D, C - 31 D): with G_0 and the corrections c_1
+  // to c_3 at the starts of blocks 1 to 4, and with the data line's
+  // correction at the end. Every quotient stays below 2^19, so the sign
+  // extension for G_0 leaves the others unchanged.
+  wire [24:0] doubled_quotient = {{3{slope_quotient[20]}}, slope_quotient, 1'b0};
   wire [24:0] linear_sum = linear + (doubled_quotient ^ {25{slope_negative}}) + {24'd0, slope_negative};
   wire [24:0] constant_sum = constant + (weighted_quotient ^ {25{~slope_negative}}) + {24'd0, ~slope_negative};
 
   always @(posedge gated_clk) begin
     if (estimate_start) begin
-      slot_linear[3] <= {detect_freq, 9'd0} - rate_wide;
-      slot_constant[3] <= 25'd0;
+      linear <= {detect_freq, 9'd0} - rate_wide;
+      constant <= 25'd0;
     end else if (anchor_ready) begin
-      slot_constant[3] <= {anchor[17:2], 9'd0};
-    end else if (block_begin | segment_ready) begin
-      slot_linear[destination_block] <= linear_sum;
-      slot_constant[destination_block] <= constant_sum;
+      constant <= {anchor[17:2], 9'd0};
+    end else if (block_begin | data_ready) begin
+      linear <= linear_sum;
+      constant <= constant_sum;
     end
   end
 

@@ -48,9 +48,8 @@ def line_error(rng, modulation, length, esn0_db, rate, hypothesis_error):
     total = 0.0
     data_count = estimator.data_symbols(modulation, length)
     for data in range(data_count):
-        n, segment = estimator.burst_position(estimator.PILOT_SYMBOLS + data, result.thresholds)
-        linear, constant = result.segments[segment]
-        phase = ((constant + n * (linear + result.rate * n)) & PHASE_MASK) / 2.0 ** estimator.PHASE_BITS
+        n, _ = estimator.burst_position(estimator.PILOT_SYMBOLS + data, result.thresholds)
+        phase = ((result.constant + n * (result.linear + result.rate * n)) & PHASE_MASK) / 2.0 ** estimator.PHASE_BITS
         truth = freq / 65536.0 * n + rate / 2.0 ** 24 * n * (n - 1) / 2.0 + start
         error = abs((phase - truth + 0.5) % 1.0 - 0.5)
         largest = max(largest, error)

@@ -127,9 +127,13 @@ Numeric formats
      - 17-bit signed per component (at most 46,080 in magnitude)
    * - block angle
      - 16 bits, unit 2^-16 cycle
-   * - phase slopes G and S, corrections D
-     - signed, unit 2^-24 cycle per symbol, magnitudes of G and S below 2^22 and of D
-       below 2^21; each quotient of a division is kept as 21-bit magnitude and the sign of e
+   * - phase slopes G_j and S, corrections c_j
+     - signed, unit 2^-24 cycle per symbol, magnitudes of G_j and S below 2^22 and of c_j
+       below 2^19. G_0 is kept in 21-bit two's complement, each c_j as a 21-bit quotient
+       with the sign of e_j, and 13 c_4 >>> 4 as a magnitude with the sign of e_4, the
+       magnitude rounded up for a negative c_4
+   * - weighted quotient
+     - 25 bits, M times the quotient modulo 2^25, with M = 31, or 13 for block 4
    * - gain
      - mantissa m (128 to 255, unit 1/256) and shift s (1 to 14)
    * - symbol
@@ -152,8 +156,8 @@ therefore measure the phase slope across the preamble, use it to predict the
 phase of the first short block, which is close, and work outwards block by
 block. Each prediction is good to a small fraction of a cycle, so the
 measured residual of every block can be taken modulo one cycle without
-ambiguity. The data are derotated by a linear interpolation between
-neighbouring blocks.
+ambiguity. The data are derotated along one straight phase line through the
+preamble centre, whose slope leans on the two far blocks.
 
 Block positions depend only on Nd. Blocks 1 to 3 stand in front of the data
 symbols with data index t1 = Nd >> 5, t2 = Nd >> 3 and t3 = (3 Nd) >> 3, and
@@ -162,13 +166,8 @@ s_j = 32 + t_j + 8 (j - 1), with t4 = Nd, and carries pilot pattern symbols
 8 (j - 1) to 8 j - 1. For a full QPSK burst (Nd = 928) the blocks start at
 61, 156, 396 and 984.
 
-================ ============================================================
-Quantity         Definition
-================ ============================================================
-T_j              s_j - 12, the distance from the preamble centre (n = 15.5)
-                 to the centre of block j (s_j + 3.5), T_0 = 0
-L_j              T_j - T_(j-1), the length of segment j
-================ ============================================================
+The distance from the preamble centre (n = 15.5) to the centre of block j
+(s_j + 3.5) is T_j = s_j - 12.
 
 Every pilot symbol goes through the symbol pipeline as a request,
 derotated by a phase P(n) of the form used for the data below. The mantissa
@@ -211,25 +210,27 @@ The estimation runs in five steps:
 
        P(n) = C + n (F + 2 G_(j-1) + r n),    C = 2^9 A - 31 G_(j-1)    (mod 2^25)
 
-   with F = f x 2 - r. Its angle is the residual e_j. Two divisions follow,
-   each the quotient of ``|e_j| x 2^8`` by the divisor in 21 restoring steps,
-   with the sign of e_j::
+   with F = f x 2 - r. Its angle is the residual e_j, the distance of the
+   block's phase from the prediction. The correction c_j is the quotient of
+   ``|e_j| x 2^8`` by T_j in 21 restoring steps, with the sign of e_j, and
+   G_j = G_(j-1) + c_j for j = 1 to 3. The line with slope G_j then passes
+   through the anchor and through block j.
 
-       D_j = e_j x 2^8 / L_j    (the segment's slope correction)
-       G_j = G_(j-1) + e_j x 2^8 / T_j    (for j = 1 to 3 only)
+#. **Data line.** The slope for the data is::
 
-   The unwrapped phase of block j is the prediction plus e_j, so the line
-   through the anchor with slope G_j passes through block j as well, and
-   segment j (from block j - 1 to block j, the preamble for j = 1) has slope
-   S_j = G_(j-1) + D_j.
+       S = G_3 + ((13 c_4) >>> 4)
 
-#. **Segments.** The data symbols in front of block j use segment j::
+   so the line runs 3/16 of the way towards block 3 and 13/16 towards block
+   4. The data symbols are derotated by P(n) = C_d + n (F_d + r n) with::
 
-       F_j = F + 2 S_j,    C_j = 2^9 A - 31 S_j - 2 T_(j-1) D_j    (mod 2^25)
+       F_d = F + 2 S,    C_d = 2^9 A - 31 S    (mod 2^25)
 
-   so that P(n) = C_j + n (F_j + r n) is twice the detector's phase plus the
-   residual phase A + G_(j-1) (n - 15.5) + D_j (n - 15.5 - T_(j-1)), which
-   runs from the phase of block j - 1 to that of block j.
+   which is twice the detector's phase plus the residual line
+   A + S (n - 15.5). A least-squares line through the anchor would weight
+   block j by T_j^2, about 1 : 16 : 144 : 1,024 for any long burst. In the
+   model the fixed weights gave the same mean phase error as that line for
+   full QPSK bursts, 4% more at K = 300 and 9% more at K = 60 (100 bursts
+   each at 1 dB).
 
 #. **SNR.** q = floor(256 L / N) in nine steps, where L is the sum of
    ``|Re| + |Im|`` of all eight group sums. ``snr_estimate`` = min(q, 255),
@@ -246,13 +247,14 @@ sends bursts from the test transmitter whose frequency lies anywhere within
 +-1/32 cycle per symbol of the detector's hypothesis, and compares the phase
 line of every data symbol with the true phase. Over 300 full QPSK bursts at
 Es/N0 = 1 dB no line strays by more than a quarter cycle, and the mean
-distance is 0.023 cycle. The same holds for 16-APSK at K = 960 and 6 dB, for
+distance is 0.017 cycle. The same holds for 16-APSK at K = 960 and 6 dB, for
 the shortest QPSK block, and with a residual rate of 8 x 2^-24 cycle per
 symbol squared at 3 dB. The price is noise. An 8-symbol block measures its
 phase less well than a 32-symbol postamble did: the same comparison on the
 two-block model, with every frequency on the grid, gave 0.011 cycle at 1 dB.
-From the cosine of the error we estimate the difference at about 0.1 dB of
-Es/N0; it was not measured by decoding.
+A linear interpolation between neighbouring blocks, which we tried first,
+gave 0.024 cycle, because every data symbol then leans on one or two short
+blocks.
 
 Note that a residual Doppler rate bends the phase
 between blocks. The prediction from the anchor is a straight line, so over a
@@ -273,15 +275,14 @@ M = 31 + 2 T_(j-1). The phase line updates then take one add each::
 
     F + 2 D,    C - M D    (D = +-Q, mod 2^25)
 
-The unit keeps four phase lines (F_j, C_j), one per segment, and during the
-estimation each first holds the pilot line of its block. The pilot line of
-block j + 1 is that of block j updated with D = e_j x 2^8 / T_j and M = 31,
-and the line of segment j is the pilot line of block j updated with D_j and
-M = 31 + 2 T_(j-1). The detector's line (F, 0) of the preamble waits in the
-place of segment 4's line. Its constant becomes 2^9 A once the anchor is
-known, and the update with G_0 and M = 31 turns it into the pilot line of
-block 1. For that update the divider only passes the bits of ``|G_0|``
-through to the multiplier.
+The unit keeps one phase line (F, C) and updates it in place. It starts as
+the detector's line (F, 0) for the preamble, and its constant becomes 2^9 A
+once the anchor is known. Each update adds a slope change D to the slope
+part and subtracts 31 D from the constant: G_0 turns it into the pilot line
+of block 1, c_j into that of block j + 1, and finally (13 c_4) >>> 4 into
+the data line. The divider shifts the quotient bits of each correction into
+a small serial multiplier, which forms 31 D bit by bit (13 c_4 for the last
+block); G_0 goes through the same pass without a division.
 
 .. list-table:: Estimation schedule, in cycles after ``estimate_start``, with t_j = 101 + 51 (j - 1) for block j
    :header-rows: 1
@@ -299,25 +300,23 @@ through to the multiplier.
    * - 30, 46, 62, 78
      - quarter angle, step d_i, anchor and G_0 sums
    * - 79
-     - constant 2^9 A written, multiplication of ``|G_0|`` by 31 (cycles 80 to 100)
+     - constant 2^9 A written, multiplication of G_0 by 31 (cycles 80 to 100)
    * - t_j
-     - pilot line of block j written; for j > 1 division by L_(j-1) starts (21 steps)
+     - pilot line of block j written, with G_0 for j = 1 and with c_(j-1) after that
    * - t_j + 1 to t_j + 8
      - pilot requests of block j, reads one cycle later
    * - t_j + 16
      - group sum complete, CORDIC load
-   * - t_j + 22
-     - for j > 1, phase line of segment j - 1 written
    * - t_j + 29
-     - residual e_j; for j < 4 division by T_j (cycles t_j + 30 to t_j + 50)
+     - residual e_j, division by T_j (cycles t_j + 30 to t_j + 50), M = 13 for j = 4
    * - 271 to 281
      - SNR division (9 steps), ``snr_estimate`` valid from cycle 282
    * - 283 to 304
      - gain division (21 steps)
-   * - 305 to 326
-     - division by L_4
+   * - 305
+     - 13 c_4 >>> 4 taken from the weighted quotient, multiplication by 31 (cycles 306 to 326)
    * - 327
-     - phase line of segment 4 written
+     - data line (F_d, C_d) written
    * - 328
      - ``estimate_done``
 
@@ -359,10 +358,10 @@ model, with frequencies anywhere within half a bin of the hypothesis
 Derotation and normalization
 ----------------------------
 
-A data request first finds its burst symbol n and its segment j: the data
-index d is compared with t1, t2 and t3, and n = 32 + d + 8 (j - 1). The
-phase is then computed from n and the segment's line alone, in two
-multiply-add stages: the slope ``F_j + rate n`` and then ``C_j + n slope``,
+A data request first finds its burst symbol n: the data index d is compared
+with t1, t2 and t3, and n = 32 + d + 8 k, where k is the number of
+thresholds that d reaches. The phase is then computed from n alone, in two
+multiply-add stages: the slope ``F_d + rate n`` and then ``C_d + n slope``,
 both modulo 2^25. Requests may therefore come in any order. The top eight bits form
 the table index, plus 32 on odd n for QPSK bursts (16-APSK data symbols are
 not rotated). The table holds 127 sin and 127 cos of the first octant at
@@ -480,9 +479,11 @@ clipping, a short slot that loses its last pilot block and an empty slot.
 Eight of them are clean bursts whose frequency lies off the detector's
 hypothesis by +-68, +-34 and random amounts within +-2048 (1/32 cycle per
 symbol), among them QPSK and 16-APSK at K = 32, where block 1 stands right
-behind the preamble or one symbol later. The script runs the models, writes
-stimuli and expected results into ``build/symbol_path/`` and checks that the
-model's hard decisions are right on the clean high-SNR slots.
+behind the preamble or one symbol later. Across the slots G_0 and c_4 take
+both signs, so the two's complement pass of G_0 and the rounding of
+13 c_4 >>> 4 toward minus infinity are both exercised. The script runs the
+models, writes stimuli and expected results into ``build/symbol_path/`` and
+checks that the model's hard decisions are right on the clean high-SNR slots.
 ``tests/units/symbol_path_tb.v`` drives both units with behavioural capture
 and feedback banks. It compares the ``estimate_done`` timing, ``snr_estimate``,
 every pilot read of the estimation at its scheduled cycle, every data read,

@@ -147,7 +147,8 @@ class Estimate:
         self.rate = 0
         self.modulation = 0
         self.thresholds = [0, 0, 0]
-        self.segments = [(0, 0)] * BLOCKS
+        self.linear = 0
+        self.constant = 0
         self.mantissa = 128
         self.shift = 14
         self.snr = 0
@@ -224,7 +225,7 @@ def estimate(samples, detect_offset, detect_freq, detect_rate, cfg_pilot, cfg_mo
     result.slopes.append(slope)
 
     # blocks one by one, each derotated on the line through the anchor
-    previous = 0
+    correction = 0
     for block in range(BLOCKS):
         distance = (starts[block] - 12) & 0x3FF
         constant = ((anchor << 9) - 31 * slope) & mask
@@ -232,15 +233,17 @@ def estimate(samples, detect_offset, detect_freq, detect_rate, cfg_pilot, cfg_mo
                           BLOCK_SYMBOLS, (linear + 2 * slope) & mask, constant)
         residual = wrap(angle, 16)
         result.residuals.append(residual)
-        correction = signed_quotient(residual, (distance - previous) & 0x3FF)
+        correction = signed_quotient(residual, distance)
         result.corrections.append(correction)
-        segment_slope = slope + correction
-        result.segments[block] = ((linear + 2 * segment_slope) & mask,
-                                  ((anchor << 9) - 31 * segment_slope - 2 * previous * correction) & mask)
         if block < BLOCKS - 1:
-            slope += signed_quotient(residual, distance)
+            slope += correction
             result.slopes.append(slope)
-        previous = distance
+
+    # data line through the anchor, 3/16 of the way to block 3 and 13/16 to block 4
+    slope += (13 * correction) >> 4
+    result.slopes.append(slope)
+    result.linear = (linear + 2 * slope) & mask
+    result.constant = ((anchor << 9) - 31 * slope) & mask
 
     # SNR: L1 norm of the coherent sums over the sum of the L1 norms
     coherent = sum(abs(a) + abs(b) for a, b in result.correlations)
@@ -273,10 +276,9 @@ def estimate(samples, detect_offset, detect_freq, detect_rate, cfg_pilot, cfg_mo
 
 def symbol(result, samples, index):
     """Derotated, gain-normalized data symbol of request index (32 + data index), 9-bit signed, 1.0 = 32."""
-    n, segment = burst_position(index, result.thresholds)
-    linear, constant = result.segments[segment]
+    n, _ = burst_position(index, result.thresholds)
     word = read_sample(samples, result.offset + n)
-    index = phase_index(n, linear, constant, result.rate, result.modulation == 0)
+    index = phase_index(n, result.linear, result.constant, result.rate, result.modulation == 0)
     real, imag = rotate(word, index, result.mantissa)
     shift = result.shift
     real = ((real >> (shift - 1)) + 1) >> 1
