@@ -214,7 +214,7 @@ SIM_DIR := build/sim
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=",1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH := $(SIM_DIR)/obj/brx_tb
 
-.PHONY: bench cases model-test unit-tests
+.PHONY: bench bench-fill cases model-test unit-tests
 
 $(BENCH): $(RTL_FILES) tb/brx_tb.sv $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)
@@ -230,6 +230,24 @@ bench: $(BENCH)
 		else fail=$$((fail+1)); echo "FAIL  $$run"; grep -m5 -E "ERROR|FAIL" $(SIM_DIR)/$$run.log; fi; \
 		grep "^FIGURE" $(SIM_DIR)/$$run.log | sed 's/^/      /'; \
 	done; echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# The stale_feedback run once more with the feedback bank overwritten before
+# its second burst, as power-up contents would leave it. The overwrite
+# reaches into the SRAM model, which the sign-off bench may not do, so it
+# is built only here.
+FILL_BENCH := build/sim_fill/obj/brx_tb
+
+$(FILL_BENCH): $(RTL_FILES) tb/brx_tb.sv $(SIM_MODELS)
+	@mkdir -p build/sim_fill
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DFEEDBACK_FILL \
+		--top-module brx_tb --Mdir build/sim_fill/obj -o brx_tb -j $(THREADS) \
+		tb/brx_tb.sv $(RTL_FILES) $(SIM_MODELS) > build/sim_fill/build.log 2>&1 || { tail -20 build/sim_fill/build.log; exit 1; }
+
+bench-fill: $(FILL_BENCH)
+	$(FILL_BENCH) +test=stale_feedback +period_ns=10 > build/sim_fill/stale_feedback.log 2>&1 || true
+	@grep -q "^feedback bank filled" build/sim_fill/stale_feedback.log || { echo "FAIL  stale_feedback: the bank was not filled"; exit 1; }
+	@grep "^BENCH" build/sim_fill/stale_feedback.log | tail -1 | grep -qx "BENCH PASS" || { echo "FAIL  stale_feedback with the bank filled"; grep -m5 -E "ERROR|FAIL" build/sim_fill/stale_feedback.log; exit 1; }
+	@echo "pass  stale_feedback with the bank filled"
 
 # test cases are generated from the model and committed
 cases:
@@ -294,7 +312,7 @@ unit-turbo:
 
 # continuous integration
 # Every step runs even after one fails; the summary line counts them.
-CI_STEPS := model-test unit-tests signoff-ci flow-ci equiv-ci early
+CI_STEPS := model-test unit-tests bench-fill signoff-ci flow-ci equiv-ci early
 
 .PHONY: ci signoff-ci
 

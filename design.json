@@ -58,7 +58,10 @@
       "+test=backpressure",
       "+test=empty_short",
       "+test=errors",
-      "+test=reset"
+      "+test=reset",
+      "+test=off_grid",
+      "+test=drain_order",
+      "+test=stale_feedback"
     ]
   },
   "spec": "doc/specification.rst",

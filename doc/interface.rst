@@ -254,7 +254,7 @@ writes two table entries through the table's single port.
 
 The search grid holds H = nf x nr hypotheses. H may be at most 32 with two or
 four correlator lanes and at most 30 with three, five or six, so that a
-search stays within its cycle budget. This block has four lanes.
+search stays within its cycle budget. This block has three lanes.
 
 Status word and output order
 ----------------------------

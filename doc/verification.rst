@@ -53,6 +53,11 @@ in the model decodes to the transmitted information bits.
    * - ``<run>.out.hex``
      - expected output words ``{kind[3:0], 00, tuser, tlast, tid[7:0], tdata[31:0]}``,
        with a separator line at each reset and an end line
+   * - ``<run>.required.hex``
+     - for the runs ``off_grid``, ``drain_order`` and ``stale_feedback``
+       only: the words that the transmitted slots must give whatever the model
+       says, as ``{kind[3:0], 00, tuser, tlast, tid[7:0], mask[31:0],
+       tdata[31:0]}``, data words in full and status fields under the mask
 
 .. list-table:: Input events
    :header-rows: 1
@@ -75,6 +80,12 @@ in the model decodes to the transmitted information bits.
    * - wait output
      - hold the input until N output words have been taken since the last
        reset
+   * - hold
+     - the next word must not be taken before N output words are out; taking
+       it earlier fails the run
+   * - fill feedback
+     - overwrite the feedback bank with +127 and -127 bytes, only in a bench
+       built with ``FEEDBACK_FILL`` (see ``bench-fill``)
    * - ready
      - set the ``m_axis_tready`` pattern: always high, random with a given
        probability, or held low, optionally for N cycles only
@@ -101,6 +112,10 @@ Checks
      - each word taken on the output port equals the next expected word in
        tdata, tuser, tlast and tid; after the last reset the list must be
        matched exactly, before a reset only a prefix of it
+   * - Required words
+     - in runs with a required list, each slot's data words equal the
+       transmitted information bits and its status word matches the required
+       fields under the mask; a slot's misses are reported at its status word
    * - Output hold
      - a word with tvalid high and tready low stays unchanged until taken
    * - Status framing
@@ -121,7 +136,8 @@ Checks
        before, in every cycle; words presented in reset are dropped, and a word
        is presented in the first cycle after every reset
    * - Throughput bound
-     - for every slot, the loop time is at most 8,500 + 2,300 n, n being the
+     - for every slot, the loop time is at most 34,000 / 3 + 2,300 n (11,333
+       + 2,300 n), n being the
        iterations that its status word reports; skipped when the output port
        stalled since the previous status word
    * - Watchdog
@@ -203,9 +219,27 @@ with random contents in gate-level runs. The plusargs are ``+test=<run>``.
        output drain; a reset during a permutation reload followed by a
        payload word without its header; a reset while a slot's first word
        waits for a bank; each followed by a word in the first cycle after reset
+   * - off_grid
+     - eleven full QPSK bursts (K = 922, Es/N0 about 7 dB) on a grid of six
+       frequency bins 4,455 apart (about 1/15 cycle per symbol), each with a
+       frequency off its nearest bin by +68, -68, +34 or a random amount of
+       up to about half a bin (2^-16 cycle per symbol); each must decode to
+       the transmitted bits
+   * - drain_order
+     - a burst that decodes while four noise-only slots follow it, with
+       ``m_axis_tready`` held low from before its decoding ends; every slot
+       must give its own status word, in slot order, and the fourth slot's
+       first word must wait for a bank until the burst's data words are out
+   * - stale_feedback
+     - a 16-APSK burst at K = 960 that leaves confident a priori values in
+       feedback words 400 to 402, then a permutation reload and a 16-APSK
+       burst at K = 800 (puncturing 0xCCCC), whose tail symbols are those
+       words; compared with a model that starts from empty memories. The
+       ``bench-fill`` target runs it once more with the whole feedback bank
+       overwritten by +127 and -127 before the second burst
 
 The detection, decoding and drain resets are placed from the loop's cycle
-counts: a search over H hypotheses takes ceil(H/4) x 1,056 + 30 cycles, and
+counts: a search over H hypotheses takes ceil(H/3) x 1,056 + 30 cycles, and
 the estimate 328 more.
 
 Throughput and power windows
@@ -253,9 +287,9 @@ The bench runs in functional mode only: scan shift and ``test_mode`` are
 covered by the scan simulation, and unknown states after reset by the
 four-state simulation. The throughput bound is not asserted for slots whose
 interval contains output backpressure, since the specification allows the
-loop to stall there. Bursts are placed on grid points only, so the
-detector's behaviour between grid points is checked only through the noise
-in its metric. Doppler-rate bins closer than about 2^-10 cycle per symbol
+loop to stall there. Bursts are placed on grid points, except in the
+``off_grid`` run, whose eleven bursts lie up to about half a bin beside
+them in frequency. Doppler-rate bins closer than about 2^-10 cycle per symbol
 squared are not resolved by the 32-symbol pilot, and a burst found in the
 wrong rate bin does not decode, so such grids are not exercised. Output words
 are checked against the model, so a fault shared by the model and the RTL is

@@ -6,6 +6,7 @@ module brx_tb;
     localparam int LANES = 3;
     localparam int EVENT_DEPTH = 65536;
     localparam int EXPECT_DEPTH = 16384;
+    localparam int REQUIRED_DEPTH = 4096;
     localparam int SLOT_DEPTH = 64;
     localparam int BURST_BASE = 34000 / LANES;
     localparam int BURST_PER_ITERATION = 2300;
@@ -17,6 +18,7 @@ module brx_tb;
     localparam logic [3:0] OP_WORD = 4'd0;
     localparam logic [3:0] OP_GAP = 4'd1;
     localparam logic [3:0] OP_RESET = 4'd2;
+    localparam logic [3:0] OP_HOLD = 4'd3;
     localparam logic [3:0] OP_WAIT_OUTPUT = 4'd4;
     localparam logic [3:0] OP_READY = 4'd5;
     localparam logic [3:0] OP_MARK = 4'd6;
@@ -24,6 +26,7 @@ module brx_tb;
     localparam logic [3:0] OP_BUS = 4'd8;
     localparam logic [3:0] OP_GAP_INTERVAL = 4'd10;
     localparam logic [3:0] OP_DEADLINE = 4'd11;
+    localparam logic [3:0] OP_FILL_FEEDBACK = 4'd12;
     localparam logic [3:0] OP_END = 4'd15;
 
     // Word flags
@@ -92,9 +95,15 @@ module brx_tb;
     // Case files and run options
     logic [43:0] events [0:EVENT_DEPTH-1];
     logic [47:0] expected [0:EXPECT_DEPTH-1];
+    logic [79:0] required [0:REQUIRED_DEPTH-1];
     string test;
     real period_ns;
     bit known;
+    bit has_required;
+    int required_pointer;
+    int required_data;
+    int required_wrong;
+    string required_first;
 
     // Bench state
     longint cycle;
@@ -126,6 +135,8 @@ module brx_tb;
         if (finished)
             return;
         finished = 1;
+        if (has_required && required[required_pointer][79:76] == EXPECT_WORD)
+            report($sformatf("%0d required words never came out", required_left()));
         print_figures();
         if (errors == 0)
             $display("BENCH PASS");
@@ -263,6 +274,8 @@ module brx_tb;
         held = 0;
         slot_started = 0;
         previous_first = -1;
+        if (has_required)
+            report("a run with required words has a reset");
         if (known) begin
             while (expected[expect_pointer][47:44] == EXPECT_WORD)
                 expect_pointer++;
@@ -307,6 +320,58 @@ module brx_tb;
         status_count++;
     endtask
 
+    // Words that the slots sent require, whatever the model gives: data
+    // words in full, status words in the fields of the mask. Mismatches are
+    // counted per slot and reported at its status word.
+    function automatic int required_left();
+        int count;
+        count = 0;
+        for (int i = required_pointer; i < REQUIRED_DEPTH; i++)
+            if (required[i][79:76] == EXPECT_WORD)
+                count++;
+        return count;
+    endfunction
+
+    task automatic check_required();
+        logic [79:0] entry;
+        logic [31:0] status;
+        entry = required[required_pointer];
+        if (entry[79:76] != EXPECT_WORD) begin
+            report($sformatf("output word %h tid %h after every required word", m_axis_tdata,
+                             m_axis_tid));
+            return;
+        end
+        required_pointer++;
+        if ({m_axis_tuser, m_axis_tlast, m_axis_tid} !== entry[73:64]) begin
+            report($sformatf("output %0d: tuser %b tlast %b tid %h, required tuser %b tlast %b tid %h",
+                             output_count - 1, m_axis_tuser, m_axis_tlast, m_axis_tid, entry[73],
+                             entry[72], entry[71:64]));
+            return;
+        end
+        if (!m_axis_tuser) begin
+            if (((m_axis_tdata ^ entry[31:0]) & entry[63:32]) != 0) begin
+                if (required_wrong == 0)
+                    required_first = $sformatf(", first word %0d: %h, sent %h", required_data,
+                                               m_axis_tdata, entry[31:0]);
+                required_wrong++;
+            end
+            required_data++;
+            return;
+        end
+
+        status = m_axis_tdata;
+        $display("status of channel %h: %h (outcome %0d, %0d iterations, frequency bin %0d, rate bin %0d, offset index %0d, SNR %0d)",
+                 m_axis_tid, status, status[2:0], status[7:4], status[12:8], status[17:13],
+                 status[23:18], status[31:24]);
+        if (((status ^ entry[31:0]) & entry[63:32]) != 0 || required_wrong > 0)
+            report($sformatf("channel %h: status %h where %h is required under mask %h; %0d of %0d data words differ from the information bits sent%s",
+                             m_axis_tid, status, entry[31:0], entry[63:32], required_wrong,
+                             required_data, required_first));
+        required_data = 0;
+        required_wrong = 0;
+        required_first = "";
+    endtask
+
     // Output port monitor and m_axis_tready
     task automatic monitor_output();
         logic [47:0] entry;
@@ -340,6 +405,8 @@ module brx_tb;
                         expect_pointer++;
                     end
                 end
+                if (has_required)
+                    check_required();
                 if (m_axis_tuser)
                     check_status(m_axis_tdata);
             end
@@ -409,12 +476,23 @@ module brx_tb;
     int idle_cycles;
     bit table_write_tail;
     int tail_left;
+    int hold_outputs;
+    longint hold_start;
 
     task automatic accept_word();
         logic [7:0] flags;
         flags = events[event_index][39:32];
         progress_cycle = cycle;
         set_marks();
+        if (hold_outputs >= 0) begin
+            if (output_count < hold_outputs)
+                report($sformatf("event %0d taken after %0d output words, before the %0d that free a capture bank",
+                                 event_index, output_count, hold_outputs));
+            else
+                $display("event %0d waited %0d cycles for a capture bank", event_index,
+                         cycle - hold_start);
+            hold_outputs = -1;
+        end
         if (flags[F_SLOT_FIRST]) begin
             open_channel = s_axis_tdata[31:24];
             open_full = flags[F_FULL_LOAD];
@@ -475,6 +553,20 @@ module brx_tb;
         drop_segment();
     endtask
 
+    // Feedback bank contents as after power-up, +127 and -127 in every byte.
+    // The fill reaches inside the design, which the sign-off bench may not,
+    // so it is built only with FEEDBACK_FILL defined.
+    task automatic fill_feedback();
+`ifdef FEEDBACK_FILL
+        for (int address = 0; address < 1024; address++)
+            dut.u_feedback_bank.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] =
+                address[0] ? 32'h8181_8181 : 32'h7F7F_7F7F;
+        $display("feedback bank filled at cycle %0d", cycle);
+`else
+        $display("note: feedback bank not filled; the bench was built without FEEDBACK_FILL");
+`endif
+    endtask
+
     // Decide the input for the next cycle; zero-time events are taken at once
     task automatic step();
         logic [3:0] op;
@@ -531,6 +623,13 @@ module brx_tb;
                 deadline_reset = data[15:0];
                 event_index++;
                 deadline_event = event_index;
+            end else if (op == OP_HOLD) begin
+                hold_outputs = int'(data);
+                hold_start = cycle;
+                event_index++;
+            end else if (op == OP_FILL_FEEDBACK) begin
+                fill_feedback();
+                event_index++;
             end else if (op == OP_WAIT_OUTPUT) begin
                 if (output_count < int'(data))
                     break;
@@ -607,6 +706,7 @@ module brx_tb;
     // Start
     initial begin
         string name;
+        int file;
         rst_core_n = 1'b0;
         s_axis_tvalid = 1'b0;
         s_axis_tdata = '0;
@@ -674,6 +774,12 @@ module brx_tb;
         idle_cycles = 0;
         table_write_tail = 0;
         tail_left = -1;
+        hold_outputs = -1;
+        hold_start = 0;
+        required_pointer = 0;
+        required_data = 0;
+        required_wrong = 0;
+        required_first = "";
         open_channel = 0;
         open_full = 0;
 
@@ -686,10 +792,20 @@ module brx_tb;
             events[i] = {OP_END, 40'h0};
         for (int i = 0; i < EXPECT_DEPTH; i++)
             expected[i] = {EXPECT_END, 44'h0};
+        for (int i = 0; i < REQUIRED_DEPTH; i++)
+            required[i] = {EXPECT_END, 76'h0};
         name = {"tests/cases/", test, ".in.hex"};
         $readmemh(name, events);
         name = {"tests/cases/", test, ".out.hex"};
         $readmemh(name, expected);
+        // only some runs list the words that the slots sent require
+        name = {"tests/cases/", test, ".required.hex"};
+        file = $fopen(name, "r");
+        if (file != 0) begin
+            $fclose(file);
+            $readmemh(name, required);
+        end
+        has_required = required[0][79:76] == EXPECT_WORD;
         if (events[0][43:40] == OP_END) begin
             $display("ERROR no events in tests/cases/%s.in.hex", test);
             $display("BENCH FAIL");

@@ -8,7 +8,7 @@ import time
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from brx import code, crc, transmitter  # noqa: E402
+from brx import code, crc, transmitter, turbo  # noqa: E402
 from brx.receiver import Receiver  # noqa: E402
 
 passed = 0
@@ -16,6 +16,10 @@ failed = 0
 
 # A deliberate fault in one expected value, to see the checks fail
 FAULT = "--fault" in sys.argv
+
+# A model that leaves the tail symbols' feedback words as it finds them, to
+# see the stale feedback check fail
+STALE_TAIL = "--stale-tail" in sys.argv
 
 
 def check(condition, name):
@@ -79,8 +83,10 @@ def make_settings(rng, modulation, length):
     return settings
 
 
-def run(words):
+def run(words, feedback=None):
     receiver = Receiver(lanes=4)
+    if feedback is not None:
+        receiver.memories.feedback = list(feedback)
     for tdata, tuser, tlast in words:
         receiver.word(tdata, tuser, tlast)
     return receiver
@@ -166,10 +172,35 @@ def test_receiver(rng):
     check(outputs[0][0] >> 4 == 0 and outputs[1][0] >> 4 == 0, "no fields without a search")
 
 
+def test_stale_feedback(rng):
+    """A 16-APSK burst at K = 800 gives the same words and the same inputs
+    to every half from a zeroed feedback bank as from one full of +127 and
+    -127, so no half uses a priori values that it did not write itself.
+    Code 2 owns both parity bits of every other symbol, so that a parity-2
+    byte left in the bank would reach the other one's LLR."""
+    if STALE_TAIL:
+        turbo.clear_tail_feedback = lambda memories, size: None
+    settings = make_settings(rng, transmitter.APSK16, 800)
+    settings.puncture = 0xCCCC
+    burst = transmitter.Burst(settings, rng, gain=300.0, sigma=225.0, offset=rng.randint(-16, 16),
+                              channel_id=151)
+    words = settings_packets(settings, 8) + burst.words()
+    filled = [0x81818181 if n & 1 else 0x7F7F7F7F for n in range(turbo.MEMORY_WORDS)]
+    zeroed = run(words)
+    stale = run(words, filled)
+    details = check_burst(zeroed, 0, burst, True, "stale feedback 800")
+    check(details.iterations > 1, "stale feedback 800: more than one iteration")
+    check(stale.outputs() == zeroed.outputs(), "stale feedback 800: same words from a filled bank")
+    check([half.inputs for half in stale.slots[0].burst.halves]
+          == [half.inputs for half in details.burst.halves],
+          "stale feedback 800: same half inputs from a filled bank")
+
+
 def main():
     rng = random.Random(int(os.environ.get("SEED", "11")))
     test_code(rng)
     test_receiver(rng)
+    test_stale_feedback(rng)
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed else 0)
 
