@@ -7,7 +7,9 @@ through it and recomputed its budgets. Every finding below has its fix in the
 specification. The last column names the bench run (``+test=NAME``) or flow
 run that covers it, and the status column says whether that test exists and
 passes, with the run that showed it. Sign-off run 4 is the whole sign-off
-run recorded in ``runs/signoff_4.rst``.
+run recorded in ``runs/signoff_4.rst``. Findings 13 to 15 came from a
+second review of the plan on the same terms, made after the block had been
+through sign-off once; finding 13 changed the burst format.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +135,44 @@ run recorded in ``runs/signoff_4.rst``.
      - ``empty_short`` (a short slot after a full burst in the same bank);
        gate-level runs from random and all-ones starts
      - exists, passes (empty_short; gatesim in sign-off run 4)
+   * - 13
+     - The two 32-symbol pilot blocks of a full QPSK burst are 960 symbols
+       apart. A frequency 1/960 cycle per symbol off the detector's
+       hypothesis turns the phase once between them, both blocks read the
+       same phase and the interpolation is flat, so mid-burst symbols are
+       half a cycle out and the CRC fails at any SNR. The detector's 8-symbol
+       segments cannot see such an error, and the slope within one block is
+       too noisy to settle it.
+     - high
+     - The postamble became four 8-symbol blocks spread through the data.
+       The preamble's slope predicts the first block, which is close, and
+       each block's residual, taken modulo one cycle, corrects the slope for
+       the next. The data follow one line through the preamble centre.
+     - ``off_grid`` (eleven bursts up to half a bin off the grid), the
+       symbol-path unit test, ``tests/estimator_reach.py``
+     - fixed; on the two-block design ``off_grid`` failed all eleven bursts
+       (``runs/off_grid.rst``); passes now (make bench at commit edf3daf)
+   * - 14
+     - A noise-only slot finishing while the previous burst drains could
+       overwrite that burst's latched status or be dropped, since the only
+       interlock sits in front of the next burst's first code-2 half.
+     - high
+     - No change needed: every slot result, a no-burst one too, waits in the
+       loop's FINISH state until the output unit is free, and its capture
+       bank stays owned until then, so backpressure reaches the input.
+     - ``drain_order`` (four empty slots behind a burst under a long stall
+       of ``m_axis_tready``)
+     - already handled; passes on the design as it stood and now (make bench at commit edf3daf)
+   * - 15
+     - The first code-2 half of a 16-APSK burst demaps tail symbols and
+       parity-2 bits with a priori bytes that an earlier burst, or the
+       power-up, left in the feedback bank.
+     - high
+     - No change needed: estimation zeroes the three tail words of every
+       16-APSK burst, and the first code-1 half writes whole words with zero
+       parity-2 bytes, so no half reads a byte that its own burst did not
+       write.
+     - ``stale_feedback`` against a model that starts empty, once more with
+       the bank filled with +127 and -127 (``bench-fill``), and the model
+       test of a filled against an empty bank
+     - already handled; passes on the design as it stood and now (make bench and bench-fill at commit edf3daf)

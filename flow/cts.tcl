@@ -208,13 +208,24 @@ set sync_clears [get_pins {u_reset_sync.stage1*/RESET_B u_reset_sync.stage2*/RES
 if {[llength $sync_clears] != 2} {
     error "cts: expected the two clear pins of the reset synchronizer"
 }
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $sync_clears \
-    -buffer_name reset_sync_delay -net_name reset_sync_delayed
-# Repair would take the cell out again, since functional timing has no use
-# for it. The buffer's name gets a number appended.
+# Placement may have buffered the reset, leaving the two pins on different
+# nets, and a delay cell can only go in front of loads of one net.
+set clear_nets [lsort -unique [lmap pin $sync_clears {get_full_name [get_nets -of_objects $pin]}]]
+set delay_index 0
+foreach net_name $clear_nets {
+    set loads [lmap pin $sync_clears {
+        if {[get_full_name [get_nets -of_objects $pin]] ne $net_name} continue
+        set pin
+    }]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads \
+        -buffer_name reset_sync_delay$delay_index -net_name reset_sync_delayed$delay_index
+    incr delay_index
+}
+# Repair would take the cells out again, since functional timing has no use
+# for them. Each buffer's name gets a number appended.
 set sync_delay [get_cells reset_sync_delay*]
-if {[llength $sync_delay] != 1} {
-    error "cts: expected one delay cell in front of the reset synchronizer"
+if {[llength $sync_delay] != [llength $clear_nets]} {
+    error "cts: expected one delay cell in front of the reset synchronizer a net"
 }
 set_dont_touch $sync_delay
 
