@@ -6,8 +6,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. Every finding below has its fix in the
 specification. The last column names the bench run (``+test=NAME``) or flow
 run that covers it, and the status column says whether that test exists and
-passes, with the run that showed it. Sign-off run 4 is the whole sign-off
-run recorded in ``runs/signoff_4.rst``. Findings 13 to 15 came from a
+passes, with the run that showed it. Sign-off runs 4 and 5 are the whole sign-off
+runs recorded in ``runs/signoff_4.rst`` and ``runs/signoff_5.rst``. Findings 13 to 15 came from a
 second review of the plan on the same terms, made after the block had been
 through sign-off once; finding 13 changed the burst format.
 
@@ -32,7 +32,7 @@ through sign-off once; finding 13 changed the burst format.
        Addresses never wrap; an over-long slot is an error.
      - ``qpsk_max`` (offsets -16, 0, +16 at K = 922), ``apsk_max``,
        ``errors`` (overlength slot)
-     - exists, passes (bench in sign-off run 4)
+     - exists, passes (bench in sign-off runs 4 and 5)
    * - 2
      - The 16-APSK feedback bank cannot take code-2 writes in interleaved
        order (about 1,900 accesses on one port in 1,060 cycles), and its a
@@ -54,7 +54,7 @@ through sign-off once; finding 13 changed the burst format.
        half.
      - ``early_stop`` (limit 8, passes at 1 to 4 iterations, bound asserted
        per burst)
-     - exists, passes (bench in sign-off run 4)
+     - exists, passes (bench in sign-off runs 4 and 5)
    * - 4
      - Idle and quarter load left out empty slots; with a full search on
        every noise-only slot, idle is about 32% and quarter load about 49%.
@@ -74,7 +74,7 @@ through sign-off once; finding 13 changed the burst format.
        synthesis.
      - first synthesis cell count; ``workload`` burst_cycles against the
        goal
-     - done (first synthesis run); burst_cycles 19,109 meets the three-lane bound, the locked four-lane goal stays open
+     - done (first synthesis run); burst_cycles 19,329 (commit edf3daf) meets the three-lane bound, the locked four-lane goal stays open
    * - 6
      - Tail steps went through the permutation table and extrinsic banks,
        reading unwritten entries (unknown in a four-state run) or code 1's
@@ -115,7 +115,7 @@ through sign-off once; finding 13 changed the burst format.
      - SRAM clock pins clocked 0.3 to 0.5 ns ahead of their registers, as
        part of the clock plan.
      - hold at the fast and slow corners in sign-off
-     - exists, passes (slack in sign-off run 4)
+     - exists, passes (slack in sign-off runs 4 and 5)
    * - 11
      - The size bar of 62,000 cells lets synthesis pass up to 93,000 cells,
        which the floorplan cannot hold.
@@ -134,7 +134,7 @@ through sign-off once; finding 13 changed the burst format.
        shorter than the search span is not searched.
      - ``empty_short`` (a short slot after a full burst in the same bank);
        gate-level runs from random and all-ones starts
-     - exists, passes (empty_short; gatesim in sign-off run 4)
+     - exists, passes (empty_short; gatesim in sign-off runs 4 and 5)
    * - 13
      - The two 32-symbol pilot blocks of a full QPSK burst are 960 symbols
        apart. A frequency 1/960 cycle per symbol off the detector's
@@ -151,7 +151,7 @@ through sign-off once; finding 13 changed the burst format.
      - ``off_grid`` (eleven bursts up to half a bin off the grid), the
        symbol-path unit test, ``tests/estimator_reach.py``
      - fixed; on the two-block design ``off_grid`` failed all eleven bursts
-       (``runs/off_grid.rst``); passes now (make bench at commit edf3daf)
+       (``runs/off_grid.rst``); passes now (make bench at commit edf3daf; bench and gate-level runs in sign-off run 5)
    * - 14
      - A noise-only slot finishing while the previous burst drains could
        overwrite that burst's latched status or be dropped, since the only
@@ -162,7 +162,7 @@ through sign-off once; finding 13 changed the burst format.
        bank stays owned until then, so backpressure reaches the input.
      - ``drain_order`` (four empty slots behind a burst under a long stall
        of ``m_axis_tready``)
-     - already handled; passes on the design as it stood and now (make bench at commit edf3daf)
+     - already handled; passes on the design as it stood and now (make bench at commit edf3daf; sign-off run 5)
    * - 15
      - The first code-2 half of a 16-APSK burst demaps tail symbols and
        parity-2 bits with a priori bytes that an earlier burst, or the
@@ -175,4 +175,4 @@ through sign-off once; finding 13 changed the burst format.
      - ``stale_feedback`` against a model that starts empty, once more with
        the bank filled with +127 and -127 (``bench-fill``), and the model
        test of a filled against an empty bank
-     - already handled; passes on the design as it stood and now (make bench and bench-fill at commit edf3daf)
+     - already handled; passes on the design as it stood and now (make bench and bench-fill at commit edf3daf; sign-off run 5)

@@ -32,8 +32,8 @@ synchronizer, so the block leaves reset on the second rising clock edge after
 the pin rises. In scan modes (``test_mode`` = 1) the pin drives the reset
 directly.
 
-Scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,336 or
-1,337 flops. Shift runs at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
+Scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,352
+flops each. Shift runs at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
 Every clock gate opens with ``scan_en``.
 
 Power
@@ -52,6 +52,14 @@ Known limits
   closer than about 2^-10 cycle per symbol squared are not reliably told
   apart, and a burst found one rate bin away may fail to decode. Grids should
   keep their rate step at or above that.
+- The estimator follows a frequency up to 1/32 cycle per symbol beside the
+  detector's hypothesis, so frequency bins may be up to 1/16 cycle per symbol
+  apart. A residual Doppler rate of more than about 8 x 2^-24 cycle per
+  symbol squared bends the phase of a full burst too far.
+- Bursts use the block's own pilot layout: the 32-symbol preamble and four
+  8-symbol blocks among the data (see the interface). 16-APSK bursts near
+  their decoding threshold lose a fraction of a dB against a pair of
+  32-symbol pilot blocks on the grid (``runs/off_grid.rst``).
 - The permutation table must hold a permutation of 0 to K-1 in its first K
   entries before any burst is decoded. It is not checked.
 - Two entries of a permutation payload word may be lost if reset comes within

@@ -266,13 +266,14 @@ half, and the SISO issues its last result 102 cycles after the last step
      - 20,533 (and at most 20,000)
 
 A full QPSK slot (K = 922) is about 80 cycles shorter: the workload run
-measures 19,109 cycles between status words at full load, 5,230 bursts a
+measures 19,329 cycles between status words at full load, 5,173 bursts a
 second. The output of the previous burst (ceil(K/32) words after 960 reads)
 overlaps with the next detection. Two lanes would take about 25,600 cycles a
 burst, under 5,000 bursts a second. With four lanes and 32 hypotheses the
-same loop would take about 17,000 cycles, within the four-lane budget of
-17,700; the lane count follows from the first synthesis, as its run record
-explains.
+same loop would take about 17,500 cycles at four iterations, within the
+four-lane budget of 17,700, but 10,987 at one iteration, 187 over its budget
+of 10,800, since the estimation reads its pilot groups one after the other.
+The lane count follows from the first synthesis, as its run record explains.
 
 Clocks and reset
 ----------------
@@ -364,17 +365,17 @@ Floorplan
 The core holds the standard cells and the macros at 53% utilization. The
 macros are 660,000 um2: three 1024x32 macros of 416.64 x 336.46 um and three
 1024x16 macros of 236.8 x 336.46 um. The plan assumed about 680,000 um2 of
-cells, for a core of 2.5 mm2. The frozen RTL has 1,163,000 um2 of cells after
-the scan swap, so the core is (1,163,000 + 660,000) / 0.53 = 3.44 mm2:
-2,345.76 um wide and 1,466.64 um high (1.6:1, the long side along the
-through-bus), in a die of 2,365.92 x 1,489.32 um.
+cells, for a core of 2.5 mm2. The frozen RTL has 1,179,000 um2 of cells after
+the scan swap, so the core is (1,179,000 + 660,000) / 0.53 = 3.47 mm2:
+2,356.32 um wide and 1,474.20 um high (1.6:1, the long side along the
+through-bus), in a die of 2,376.48 x 1,496.88 um.
 
 The macros sit in two rows flush with the core's south and north edges, pins
 facing the central band. The south row (MX, pins up) holds, west to east, the
 feedback bank, capture bank 0, a gap for the south pins and the clock, and
 capture bank 1. The north row (R0, pins down) holds the permutation table and
 the two extrinsic banks, with extrinsic bank 1 near the centre. This leaves a
-band of 1,466.6 - 2 x 336.5 = 794 um with no macro across the whole width, where
+band of 1,474.2 - 2 x 336.5 = 801 um with no macro across the whole width, where
 the 73 through-bus wires cross on Metal3 clear of the macros' Metal1 to Metal4
 obstructions. Macros are 40 um apart, keep 10 um halos, and the channels
 between them carry soft placement blockages.
@@ -394,12 +395,16 @@ each rail.
 RTL freeze
 ----------
 
-The RTL is frozen at commit dcba1bf, with three correlator lanes. Synthesis
-gives 62,888 cells (57,455 without buffers and ties) and 10,692 flops, all of
-them scan flops after the swap. At 53% utilization this gives a core of
-2,345.76 x 1,466.64 um in a die of 2,365.92 x 1,489.32 um. The plan's 31,000
-cells is corrected to this count, as the first synthesis records. From here
-on an RTL change needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit dcba1bf, with three correlator lanes. A
+second review of the plan then found that two pilot blocks at the ends of a
+burst cannot follow a frequency off the detector's grid (review finding 13),
+and the burst format and the channel estimator changed. The RTL is frozen
+again at commit 88b3331. Synthesis gives 63,775 cells (58,163 without
+buffers and ties, as sign-off counts them) and 10,816 flops, all of them scan flops after the swap.
+At 53% utilization this gives a core of 2,356.32 x 1,474.20 um in a die of
+2,376.48 x 1,496.88 um. The plan's 31,000 cells is corrected to this count,
+as the first synthesis records. From here on an RTL change needs a reason
+from a report, a review or a failing test.
 
 Units
 -----

@@ -301,8 +301,9 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic and
 runs every bench run against each. The first whole sign-off run caught 26 of
-30 and 16 of 20, the fourth 28 of 30 and 16 of 20. The survivors of the
-first, and what answers each:
+30 and 16 of 20, the fourth 28 of 30 and 16 of 20. The fifth, on the RTL
+with the four-block estimator, caught 28 of 30 and 17 of 20 (one of the 20
+proved equivalent). The survivors, and what answers each:
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +326,14 @@ first, and what answers each:
      - open, not analysed in full: the runs reset the block before every
        burst, and gate-level runs from random starts pass
    * - four enables that only save power (the loop's datapath gate, two lane
-       operand isolations, an SRAM read register)
+       operand isolations, an SRAM read register); in the fifth run the
+       datapath gate's start term inverted and both lanes' isolation stuck
+       open
      - open: a stuck-open enable changes no output; the power check and the
        gating share measure these, not the bench
+   * - reset of the estimator's stage register removed (fifth run)
+     - open at the block's ports: after a reset in mid-estimation the
+       schedule runs on and reads the capture bank, which nothing uses, and
+       a two-state run starts the register at zero. The symbol-path unit
+       test kills it: a copy of the estimator with the mutant fails its
+       check that a reset cancels the estimation

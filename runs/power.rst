@@ -144,6 +144,39 @@ window reads 36.8 mW in total on a layout of the same RTL (run 2), against
 30.2 mW here. The two annotate activity in their own ways; each ratio above
 uses this check's figures throughout.
 
+Four-block estimator, final layout
+----------------------------------
+
+After the estimator changed for the new burst format (RTL frozen again at
+88b3331), ``make checks`` ran on the final layout of commit 4e42d15 with
+parasitics extracted from it by the views step.
+
+==============  ======  =======  =====  =====
+Power (mW)      Full    Quarter  Idle   Quiet
+==============  ======  =======  =====  =====
+sequential      12.924  4.036    0.408  0.370
+combinational   5.560   2.054    0.042  0.007
+clock           8.443   3.110    1.331  1.304
+standard cells  26.927  9.199    1.782  1.680
+macros          3.383   0.439    0.028  0.002
+total           30.310  9.638    1.809  1.682
+==============  ======  =======  =====  =====
+
+================  =========  =========  ======  ======
+Ratio to full     be868f1    4e42d15    Target  Result
+================  =========  =========  ======  ======
+quarter load      33.5%      34.2%      40%     met
+idle              5.7%       6.6%       15%     met
+quiet             5.4%       6.2%       none
+================  =========  =========  ======  ======
+
+The windows are as before but at a slot interval of 19,329 cycles. Idle
+rose by 0.24 mW. Clock power is 1.331 of the 1.782 mW in idle, but the
+earlier run's figures by group were not kept, so the rise is not traced to
+a cause. The gating share on the same layout is
+99.82% (10,651 of 10,670 flops outside the command pipe). Sign-off run 5
+reads 37.0 mW in total for the full-load window, against 30.3 mW here.
+
 Seen to fail
 ------------
 

@@ -11,7 +11,8 @@ the worst of every corner and mode (run 3's is the shift-mode removal
 miss). Records: ``first_synthesis.rst``
 (synth-1), ``placement_reset.rst`` (place-1 and place-2),
 ``route_first.rst`` (route-1), ``sram_clock_lead.rst`` (routes 2 and 3),
-``signoff_1.rst`` to ``signoff_4.rst``.
+``signoff_1.rst`` to ``signoff_5.rst``, and ``off_grid.rst`` (the
+four-block estimator of synth-2 and synth-3, and cts-1).
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area (um2)
@@ -35,6 +36,15 @@ eco-5     28aeacf   ECO         2.081      0.000     0.101     0         0      
 whole-3   28aeacf   sign-off    2.036                -0.005              0
 eco-6     be868f1   ECO         2.081      0.000     0.101     0         0      1,884,549
 whole-4   be868f1   sign-off    2.052                0.094               0
+synth-2   891ebc3   synthesis   -1.408                                          1,697,447
+place-3   891ebc3   placement   1.287      0.000     -0.490                     1,884,075
+eco-7     891ebc3   ECO         1.989      0.000     0.101     0         0      1,913,312
+synth-3   88b3331   synthesis   -1.707                                          1,681,354
+place-4   88b3331   placement   0.948      0.000     -0.496                     1,865,715
+cts-1     88b3331   tree        stopped
+route-4   4e42d15   finish      1.974      0.000     -0.090    0         0      1,901,016
+eco-8     4e42d15   ECO         2.058      0.000     0.101     0         0      1,897,398
+whole-5   4e42d15   sign-off    1.943                0.059               0
 ========  ========  ==========  =========  ========  ========  ========  =====  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,
