@@ -132,13 +132,15 @@ slot that holds no burst gives only its status word. Slots come out in the
 order that they went in.
 
 A burst starts nominally at sample 16 of its slot, with a timing offset of
--16 to +16 samples. It is a 32-symbol preamble pilot and the data symbols
-with four 8-symbol pilot blocks among them, the last of which ends the burst,
-one sample per symbol. For an information block
-of K bits the burst has Nd data symbols: Nd = K + 6 for pi/4-QPSK and
-Nd = K/2 + 3 for 16-APSK. The largest blocks are K = 922 (QPSK, 992 symbols)
-and K = 960 (16-APSK, 547 symbols). The modulation, coding and the meaning of
-each setting are given in the specification.
+-16 to +16 samples, and has one sample per symbol. For an information block
+of K bits it has Nd data symbols: Nd = K + 6 for pi/4-QPSK and Nd = K/2 + 3
+for 16-APSK. It begins with a 32-symbol preamble pilot, and four 8-symbol
+pilot blocks stand among the data: blocks 1 to 3 in front of the data
+symbols with index Nd >> 5, Nd >> 3 and (3 Nd) >> 3, and block 4 after the
+last one. The preamble carries the configured 32-symbol pattern and block j
+its symbols 8 (j - 1) to 8 j - 1. The largest blocks are K = 922 (QPSK, 992
+symbols) and K = 960 (16-APSK, 547 symbols). The modulation, coding and the
+meaning of each setting are given in the specification.
 
 Sample words
 ------------

@@ -167,7 +167,14 @@ tready low inside a slot, a slot refused with a bank free, a slot taken with
 both banks busy, a permutation header held with the loop idle, a loop slower
 than the bound, a wrong tid, output data that changes while held, tvalid
 high in reset, one wrong data word, one missing and one extra expected
-word).
+word). The required-word check failed on scratch copies of the
+``drain_order`` case with a flipped status bit, a changed channel ID, a
+changed data word, an extra and a missing entry; the hold check failed with
+its count raised to 40 and on a copy of the RTL whose FINISH state ignores
+``output_busy``. ``make bench-fill`` fails when its bench was built without
+the fill (tried with the plain bench), and ``tests/estimator_reach.py
+--fault``, which hands the estimator a hypothesis 1/16 cycle per symbol off,
+fails all four of its sets.
 
 Runs
 ----
