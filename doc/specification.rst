@@ -9,7 +9,7 @@ engine. Decoded bits and one status word per slot leave on an AXI4-Stream
 master. A 72-bit command bus for the downlink modulator crosses the block in
 two register stages. The block runs on one clock, ``clk_core``, at 100 MHz in
 IHP SG13G2, and is hardened as one flat level with six SRAM macros and about
-63,000 standard cells (planned at 31,000; the run records give the count).
+64,000 standard cells (planned at 31,000; the run records give the count).
 
 What is seen at the ports is given in *Interface of the brx block*. This document
 explains how the block works inside, why it is sized as it is, and how it is
@@ -44,8 +44,9 @@ captured into the other capture bank.
      - NCO, derotation, four coherent 8-symbol segments, non-coherent sum
      - 2,000 each
    * - ``channel_estimator``
-     - least-squares gain and phase from both pilot blocks, SNR estimate,
-       linear phase interpolation, derotation of the data symbols
+     - least-squares gain and phase of the preamble and four short pilot
+       blocks, phase unwrapping, one phase line for the data, SNR estimate,
+       derotation of the data symbols
      - 3,500
    * - ``soft_demapper``
      - max-log pi/4-QPSK and 16-APSK (4+12) with a priori values

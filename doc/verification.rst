@@ -21,9 +21,9 @@ inside the design, so a difference anywhere shows up as a wrong output word.
 ``model/brx/transmitter.py`` plays the channelizer. For a burst it draws random
 information bits, appends the CRC-16, turbo-encodes and punctures them with the
 shared code model (``model/brx/code.py``), maps them to pi/4-QPSK or 16-APSK
-symbols between the two pilot blocks and passes them through the channel: a
-complex gain, a frequency offset and Doppler rate that sit on a point of the
-configured search grid, a timing offset of -16 to +16 samples, Gaussian noise
+symbols around the preamble and the four short pilot blocks, and passes them
+through the channel: a complex gain, a frequency offset and Doppler rate that
+sit on a point of the configured search grid (or beside it in ``off_grid``), a timing offset of -16 to +16 samples, Gaussian noise
 from a seeded generator, and rounding with saturation to 12 bits. It also
 builds every configuration packet, well-formed or malformed, noise-only slots,
 short and over-long slots. Before the shared code model existed the
