@@ -19,6 +19,9 @@ define run_synth
 	@! grep -E "$(SYNTH_SDC_MISS)" $(1)/synth.log
 endef
 
+# Commands of laypnr's own that the routing stages need, as procs
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # one layout stage
 # $(1): stage name (log and outputs in $(BUILD)), $(2): script
 define run_layout
