@@ -53,7 +53,7 @@ define stamp
 endef
 
 LAYOUT_COMMON := flow/open.tcl $(SDC_FUNC)
-LATE_COMMON := flow/open_corners.tcl $(SDC_FUNC)
+LATE_COMMON := flow/open_corners.tcl $(LAYOUT_HOOKS) $(SDC_FUNC)
 KIT_VIEWS := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 LATE_VIEWS := $(KIT_VIEWS) $(LIB_FAST) $(SRAM_LIB_FAST) $(RCX_RULES)
 

@@ -57,7 +57,7 @@ if {$setup_before < 0 || $hold_before < 0.1} {
     set_thread_count $::env(THREADS)
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
         -output_drc $::env(BUILD)/7_eco.drc_route.rpt -droute_time_limit 2400 -verbose 1
-    finish_route
+    route_cleanup
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     set repaired 1
@@ -67,7 +67,7 @@ set reports $::env(BUILD)/7_eco
 check_placement -verbose
 set violations [route_violations $reports.drc.rpt]
 set antennas [check_antennas -report_file $reports.antenna.rpt]
-set opens [check_wiring]
+set opens [wiring_faults]
 read_extraction 7_eco
 write_timing_reports 7_eco
 write_figures 7_eco [dict create \

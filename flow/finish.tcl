@@ -10,7 +10,7 @@ set reports $::env(BUILD)/6_finish
 check_placement -verbose
 set violations [route_violations $reports.drc.rpt]
 set antennas [check_antennas -report_file $reports.antenna.rpt]
-set opens [check_wiring]
+set opens [wiring_faults]
 
 # extracted timing
 read_extraction 6_finish

@@ -11,6 +11,9 @@ foreach lib [list $::env(LIB_FAST) {*}$::env(SRAM_LIB_FAST)] {
 read_db $stage_input
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# router clean-up and wiring check of the layout tool
+source $::env(LAYOUT_HOOKS)
+
 # The platform's wire values stand, but its vias are ten times below the
 # kit's 20 ohm a cut, which sign-off extracts with. Clock latency then read
 # a third short after routing, so the kit's values are put back.

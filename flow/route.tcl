@@ -66,10 +66,10 @@ detailed_route \
     -droute_end_iter 64 \
     -droute_time_limit 3600 \
     -verbose 1
-finish_route
+route_cleanup
 set violations [route_violations $reports.drc_check.rpt]
 set antennas [check_antennas -report_file $reports.antenna.rpt]
-set opens [check_wiring]
+set opens [wiring_faults]
 
 # Timing here is still read on global-route estimates; the finish stage
 # extracts.
