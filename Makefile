@@ -61,7 +61,7 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),LANES=$(LANES) $(KIT_VIEWS) $(SYNTH_VERSION))
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/brx_pins.csv flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/pdn.stamp: $(BUILD)/1_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))

@@ -55,13 +55,18 @@ class Def:
         self.pins = {}
         for block in re.split(r"\n\s*- ", self.section(text, "PINS"))[1:]:
             name = block.split()[0]
-            layer = re.search(r"\+ LAYER (\S+)", block)
+            layer = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", block)
             placed = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", block)
             use = re.search(r"\+ USE (\S+)", block)
+            shape = [float(v) / self.scale for v in layer.groups()[1:]] if layer else None
+            location = (float(placed.group(1)) / self.scale, float(placed.group(2)) / self.scale) if placed else None
             self.pins[name] = {
                 "layer": layer.group(1) if layer else None,
-                "location": (float(placed.group(1)) / self.scale, float(placed.group(2)) / self.scale) if placed else None,
+                "location": location,
                 "use": use.group(1) if use else "SIGNAL",
+                "centre": (location[0] + (shape[0] + shape[2]) / 2, location[1] + (shape[1] + shape[3]) / 2)
+                if shape and location else None,
+                "size": (shape[2] - shape[0], shape[3] - shape[1]) if shape else None,
             }
         self.nets = {}
         for block in re.split(r"\n\s*- ", self.section(text, "NETS"))[1:]:
@@ -221,6 +226,30 @@ def check_pins(design, checks, boxes):
                   "supply pins VDD and VSS on TopMetal1")
 
 
+def check_pin_table(design, table, checks):
+    rows = {}
+    for line in open(table):
+        if line.startswith("#") or line.startswith("port,") or not line.strip():
+            continue
+        port, layer, edge, x, y, width, height = line.strip().split(",")
+        rows[port] = (layer, float(x), float(y), float(width), float(height))
+    signals = {name: pin for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    wrong = [f"{name} is not in the table" for name in sorted(set(signals) - set(rows))]
+    wrong += [f"{name} is in the table but not in the layout" for name in sorted(set(rows) - set(signals))]
+    for name in sorted(set(rows) & set(signals)):
+        layer, x, y, width, height = rows[name]
+        pin = signals[name]
+        if pin["centre"] is None:
+            wrong.append(f"{name} is not placed")
+            continue
+        placed = (pin["layer"], *pin["centre"], *pin["size"])
+        if placed[0] != layer or any(abs(a - b) > 0.0005 for a, b in zip(placed[1:], (x, y, width, height))):
+            wrong.append(f"{name} at {placed[0]} ({placed[1]:.3f}, {placed[2]:.3f}) size {placed[3]:.3f} x {placed[4]:.3f},"
+                         f" table {layer} ({x:.3f}, {y:.3f}) size {width:.3f} x {height:.3f}")
+    checks.expect(not wrong, f"{len(signals)} signal pins as the frozen pin table gives them"
+                  + "".join("\n      " + w for w in wrong[:10]))
+
+
 def check_grid(design, checks):
     checks.expect("TopMetal2" not in design.special_layers, f"grid layers {sorted(design.special_layers)}, none on TopMetal2")
     checks.expect("Metal5" in design.special_layers and "TopMetal1" in design.special_layers, "grid has Metal5 and TopMetal1 stripes")
@@ -318,6 +347,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--pins", default="flow/brx_pins.csv", help="frozen pin table")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -332,6 +362,7 @@ def main():
     print(f"placed {args.placed}")
     boxes = check_macros(placed, sizes, core, checks)
     check_pins(placed, checks, boxes)
+    check_pin_table(placed, args.pins, checks)
     check_grid(placed, checks)
     check_regions(placed, sizes, checks)
     trace_chains(placed, checks)

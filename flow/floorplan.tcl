@@ -144,24 +144,36 @@ foreach {left right} [list $feedback $capture0 $permutation $extrinsic0 $extrins
 # pins
 # The band between the macro rows carries the through-bus, so its pins face
 # each other across it. South pins sit in the gap between the capture banks
-# with the clock at its centre, north pins east of the north row.
+# with the clock at its centre, north pins east of the north row. The
+# positions were chosen by the pin placer for release 1.0 and are frozen in
+# the pin table since, so that no later netlist moves a pin under the chip's
+# floorplan.
 set band_south [expr {$south + $macro_height + $halo}]
 set band_north [expr {$north_row - $halo}]
-set north_pins_west [expr {[um [[$extrinsic1 getBBox] xMax]] + $halo}]
 
-set west_ports [get_ports {cmd_in_data[*] cmd_in_valid}]
-set east_ports [get_ports {cmd_out_data[*] cmd_out_valid}]
-set south_ports [get_ports {s_axis_* rst_core_n scan_en test_mode scan_in[*]}]
-set north_ports [get_ports {m_axis_* scan_out[*]}]
+set pin_rows [dict create]
+set table [open flow/brx_pins.csv]
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} {
+        continue
+    }
+    lassign [split $line ","] port layer edge x y width height
+    dict set pin_rows $port [list $layer $x $y $width $height]
+}
+close $table
 
-set_io_pin_constraint -pin_names $west_ports -region left:$band_south-$band_north
-set_io_pin_constraint -pin_names $east_ports -region right:$band_south-$band_north
-set_io_pin_constraint -pin_names $south_ports -region bottom:$pin_gap_west-$pin_gap_east
-set_io_pin_constraint -pin_names $north_ports -region top:$north_pins_west-[expr {$die_width - $margin_x}]
-
-set clock_x [expr {$site_width * round(($pin_gap_west + $pin_gap_east) / 2 / $site_width)}]
-place_pin -pin_name clk_core -layer Metal2 -location [list $clock_x 0] -force_to_die_boundary
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $pin_rows [$bterm getName]]} {
+        error "floorplan: port [$bterm getName] is missing from the pin table"
+    }
+}
+dict for {port row} $pin_rows {
+    if {[$block findBTerm $port] eq "NULL"} {
+        error "floorplan: the pin table names $port, which the netlist lacks"
+    }
+    lassign $row layer x y width height
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 
 # command pipe regions
 # The first stage sits at the west edge and the second at the east edge, so
