@@ -18,7 +18,7 @@ CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF)
 
 .PHONY: checks scan-shift reset-x power clock-gating clock-tree views-check
 
-checks: scan-shift reset-x power clock-gating clock-tree views-check
+checks: scan-shift reset-x reset-x-netlist power clock-gating clock-tree views-check
 
 # A simulation passes when it reached $finish and its last line is $(2).
 # $(1): run name (log and status file), $(2): verdict line
@@ -62,6 +62,32 @@ reset-x:
 	@for run in $(XCHECK_RUNS); do \
 		grep -qE '$(CHECK_SIM_FINISHED)' $(XCHECK_DIR)/$$run.status && \
 		test "$$(tail -n 1 $(XCHECK_DIR)/$$run.log)" = "XCHECK PASS" || { echo "reset-x: $$run failed"; exit 1; }; \
+	done
+
+# four-state reset of the netlist
+# The finished netlist runs from unknown flops and memories through a reset
+# and the first cycles of two cases, with the scan inputs at their
+# functional values. config decodes its first burst within 5,000 cycles, and
+# errors sends a status word for each of its malformed packets and short
+# slots.
+XCHECK_NETLIST_RUNS := config errors
+XCHECK_NETLIST_CYCLES ?= 5000
+
+.PHONY: reset-x-netlist
+
+reset-x-netlist:
+	@test -f $(CHECK_NETLIST) || { echo "reset-x-netlist: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	@for run in $(XCHECK_NETLIST_RUNS); do \
+		rm -f $(XCHECK_DIR)/netlist_$$run.status; \
+		timeout 900 $(call CHECK_SIM,$(XCHECK_DIR)/netlist_$$run) --top reset_x_netlist_tb tests/reset_x_netlist_tb.sv \
+			$(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +test=$$run +cycles=$(XCHECK_NETLIST_CYCLES) +period_ns=10 \
+			> $(XCHECK_DIR)/netlist_$$run.log 2>&1; \
+		echo "$$run:"; grep -E '^FIGURE|^XCHECK|ERROR|rror:' $(XCHECK_DIR)/netlist_$$run.log | sed 's/^/    /'; \
+	done
+	@for run in $(XCHECK_NETLIST_RUNS); do \
+		grep -qE '$(CHECK_SIM_FINISHED)' $(XCHECK_DIR)/netlist_$$run.status && \
+		test "$$(tail -n 1 $(XCHECK_DIR)/netlist_$$run.log)" = "XCHECK PASS" || { echo "reset-x-netlist: $$run failed"; exit 1; }; \
 	done
 
 # power
@@ -148,13 +174,16 @@ power-signoff:
 	status=$$?; cat $(POWER_SIGNOFF_DIR)/ratios.log; exit $$status
 
 # clock gating share
+# The command pipe's flops (72 data and one valid bit, two stages) stay out
+# of the share, and each of them must be clocked from clk_core through
+# buffers and inverters alone.
 GATING_DIR := $(CHECK_DIR)/gating
 
 clock-gating:
 	@test -f $(CHECK_DEF) || { echo "clock-gating: no $(CHECK_DEF)"; exit 1; }
 	@mkdir -p $(GATING_DIR)
 	$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" GATING_DIR=$(GATING_DIR) \
-		GATING_EXCLUDE='u_command_pipe.*' GATING_TARGET=90 \
+		GATING_EXCLUDE='u_command_pipe.*' GATING_EXCLUDE_PORT=clk_core GATING_EXCLUDE_FLOPS=146 GATING_TARGET=90 \
 		$(call CHECK_LAYOUT,$(GATING_DIR)/clock_gating.log,checks/clock_gating.tcl) || { tail -5 $(GATING_DIR)/clock_gating.log; exit 1; }
 	@grep -E '^FIGURE|^clock gating' $(GATING_DIR)/clock_gating.log
 

@@ -1,8 +1,10 @@
-# Share of flops behind a clock gate, command pipe excluded
+# Share of flops behind a clock gate, and the command pipe's flops on the bare clock
 
 source checks/open.tcl
 
 set excluded $::env(GATING_EXCLUDE)
+set excluded_port $::env(GATING_EXCLUDE_PORT)
+set excluded_expected $::env(GATING_EXCLUDE_FLOPS)
 set limit $::env(GATING_TARGET)
 
 # Walk from a clock pin back through buffers and inverters to its source. A
@@ -14,8 +16,9 @@ proc clock_source {net} {
         return $source_of($name)
     }
     set result "none"
-    if {[llength [get_ports -quiet -of_objects $net]] > 0} {
-        set result "port"
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports] > 0} {
+        set result "port [get_full_name [lindex $ports 0]]"
     } else {
         set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $drivers] == 1} {
@@ -34,20 +37,33 @@ proc clock_source {net} {
     return $result
 }
 
+# Excluded flops are left out of the share, but each must be clocked from
+# the port through buffers and inverters alone.
 set gated 0
 set ungated 0
 set skipped 0
+set skipped_on_port 0
 set sources [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
         continue
     }
+    # an open clock pin gives the net NULL
+    set net [get_nets -quiet -of_objects $pin]
+    set source "unconnected"
+    if {[llength $net] == 1 && $net ne "NULL"} {
+        set source [clock_source $net]
+    }
     if {[string match $excluded [get_full_name $cell]]} {
         incr skipped
+        if {$source eq "port $excluded_port"} {
+            incr skipped_on_port
+        } else {
+            lappend misclocked_flops "[get_full_name $cell] $source"
+        }
         continue
     }
-    set source [clock_source [get_nets -of_objects $pin]]
     dict incr sources $source
     if {$source eq "gate"} {
         incr gated
@@ -57,13 +73,23 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 
+# flops counted apart from the clock pins
+set sequential 0
+foreach cell [get_cells -quiet -filter "is_sequential" *] {
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory] && ![get_property $cell is_clock_gate]} {
+        incr sequential
+    }
+}
+
 set flops [expr {$gated + $ungated}]
 if {$flops == 0} {
     error "clock gating: no flops found"
 }
 set share [expr {100.0 * $gated / $flops}]
 set gates [llength [get_cells -quiet -filter "is_clock_gate" *]]
-puts "clock gating: [dict get $sources] by source"
+dict for {source count} $sources {
+    puts "clock gating: $count flops, source $source"
+}
 if {[info exists ungated_flops]} {
     set out [open $::env(GATING_DIR)/ungated.txt w]
     puts $out [join [lsort $ungated_flops] \n]
@@ -74,12 +100,31 @@ set figures [dict create \
     gating_flops $flops \
     gating_gated $gated \
     gating_excluded $skipped \
+    gating_excluded_on_port $skipped_on_port \
+    gating_sequential $sequential \
     gating_gates $gates \
     gating_share_pct [format %.2f $share]]
 write_figures $::env(GATING_DIR)/clock_gating.figures $figures
 dict for {key value} $figures {
     puts "FIGURE $key $value"
 }
+
+set faults {}
+if {[info exists misclocked_flops]} {
+    foreach flop [lrange [lsort $misclocked_flops] 0 9] {
+        puts "clock gating: excluded flop not clocked from $excluded_port alone: $flop"
+    }
+    lappend faults "[llength $misclocked_flops] excluded flops not clocked from $excluded_port through buffers and inverters"
+}
+if {$skipped != $excluded_expected} {
+    lappend faults "$skipped flops match $excluded, $excluded_expected expected"
+}
+if {$flops + $skipped != $sequential} {
+    lappend faults "[expr {$sequential - $flops - $skipped}] of $sequential flops neither counted nor excluded"
+}
 if {$share < $limit} {
-    error "clock gating: [format %.2f $share]% of $flops flops behind a gate, below $limit%"
+    lappend faults "[format %.2f $share]% of $flops flops behind a gate, below $limit%"
+}
+if {[llength $faults] > 0} {
+    error "clock gating: [join $faults {, }]"
 }
