@@ -155,8 +155,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/merge_gds.py
 # Each corner's timing view comes from a session of its own, and from
 # constraints without the driving cells, which would count twice at the top.
 VIEWS := $(BUILD)/views
-export VIEWS
-VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+VIEW_MODEL_SDC := $(BUILD)/view_model/$(TOP)_func.sdc
+export VIEWS VIEW_MODEL_SDC
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(HANDOFF_SDC) \
 	$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).lef \
 	$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef
 
@@ -171,14 +173,30 @@ $(VIEWS)/$(TOP).v: $(BUILD)/final/$(TOP).def
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/$(TOP).v $@
 
-$(VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+$(VIEW_MODEL_SDC): $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 $(VIEWS)/$(TOP)_slow.lib: export VIEW_CORNER = slow
 $(VIEWS)/$(TOP)_fast.lib: export VIEW_CORNER = fast
-$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(BUILD)/final/$(TOP).def $(VIEWS)/$(TOP)_func.sdc flow/views.tcl $(RCX_RULES)
+$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(BUILD)/final/$(TOP).def $(VIEW_MODEL_SDC) flow/views.tcl $(RCX_RULES)
 	$(call run_layout,views_$(VIEW_CORNER),flow/views.tcl)
+
+# hand-off constraints
+# One file a mode and corner, with the port delays resolved to numbers from
+# that corner's parasitics, so that the chip needs no sign-off helper.
+CORNER_LIBS_slow := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+CORNER_LIBS_fast := $(LIB_FAST) $(SRAM_LIB_FAST)
+
+define handoff_sdc_rule
+$(VIEWS)/$(TOP)_$(1)_$(2).sdc: constraints/$(TOP)_$(1).sdc $(VIEWS)/$(TOP)_$(2).spef $(VIEWS)/$(TOP).v flow/handoff_sdc.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=$$< HANDOFF_SDC=$$@ HANDOFF_LIBS="$(CORNER_LIBS_$(2))" \
+		HANDOFF_NETLIST=$(VIEWS)/$(TOP).v HANDOFF_SPEF=$(VIEWS)/$(TOP)_$(2).spef \
+		sta -no_splash -threads 2 -exit flow/handoff_sdc.tcl > $(VIEWS)/handoff_$(1)_$(2).log 2>&1 \
+		|| { tail -5 $(VIEWS)/handoff_$(1)_$(2).log; exit 1; }
+	@grep -E "^REFERENCE|^handoff_sdc" $(VIEWS)/handoff_$(1)_$(2).log
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # Each session leaves its corner's parasitics; the slow one also writes the
 # abstract and the nominal parasitics.

@@ -209,6 +209,10 @@ clock-tree:
 # table of an input, taken at its characterized slews, came 7 ps above the
 # block's own path on the sample inputs at the slow corner. Such a view only
 # costs margin, and the table marks it "lower".
+# The block is also timed from its hand-off files alone (netlist, a corner's
+# SPEF and that corner's constraints) in each mode, and must give the slack
+# of its own constraints within 1 ps, which leaves room for the rounding of
+# the resolved delays only.
 VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEW_LIB_SLOW ?= $(VIEWS)/$(TOP)_slow.lib
 VIEW_LIB_FAST ?= $(VIEWS)/$(TOP)_fast.lib
@@ -216,7 +220,9 @@ VIEW_LIB_FAST ?= $(VIEWS)/$(TOP)_fast.lib
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	python3 checks/views_check.py --netlist $(CHECK_NETLIST) --top $(TOP) \
-		--sdc $(SDC_FUNC) --ideal-sdc $(VIEWS)/$(TOP)_func.sdc --drive sg13g2_buf_4 \
+		--sdc $(SDC_FUNC) --ideal-sdc $(VIEW_MODEL_SDC) --drive sg13g2_buf_4 \
+		--shift-sdc $(SDC_SHIFT) --handoff-netlist $(VIEWS)/$(TOP).v --handoff-sdc $(VIEWS)/$(TOP)_MODE_CORNER.sdc \
+		--handoff-tolerance-ps 1 \
 		--slow-libs "$(LIB_SLOW) $(SRAM_LIB_SLOW)" --fast-libs "$(LIB_FAST) $(SRAM_LIB_FAST)" \
 		--slow-view $(VIEW_LIB_SLOW) --fast-view $(VIEW_LIB_FAST) --spef $(VIEWS)/$(TOP)_CORNER.spef \
 		--tolerance-ps 5 --driven-tolerance-ps 10 --pessimism-ps 15 --threads $(CHECK_THREADS) --out $(VIEWS_CHECK_DIR) \

@@ -26,3 +26,4 @@ puts "REFERENCE [get_full_name $reference] early $early late $late"
 
 source checks/views_groups.tcl
 report_interface_groups
+report_reset_group

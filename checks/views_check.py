@@ -1,4 +1,4 @@
-"""Interface slacks of a chip-level wrapper timed from brx's Liberty views, against the block's own, group by group."""
+"""Interface slacks of brx from its hand-off views and constraints, against the block's own, group by group."""
 
 import argparse
 import os
@@ -9,7 +9,9 @@ from pathlib import Path
 
 GROUPS = ["sample_data", "sample_ready", "decoded_data", "decoded_ready", "through_in", "through_out", "scan_in", "scan_out"]
 CORNERS = ["slow", "fast"]
-GROUP_LINE = re.compile(r"^GROUP (\w+) setup (-?[0-9.]+) hold (-?[0-9.]+)$")
+HANDOFF_GROUPS = GROUPS + ["reset"]
+MODES = ["func", "shift"]
+GROUP_LINE = re.compile(r"^GROUP (\w+) setup (-?[0-9.]+) hold (-?[0-9.]+|none)$")
 REFERENCE_LINE = re.compile(r"^REFERENCE (\S+) early (-?[0-9.]+) late (-?[0-9.]+)$")
 
 
@@ -34,16 +36,17 @@ def wait_all(sessions):
             fail(f"{' '.join(session.args)} ended with {session.returncode}; see {session.log}")
 
 
-def read_groups(path):
-    """{group: (setup, hold)} in ns; a GROUP line that does not parse or a missing group fails."""
+def read_groups(path, groups=GROUPS):
+    """{group: (setup, hold)} in ns, hold None where no hold check exists; a GROUP line that does not parse or a
+    missing group fails."""
     found = {}
     for line in path.read_text().splitlines():
         if line.startswith("GROUP"):
             match = GROUP_LINE.match(line)
             if not match:
                 fail(f"unparsed line in {path}: {line}")
-            found[match[1]] = (float(match[2]), float(match[3]))
-    missing = [group for group in GROUPS if group not in found]
+            found[match[1]] = (float(match[2]), None if match[3] == "none" else float(match[3]))
+    missing = [group for group in groups if group not in found or (group in GROUPS and found[group][1] is None)]
     if missing:
         fail(f"{path} has no figures for {', '.join(missing)}; its last lines:\n" + "\n".join(path.read_text().splitlines()[-5:]))
     return found
@@ -79,6 +82,11 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--sdc", required=True, help="the block's constraints, driving cells included")
     parser.add_argument("--ideal-sdc", required=True, help="the same without driving cells, as the views were written")
+    parser.add_argument("--shift-sdc", required=True, help="the block's scan shift constraints")
+    parser.add_argument("--handoff-sdc", required=True,
+                        help="hand-off constraints with MODE and CORNER in place of the mode's and corner's names")
+    parser.add_argument("--handoff-netlist", required=True, help="the delivered netlist")
+    parser.add_argument("--handoff-tolerance-ps", type=float, required=True)
     parser.add_argument("--drive", required=True, help="driving cell of the constraints")
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
@@ -97,8 +105,11 @@ def main():
     views = {"slow": args.slow_view, "fast": args.fast_view}
     spefs = {corner: args.spef.replace("CORNER", corner) for corner in CORNERS}
     cases = {"ideal": (args.ideal_sdc, "", args.tolerance_ps), "driven": (args.sdc, args.drive, args.driven_tolerance_ps)}
-    for path in [args.netlist, args.sdc, args.ideal_sdc, "tests/views_top.v", *views.values(), *spefs.values(),
-                 *libs["slow"], *libs["fast"]]:
+    sources = {"func": args.sdc, "shift": args.shift_sdc}
+    handoff = {(mode, corner): args.handoff_sdc.replace("MODE", mode).replace("CORNER", corner)
+               for mode in MODES for corner in CORNERS}
+    for path in [args.netlist, args.handoff_netlist, args.sdc, args.ideal_sdc, args.shift_sdc, "tests/views_top.v", *views.values(),
+                 *spefs.values(), *handoff.values(), *libs["slow"], *libs["fast"]]:
         if not Path(path).is_file():
             fail(f"no {path}")
     # The fast view must be the faster one throughout.
@@ -120,6 +131,20 @@ def main():
             sessions.append(run_sta("checks/views_block.tcl", args.out / f"block_{case}_{corner}.log", {
                 "CHECK_LIBS": " ".join(libs[corner]), "CHECK_NETLIST": args.netlist, "TOP": args.top,
                 "CHECK_SPEF": spefs[corner], "CHECK_SDC": sdc}, args.threads))
+    wait_all(sessions)
+    sessions = []
+    for corner in CORNERS:
+        print(f"views check: block at the {corner} corner (shift mode) from {spefs[corner]}")
+        sessions.append(run_sta("checks/views_block.tcl", args.out / f"block_shift_{corner}.log", {
+            "CHECK_LIBS": " ".join(libs[corner]), "CHECK_NETLIST": args.netlist, "TOP": args.top,
+            "CHECK_SPEF": spefs[corner], "CHECK_SDC": args.shift_sdc}, args.threads))
+
+    # the block from its hand-off files alone
+    for (mode, corner), sdc in handoff.items():
+        print(f"views check: block at the {corner} corner ({mode} mode) from {sdc}")
+        sessions.append(run_sta("checks/views_handoff.tcl", args.out / f"handoff_{mode}_{corner}.log", {
+            "CHECK_LIBS": " ".join(libs[corner]), "CHECK_NETLIST": args.handoff_netlist, "TOP": args.top,
+            "CHECK_SPEF": spefs[corner], "CHECK_SDC": sdc}, 1))
     wait_all(sessions)
 
     # the wrapper from the views, with the block's reference arrival
@@ -154,6 +179,26 @@ def main():
                     misses += verdict == "MISS"
                     rows.append((case, corner, group, check, f"{block[group][index]:.4f}", f"{wrapper[group][index]:.4f}",
                                  f"{difference:+.1f}", f"+-{tolerance:g}, -{args.pessimism_ps:g}", verdict))
+
+    # The hand-off constraints must give the block's own slack, ideally to
+    # the rounding of their numbers (0.05 ps).
+    for mode in MODES:
+        for corner in CORNERS:
+            block = read_groups(args.out / f"block_{'driven' if mode == 'func' else mode}_{corner}.log", HANDOFF_GROUPS)
+            files = read_groups(args.out / f"handoff_{mode}_{corner}.log", HANDOFF_GROUPS)
+            for group in HANDOFF_GROUPS:
+                for index, check in enumerate(("setup", "hold")):
+                    if block[group][index] is None and files[group][index] is None:
+                        continue
+                    if block[group][index] is None or files[group][index] is None:
+                        verdict, difference = "MISS", "-"
+                    else:
+                        difference = (files[group][index] - block[group][index]) * 1000
+                        verdict = "ok" if abs(difference) <= args.handoff_tolerance_ps else "MISS"
+                        difference = f"{difference:+.1f}"
+                    misses += verdict == "MISS"
+                    rows.append((f"hand-off {mode}", corner, group, check, f"{block[group][index]}",
+                                 f"{files[group][index]}", difference, f"+-{args.handoff_tolerance_ps:g}", verdict))
 
     header = ("inputs", "corner", "group", "check", "block (ns)", "views (ns)", "diff (ps)", "limit", "verdict")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]

@@ -31,3 +31,13 @@ proc report_interface_groups {} {
         puts "GROUP $name setup [worst_slack_of $direction $ports max] hold [worst_slack_of $direction $ports min]"
     }
 }
+
+# The reset input has no hold check in functional mode.
+proc report_reset_group {} {
+    set setup [worst_slack_of in rst_core_n max]
+    set hold none
+    if {[llength [find_timing_paths -from [get_ports rst_core_n] -path_delay min]]} {
+        set hold [worst_slack_of in rst_core_n min]
+    }
+    puts "GROUP reset setup $setup hold $hold"
+}

@@ -43,7 +43,7 @@ read_spef $views/${top}_$corner.spef
 
 # The constraints here have no driving cells, which the chip gives instead.
 set ::clock_tree_built 1
-read_sdc $views/${top}_func.sdc
+read_sdc $::env(VIEW_MODEL_SDC)
 set_propagated_clock [all_clocks]
 set mean [mean_clock_arrival clk_core]
 
