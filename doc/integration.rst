@@ -46,11 +46,15 @@ Signal pins
 
 Every signal pin is a rectangle on the die edge, 0.20 x 0.72 um on Metal2
 (south and north) or 0.72 x 0.20 um on Metal3 (west and east), two tracks
-apart at least. The floorplan allows each group a stretch of its edge, and
-the pin placer chooses the positions within it at each layout run. Only
-``clk_core`` is fixed, at the centre of the south stretch. The spans below
-were read from the final DEF of the present layout, and the LEF abstract of
-each hand-off gives the exact positions.
+apart at least. The floorplan gave each group a stretch of its edge, and
+the pin placer chose the positions within it for release 1.0. Those
+positions are frozen since: ``flow/brx_pins.csv`` gives the layer, edge,
+centre and size of every signal pin, the floorplan places each port from it
+and stops on a port that the table lacks or a row without a port, and the
+floorplan check holds every placed pin to it. A new netlist, an ECO or a
+derivative therefore keeps the pins where the chip's floorplan has them,
+and the LEF abstract of every later build gives the same pins as the
+committed ``views/brx.lef``. The spans below are read from the table.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +64,8 @@ each hand-off gives the exact positions.
      - Ports
      - Edge
      - Layer
-     - Allowed stretch (um)
-     - Present span (um)
+     - Stretch (um)
+     - Span of the pins (um)
    * - Command in
      - ``cmd_in_data[71:0]``, ``cmd_in_valid``
      - west
@@ -115,7 +119,7 @@ each hand-off gives the exact positions.
 
 The west and east stretches are the band between the SRAM rows, the south
 stretch is the gap between the two capture banks, and the north stretch
-lies east of the north SRAM row. In the present layout ``scan_en`` and
+lies east of the north SRAM row. ``scan_en`` and
 ``scan_in[5:0]`` sit at the west end of the south stretch, ``scan_in[7:6]``
 at its east end and ``test_mode`` beside ``rst_core_n``.
 
@@ -453,15 +457,66 @@ Hand-off views
      - ``build/brx/views/brx.v``, the final netlist without fill
    * - Parasitics
      - ``make views``
-     - ``build/brx/views/brx.spef``, extracted in the slow session
+     - ``build/brx/views/brx.spef``, the nominal extraction, and
+       ``brx_slow.spef``, ``brx_fast.spef``, the same with the corners'
+       capacitance (1.12 and 0.88 times), as sign-off reads it
    * - Constraints
      - ``make views``
-     - ``build/brx/views/brx_func.sdc``, ``brx_shift.sdc``
+     - ``build/brx/views/brx_func_slow.sdc``, ``brx_func_fast.sdc``,
+       ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
 
 Each Liberty view is written in a session of its own corner, because with
 both corners loaded the timing model takes the slow clock-to-output into
-the fast view. The view constraints are the block's constraints without
-their ``set_driving_cell`` lines, since the chip supplies the real drivers.
+the fast view. The views are written from the block's functional
+constraints without their ``set_driving_cell`` lines, since the chip
+supplies the real drivers.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints (``constraints/brx_func.sdc`` and
+``brx_shift.sdc``) give each port budget against the clock arrival at one
+register of the block, the one nearest the mean arrival, as a
+``-reference_pin`` that the sign-off command's SDC procedures find on the
+built tree. A chip flow has no such procedures, so the hand-off
+constraints carry the same delays as plain numbers, in one file for each
+mode and corner. ``make views`` writes them with ``flow/handoff_sdc.tcl``
+from the routed block and the corner's SPEF. Sign-off's timer starts an
+input's ``-max`` delay at the reference register's late clock arrival and
+its ``-min`` delay at the early one, and takes the required time of an
+output from the same arrivals. Each file therefore adds that arrival to an
+input's budget and takes it off an output's, and copies everything else
+unchanged, drivers and loads included.
+
+For example, the reference register's clock arrives 1.5052 ns early and
+1.6636 ns late at the slow corner. The 4.5 ns budget of the sample inputs
+becomes ``set_input_delay -max 6.1636`` and ``-min 1.5052``, and the 4.0 ns
+budget of the decoded outputs becomes ``set_output_delay -max 2.3364`` and
+``-min -1.5052``. Each file names its reference register and both arrivals
+in a comment. The numbers hold for this layout only, and ``make views``
+writes them anew from any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Task
+     - Files
+   * - Time the block alone, as sign-off does
+     - ``brx.v`` and the kit's Liberty, with ``brx_CORNER.spef`` and
+       ``brx_MODE_CORNER.sdc`` of the same corner
+   * - Time the chip with the block as a timing view
+     - ``brx_slow.lib`` or ``brx_fast.lib`` under the chip's constraints
+   * - Time the chip flat with the block's netlist
+     - ``brx.v`` with ``brx_CORNER.spef``, under the chip's constraints;
+       the hand-off files' port delays do not apply
+   * - Budget the chip's side of each port
+     - the port budget table above
+
+The views check (``make views-check``) times the block from the delivered
+netlist, SPEF and these files alone, in both modes at both corners, and
+holds the worst slack of each interface group to the one that the block's
+own constraints give, within 1 ps.
 
 Known limits
 ------------
@@ -474,17 +529,11 @@ Known limits
   Doppler rate (see the interface). The frequency step limit assumes that
   the detector picks the nearest frequency bin, which was not simulated at
   the decoding threshold.
-- The view constraints take ``at_mean_arrival`` from the sign-off command's
-  SDC procedures (``/opt/signoff/sdc.tcl``). A chip flow without that file
-  must give the port delays against ``clk_core`` with the block's mean
-  clock arrival from the table above added.
 - The Liberty views hold the 5% on-chip variation in their setup and hold
   checks but not in their clock-to-output and clock tree arcs: the chip
   applies its derate to those arcs only. The hold table of the sample
   inputs reads up to 7 ps pessimistic at the slow corner (*Hand-off
   views*).
-- The pin positions within each edge's stretch come from the pin placer at
-  each layout run. The committed LEF gives those of the signed-off layout.
 - Bursts use the block's own pilot layout: the 32-symbol preamble and four
   8-symbol blocks among the data (see the interface). 16-APSK bursts near
   their decoding threshold lose a fraction of a dB against a pair of

@@ -357,9 +357,10 @@ A slot with no burst costs its capture and a few cycles of the loop.
 ``s_axis_tready`` goes low only in these cases: during reset; between slots
 while both capture banks hold slots that have not been decoded (this holds
 any word, a packet header too, until a bank is free); on the payload of a
-permutation packet, as above. It never goes low inside a slot. tready is a
-register output, so it cannot depend on the word being offered, which is why
-a stall applies to every word at a slot boundary.
+permutation packet, as above. It never goes low inside a slot. tready is
+decoded from registers and the internal reset alone, with no path from the
+input ports, so it cannot depend on the word being offered, which is why a
+stall applies to every word at a slot boundary.
 
 The output port holds its word while ``m_axis_tready`` is low. Long
 backpressure stalls the loop at two points. The first code-2 half of a

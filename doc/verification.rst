@@ -408,8 +408,12 @@ below means that the covering runs passed there.
        mid-drain); symbol-path unit test (reset cancels an estimation)
      - passes
    * - No control output unknown after reset (four-state run)
-     - ``make reset-x`` (``qpsk_max`` and ``apsk_max`` on the RTL)
-     - passes (RTL of commit 1cb4072)
+     - ``make reset-x`` (``qpsk_max`` and ``apsk_max`` on the RTL);
+       ``make reset-x-netlist`` (``config`` and ``errors`` for 5,000 cycles
+       each on the final netlist, with the kit's cell and SRAM models and
+       the scan inputs at 0, every valid, ready, last and user output
+       checked from reset on, and each data output while its valid is high)
+     - passes (RTL of commit 1cb4072; netlist of the release run)
    * - Scan shift through every chain at 25 MHz
      - ``make scan-shift`` on the final netlist
      - eight chains of 1,352 flops, pattern passed (release run)
@@ -421,9 +425,12 @@ below means that the covering runs passed there.
      - sign-off ``coverage`` and ``mutants``
      - passes: lines 99.2%, branches 98.8%, mutants 28 of 30 and 17 of
        20
-   * - Clock gating share of at least 90% outside the through-bus
-     - ``make clock-gating`` on the final layout
-     - 99.82% (release run)
+   * - Clock gating share of at least 90% outside the through-bus, and
+       the through-bus flops ungated
+     - ``make clock-gating`` on the final layout, which also traces the
+       clock of each of the 146 command-pipe flops to ``clk_core`` through
+       buffers and inverters and counts every flop apart from its clock pin
+     - 99.82%, 146 of 146 on the bare clock (release run)
    * - Idle at most 15% and quarter load at most 40% of full-load cell power
      - ``make power-signoff`` (sign-off's power check on each window of
        the ``workload`` run); ``make power`` as the cross check
@@ -439,8 +446,8 @@ These requirements are covered only in part, or not at all:
   which handed the estimator the hypothesis directly. The detector's choice
   among frequency bins 4,096 apart at threshold Es/N0 was not simulated
   there, and the frequency step limit assumes that it picks the nearest bin.
-* That the through-bus flops stay ungated is not tested. The gating check
-  leaves ``u_command_pipe`` out of its count without looking at its clock.
+* The gating check finds the through-bus flops by name, and their count of
+  146 is a setting of the check, not read from the RTL.
 * Throughput is measured on K = 922 pi/4-QPSK bursts (992 symbols), the
   longest that fit a slot, not on 1,024 symbols. The bound is not asserted
   for slots whose interval holds output backpressure.
@@ -449,9 +456,11 @@ These requirements are covered only in part, or not at all:
   reset empties it. A reset within two cycles of a permutation word's
   acceptance is kept out of the runs, because the interface allows the loss
   of that word's entries.
-* The four-state run covers the RTL with two cases and ``m_axis_tready``
-  always high. The netlists run in two states only, from random and all-ones
-  starts.
+* The four-state run of the RTL covers two cases with ``m_axis_tready``
+  always high. The netlist's four-state run covers the first 5,000 cycles of
+  two other cases at zero delay: no 16-APSK burst, no long backpressure, no
+  reset in mid-traffic and no reset in test mode. The kit's cell models may
+  resolve some unknowns that silicon would not.
 * The scan check only shifts. Capture cycles, the reset in test mode and
   hold races along the chains are not simulated, and the shift timing is
   left to sign-off's ``shift`` mode.

@@ -15,46 +15,51 @@ miss). Records: ``first_synthesis.rst``
 release, from a clean checkout), and ``off_grid.rst`` (the
 four-block estimator of synth-2 and synth-3, and cts-1). From route-5 on
 the finish and ECO stages read their extraction back, one SPEF a corner;
-before, their hold figures had no wires (``signoff_6.rst``).
+before, their hold figures had no wires (``signoff_6.rst``). The wiring
+column counts the faults that the router's wiring check lists by metal
+alone after routing (rings, opens and dead ends, which its marker count
+leaves out). It is read from the stage logs from route-5 on, since the
+earlier logs were not kept. A sign-off row gives it for the layout that it
+judged. The three rings are described in ``wiring_rings.rst``.
 
-========  ========  ==========  =========  ========  ========  ========  =====  ==========
-Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area (um2)
-========  ========  ==========  =========  ========  ========  ========  =====  ==========
-synth-1   5c92397   synthesis   -2.272                                          1,666,634
-place-1   5c92397*  placement   -0.564     -0.564    -0.516    0.098            1,852,300
-place-2   f745976   placement   1.632      0.000     -0.499                     1,849,152
-route-1   501ae73*  finish      1.939      0.000     -0.124    0         0      1,883,970
+========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
+Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
+========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
+synth-1   5c92397   synthesis   -2.272                                                  1,666,634
+place-1   5c92397*  placement   -0.564     -0.564    -0.516    0.098                    1,852,300
+place-2   f745976   placement   1.632      0.000     -0.499                             1,849,152
+route-1   501ae73*  finish      1.939      0.000     -0.124    0         0              1,883,970
 route-1   501ae73*  sign-off    1.899                0.067               0
-eco-1     501ae73*  ECO         1.929      0.000     0.101     0         0      1,882,642
-route-2   501ae73*  finish      1.905      0.000     -0.139    0         0      1,877,113
-eco-2     501ae73*  ECO         1.916      0.000     0.100     0         0      1,876,549
+eco-1     501ae73*  ECO         1.929      0.000     0.101     0         0              1,882,642
+route-2   501ae73*  finish      1.905      0.000     -0.139    0         0              1,877,113
+eco-2     501ae73*  ECO         1.916      0.000     0.100     0         0              1,876,549
 eco-2     501ae73*  sign-off    1.746                0.072               0
-route-3   501ae73*  finish      2.008      0.000     -0.093    0         0      1,882,241
-eco-3     501ae73*  ECO         1.610      0.000     0.103     0         0      1,880,330
+route-3   501ae73*  finish      2.008      0.000     -0.093    0         0              1,882,241
+eco-3     501ae73*  ECO         1.610      0.000     0.103     0         0              1,880,330
 eco-3     501ae73*  sign-off    1.428                0.080               0
-whole-1   91142c7   sign-off    1.428                0.080               0      1,880,330
-eco-4     c26c6ec   ECO         2.083      0.000     0.100     0         0      1,887,103
+whole-1   91142c7   sign-off    1.428                0.080               0              1,880,330
+eco-4     c26c6ec   ECO         2.083      0.000     0.100     0         0              1,887,103
 whole-2   c26c6ec   sign-off    2.051                0.023               0
-eco-5     28aeacf   ECO         2.081      0.000     0.101     0         0      1,884,503
+eco-5     28aeacf   ECO         2.081      0.000     0.101     0         0              1,884,503
 whole-3   28aeacf   sign-off    2.036                -0.005              0
-eco-6     be868f1   ECO         2.081      0.000     0.101     0         0      1,884,549
+eco-6     be868f1   ECO         2.081      0.000     0.101     0         0              1,884,549
 whole-4   be868f1   sign-off    2.052                0.094               0
-synth-2   891ebc3   synthesis   -1.408                                          1,697,447
-place-3   891ebc3   placement   1.287      0.000     -0.490                     1,884,075
-eco-7     891ebc3   ECO         1.989      0.000     0.101     0         0      1,913,312
-synth-3   88b3331   synthesis   -1.707                                          1,681,354
-place-4   88b3331   placement   0.948      0.000     -0.496                     1,865,715
+synth-2   891ebc3   synthesis   -1.408                                                  1,697,447
+place-3   891ebc3   placement   1.287      0.000     -0.490                             1,884,075
+eco-7     891ebc3   ECO         1.989      0.000     0.101     0         0              1,913,312
+synth-3   88b3331   synthesis   -1.707                                                  1,681,354
+place-4   88b3331   placement   0.948      0.000     -0.496                             1,865,715
 cts-1     88b3331   tree        stopped
-route-4   4e42d15   finish      1.974      0.000     -0.090    0         0      1,901,016
-eco-8     4e42d15   ECO         2.058      0.000     0.101     0         0      1,897,398
+route-4   4e42d15   finish      1.974      0.000     -0.090    0         0              1,901,016
+eco-8     4e42d15   ECO         2.058      0.000     0.101     0         0              1,897,398
 whole-5   4e42d15   sign-off    1.943                0.059               0
-synth-4   6a09c71   synthesis   -1.483                                          1,684,343
-place-5   6a09c71   placement   1.419      0.000     -0.494                     1,866,006
-route-5   cc03511   finish      1.978      0.000     0.104     0         0      1,900,314
-eco-9     cc03511   ECO         1.978      0.000     0.104     0         0      1,900,314
+synth-4   6a09c71   synthesis   -1.483                                                  1,684,343
+place-5   6a09c71   placement   1.419      0.000     -0.494                             1,866,006
+route-5   cc03511   finish      1.978      0.000     0.104     0         0      3       1,900,314
+eco-9     cc03511   ECO         1.978      0.000     0.104     0         0      3       1,900,314
 whole-6   5496f7c   sign-off    2.126                0.103               0
-release   3ecc456   sign-off    2.126                0.103               0      1,900,314
-========  ========  ==========  =========  ========  ========  ========  =====  ==========
+release   3ecc456   sign-off    2.126                0.103               0      3       1,900,314
+========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,
 before any repair; its worst path was the raw reset pin to ``s_axis_tready``.

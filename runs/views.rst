@@ -263,3 +263,52 @@ up to 15 ps below the block, which it marks "lower":
 On this layout the views give an insertion delay of 0.990 to 1.788 ns slow
 and 0.439 to 0.781 ns fast, and a latest clock-to-output of 3.983 ns slow
 and 1.632 ns fast.
+
+Hand-off constraints
+--------------------
+
+Up to release 1.0 the SDCs that ``make views`` delivered were copies of
+``constraints/`` without the driving cells. They sourced the sign-off
+command's SDC procedures to find the reference register of the port
+budgets, which a chip flow does not have. ``flow/handoff_sdc.tcl`` now
+writes one SDC a mode and corner in an OpenSTA session of its own, from the
+delivered netlist and that corner's SPEF, with every port delay as a
+number. The layout tool was not used for this step, because it reads an
+output delay with a reference pin against the other clock arrival (see
+the layout with the grid check above).
+
+To find the arithmetic we timed one input and one output path with the
+reference pin at the slow corner and read the clock arrivals that the
+timer used. The input's external delay of 4.5 ns ended at 6.1636 ns for
+setup and 1.5052 ns for hold, and the output's required time was taken
+from the same two arrivals. The reference register's clock arrives 1.5052
+ns early and 1.6636 ns late there. Each file therefore gives an input's
+``-max`` delay as budget plus the late arrival and its ``-min`` delay as
+budget plus the early one, and an output's as budget minus them.
+
+=====  ======  =================================================  ================
+Mode   Corner  Reference register                                 Early, late (ns)
+=====  ======  =================================================  ================
+func   slow    ``u_siso_decoder.u_branch_buffer.oldest[23][37]``  1.5052, 1.6636
+func   fast    ``u_sample_input.start_snapshot1[114]``            0.6515, 0.7201
+shift  slow    ``u_siso_decoder.u_branch_buffer.oldest[23][37]``  1.5052, 1.6636
+shift  fast    ``u_sample_input.start_snapshot1[114]``            0.6515, 0.7201
+=====  ======  =================================================  ================
+
+The views check times the block from the delivered netlist, SPEF and these
+four files alone, with no helper loaded (the session fails if one is), and
+holds each interface group's worst setup and hold slack to that of the
+block's own constraints within 1 ps. The reset input is a group here, since
+it has a budget in shift mode. On the layout of the 1.1 build all 70 slacks
+agreed within 0.1 ps, and the views check passed 134 items.
+
+With one budget of a copy raised by 0.1 ns (the through-bus inputs' ``-max``
+at the slow corner, 6.6636 to 6.7636 ns) the check failed:
+
+.. code-block:: text
+
+   hand-off func   slow    through_in     setup  3.1305      3.0305      -100.0     +-1        MISS
+   views check: 133 passed, 1 failed
+
+The numbers belong to one layout. ``make views`` writes them anew from each
+routed block, and the views check holds them to it.
