@@ -64,8 +64,14 @@ channel mouths. Rows are cut 10 um from every macro.
 Pins
 ~~~~
 
-Pins are placed by prefix on Metal2 (south and north) and Metal3 (west and
-east), two tracks apart at least.
+Pins stand on Metal2 (south and north) and Metal3 (west and east), two
+tracks apart at least. Each interface was given a stretch of its edge, and
+the pin placer chose the positions within it for release 1.0. Since then
+the floorplan places every port from ``flow/brx_pins.csv``, which
+``flow/pin_table.py`` wrote once from that release's routed DEF, and stops
+on a port without a row or a row without a port. The floorplan check holds
+each placed pin to the table, so no later netlist moves a pin under the
+chip (*Pins frozen at release 1.0* in ``runs/``).
 
 =====  ============================================  ====================================
 Edge   Ports                                         Stretch
@@ -337,7 +343,11 @@ break rule M1.b. Detailed routing is kept to Metal1 to Metal5, since
 TopMetal1 carries the grid and TopMetal2 belongs to the chip. It has an
 hour of wall time at most and the router's own antenna cure at the end.
 The stage then rechecks the routed database and counts antenna and wiring
-faults. Its timing reports still read the global-route estimates, and
+faults. The router's clean-up after detailed routing and its wiring check
+are commands of the layout tool's own, so the stage calls them through two
+procs of the tool's hook file (``route_cleanup`` and ``wiring_faults``; see
+``tools/``). Three rings are left, all harmless (*Wiring rings after
+routing*). Its timing reports still read the global-route estimates, and
 extraction is left to the finish stage.
 
 Finish and ECO
@@ -382,7 +392,10 @@ their metal, so that the chip's wires meet metal at every pin.
 corner's Liberty comes from a session of its own, with that corner's
 extraction read back and the functional constraints less the
 ``set_driving_cell`` lines, because with both corners loaded a timing model
-takes the slow clock-to-output into the fast view. The abstract carries
+takes the slow clock-to-output into the fast view. The constraints are
+written once for each mode and corner by ``flow/handoff_sdc.tcl`` in
+OpenSTA, with every port delay resolved to a number from the reference
+register's clock arrival at that corner (*Hand-off views*). The abstract carries
 each pin's antenna areas (``flow/abstract_antenna.py``), and ``make
 views-commit`` copies the LEF and both Liberty views into ``views/``
 (*Hand-off views* in ``runs/``).
@@ -395,7 +408,7 @@ Abstract                   ``brx.lef``
 Timing, slow and fast      ``brx_slow.lib``, ``brx_fast.lib``
 Netlist                    ``brx.v``
 Parasitics                 ``brx.spef`` (nominal), ``brx_slow.spef``, ``brx_fast.spef``
-Constraints                ``brx_func.sdc``, ``brx_shift.sdc``
+Constraints                ``brx_func_slow.sdc``, ``brx_func_fast.sdc``, ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
 =========================  ====================================
 
 Late stages
