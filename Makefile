@@ -139,8 +139,12 @@ define final_files
 	cp $(BUILD)/$(1).odb $(BUILD)/final/$(TOP).odb
 endef
 
-$(BUILD)/final/$(TOP).def: $(BUILD)/7_eco.odb
-	$(call final_files,7_eco)
+# A functional ECO's copy of the project takes its final files from the ECO
+# stage instead (FINAL_STAGE=eco_patch).
+FINAL_STAGE ?= 7_eco
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/$(FINAL_STAGE).odb
+	$(call final_files,$(FINAL_STAGE))
 
 # GDS merge of the cells' and macros' layouts into the routed DEF (KLayout)
 gds: $(BUILD)/final/$(TOP).gds
@@ -312,6 +316,14 @@ cases:
 model-test:
 	python3 tests/model_test.py
 	python3 tests/estimator_reach.py
+
+# The detector's own choice at threshold against the nearest bin, on the
+# model (about 25 minutes on four processes). It fails on the release 1.0
+# model and passes on the ECO's.
+.PHONY: bin-study
+
+bin-study:
+	python3 tests/bin_study.py
 # unit tests
 # Each unit's testbench runs against vectors that its script writes from the
 # model into build/. UNIT_RTL and UNIT_OBJ point a run at another copy of
@@ -412,12 +424,15 @@ ci:
 
 # sign-off
 # The whole layout to GDS and views, the sign-off command, then the own
-# checks on the same layout.
+# checks on the same layout, and the same for the ECO on that layout.
 .PHONY: signoff
 
 signoff: gds views picture
 	signoff run signoff/$(TOP).toml
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory power-signoff
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-checks
 
 include checks.mk
+include eco.mk
