@@ -28,6 +28,7 @@ class Netlist:
 
     def __init__(self, path):
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+        self.escaped = set()
         self.ports = {}
         self.port_order = []
         self.instances = {}
@@ -86,7 +87,10 @@ class Netlist:
             return parts
         if expression.startswith("1'b"):
             return ["1'b" + expression[3:]]
-        return [clean(expression)]
+        name = clean(expression)
+        if expression.startswith("\\"):
+            self.escaped.add(name)
+        return [name]
 
     @staticmethod
     def split_concat(text):
@@ -114,6 +118,8 @@ class Netlist:
         if not match:
             sys.exit(f"eco_netlist: unparsed statement: {statement[:200]}")
         cell, name, connections = match[1], clean(match[2]), match[3]
+        if match[2].startswith("\\"):
+            self.escaped.add(name)
         pins = {}
         for pin, expression in self.pin_connections(connections):
             pins[pin] = self.bits(expression) if expression.strip() else []
@@ -285,6 +291,11 @@ def changed_sinks(base, patched, functions):
 
 def tcl_name(name):
     return "{" + name + "}"
+
+
+def escape_brackets(name):
+    """The database's form of a name that was an escaped identifier: its brackets are no bus index."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 class Transplant:
@@ -510,7 +521,24 @@ class Plan(Transplant):
                             loads[net].discard((name, pin))
         return sorted(dead)
 
+    def odb_name(self, name):
+        """Names of the layout keep the database's form; new names were all escaped identifiers."""
+        if name in self.layout.instances or name in self.layout_nets:
+            return escape_brackets(name) if name in self.layout.escaped else name
+        return escape_brackets(name)
+
+    def net_word(self, net):
+        """A net in the edit script: a layout net must be found, a new one is made on first use."""
+        if net in self.layout_nets:
+            return f"[eco_old_net {tcl_name(self.odb_name(net))}]"
+        return tcl_name(self.odb_name(net))
+
     def write_tcl(self, path, dead, header):
+        self.layout_nets = set(self.layout.ports)
+        for cell, pins in self.layout.instances.values():
+            for nets in pins.values():
+                self.layout_nets.update(nets)
+        name = self.odb_name
         with open(path, "w") as out:
             out.write(header)
             out.write("set block [ord::get_db_block]\nset db [ord::get_db]\n\n")
@@ -523,25 +551,28 @@ class Plan(Transplant):
             out.write("proc eco_cell {name master} {\n    set cell [$::db findMaster $master]\n"
                       "    if {$cell eq \"NULL\"} {\n        error \"eco: no master $master\"\n    }\n"
                       "    return [odb::dbInst_create $::block $cell $name]\n}\n\n")
+            out.write("proc eco_old_net {name} {\n    set net [$::block findNet $name]\n"
+                      "    if {$net eq \"NULL\"} {\n        error \"eco: no net $name\"\n    }\n"
+                      "    return [$net getName]\n}\n\n")
             out.write("proc eco_find {name} {\n    set inst [$::block findInst $name]\n"
                       "    if {$inst eq \"NULL\"} {\n        error \"eco: no instance $name\"\n    }\n"
                       "    return $inst\n}\n\n")
             out.write("# cells of the new cones\nset eco_added {}\n")
-            for name, (cell, connections) in sorted(self.new_cells.items()):
-                out.write(f"set inst [eco_cell {tcl_name(name)} {cell}]\nlappend eco_added $inst\n")
+            for cell_name, (cell, connections) in sorted(self.new_cells.items()):
+                out.write(f"set inst [eco_cell {tcl_name(name(cell_name))} {cell}]\nlappend eco_added $inst\n")
                 for pin, net in sorted(connections.items()):
-                    out.write(f"eco_connect $inst {pin} {tcl_name(net)}\n")
+                    out.write(f"eco_connect $inst {pin} {self.net_word(net)}\n")
             out.write("\n# new flops, on the clock, reset and scan enable nets of a neighbour\n")
-            for name, (master, connections, sibling) in sorted(self.added_sinks.items()):
-                out.write(f"set inst [eco_cell {tcl_name(name)} {master}]\nlappend eco_added $inst\n")
+            for sink, (master, connections, sibling) in sorted(self.added_sinks.items()):
+                out.write(f"set inst [eco_cell {tcl_name(name(sink))} {master}]\nlappend eco_added $inst\n")
                 for pin, net in sorted(connections.items()):
-                    out.write(f"eco_connect $inst {pin} {tcl_name(net)}\n")
+                    out.write(f"eco_connect $inst {pin} {self.net_word(net)}\n")
             out.write("\n# changed registers and chain ends\n")
-            for name, pin, net in self.reconnect:
-                out.write(f"eco_connect [eco_find {tcl_name(name)}] {pin} {tcl_name(net)}\n")
+            for cell_name, pin, net in self.reconnect:
+                out.write(f"eco_connect [eco_find {tcl_name(name(cell_name))}] {pin} {self.net_word(net)}\n")
             out.write("\n# cells left without loads\nset eco_removed 0\n")
-            for name in dead:
-                out.write(f"odb::dbInst_destroy [eco_find {tcl_name(name)}]\nincr eco_removed\n")
+            for cell_name in dead:
+                out.write(f"odb::dbInst_destroy [eco_find {tcl_name(name(cell_name))}]\nincr eco_removed\n")
             out.write("\n# nets left without terminals\nforeach net [$block getNets] {\n"
                       "    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {\n"
                       "        odb::dbNet_destroy $net\n    }\n}\n")
