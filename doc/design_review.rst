@@ -12,7 +12,9 @@ the whole sign-off runs recorded in ``runs/signoff_4.rst`` and
 plan on the same terms, made after the block had been through sign-off
 once; finding 13 changed the burst format. Findings 16 to 18 came from a
 third review on the same terms, of the four-block pilot format, by reading
-the specification, the interface and the RTL.
+the specification, the interface and the RTL. Findings 19 and 20 came from
+a review of ECO 1, the detector's window choice by score, on the same
+terms, with the bin study and the patch.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,30 @@ the specification, the interface and the RTL.
      - symbol-path unit test (results against the model, ``estimate_done``
        at cycle 328)
      - fixed in the documents; no design change
+   * - 19
+     - The patch changes the chosen window, but the documents said that the
+       detector takes the largest metric and that outcome 3 means the best
+       correlation is below the threshold. In a noise slot (16 x 1 grid,
+       sigma 300) the largest metric is 245,656 at h = 12, t = 12, and the
+       ECO chooses h = 8, t = 2 with 230,097; at a threshold of 245,656 the
+       documents give outcome 0 and the ECO outcome 3 (66 of 200 such
+       slots). The offset field of ``empty_short``'s channel 71 goes from 32
+       to 7.
+     - medium
+     - The specification, the detector unit and the interface state the
+       score, the weight, the formats and that the threshold applies to the
+       chosen window's metric; the status fields name the chosen
+       hypothesis.
+     - ``empty_short`` and ``errors`` expected words from the patched model;
+       detector unit test
+     - fixed in the documents; no design change
+   * - 20
+     - The reset case of the detector unit test searched the same burst
+       again after the interrupted search, whose choice does not lean on
+       offset 0, so a copy whose window sums are not cleared on start
+       passed it (28 of 28).
+     - low
+     - After the reset the test searches ``tie_across_rounds``, whose
+       choice leans on the energy of offset 0.
+     - detector unit test (the copy fails: offset 8 against 0)
+     - fixed in the test; passes on the patched RTL

@@ -379,6 +379,47 @@ mean clock arrival read 1.10 ns where sign-off read 1.61 ns, and the ECO
 repaired hold to that reading. Now the finish stage and sign-off agree
 within a few picoseconds (+0.104 against +0.103 ns of hold, run 6).
 
+Functional ECO
+--------------
+
+A change after a release goes in as an ECO on the routed release database.
+``rtl/`` and the flow's scripts stay as the release has them, so make
+rebuilds that database. ``eco/eco1.patch`` changes the RTL, the model and
+the tests, and ``eco/eco1.registers`` names the registers whose next-state
+logic it changes. ``make eco-layout`` goes through these steps:
+
+#. The tracked files are copied into ``build/eco1/tree`` where their
+   content differs, and the patch is applied. The copy keeps its build
+   folder, which holds the ECO's results.
+#. The patched RTL is synthesized in the copy, with the same script.
+#. ``flow/eco_netlist.py`` compares that netlist with the release's
+   synthesis. Random-simulation signatures (256 patterns a net, with every
+   register output and port as a named leaf) show which registers, clock
+   gates and macros compute otherwise. A change that random patterns miss,
+   such as a comparison that differs at one value, is covered by the
+   register list, and the script stops on any changed register that the
+   list does not name. For each changed or new register it copies the
+   patched netlist's fan-in cone into the routed netlist as new cells
+   (named ``eco_*``), reconnects the register's inputs, appends new flops
+   as scan flops to the chain ends in turn, and removes the cells left
+   without loads. The edits go out as an odb script.
+#. ``flow/eco_patch.tcl`` runs them on the release database. New cells
+   start at the mean place of their nets' other cells and relax there while
+   the old cells hold still, and legalization moves only new cells. The
+   leaves of the release's clock tree already drive eight sinks each, the
+   kit's fanout limit, so the new flops get leaves of their own: groups of
+   up to eight on a new buffer of the leaves' cell, hung on a parent-level
+   net of the same tree with room. Only failing paths are repaired, and
+   only nets whose terminals changed are routed again. Extraction, checks
+   and the files follow as in the ECO stage above.
+
+In the copy, ``make eco-views`` writes its GDS and views, ``make
+eco-signoff`` runs ``signoff/brx_eco1.toml``, whose limits are the block's
+and whose frozen table holds ports, pins, outline and the placement of
+every cell outside the replaced cones to the release layout, and ``make
+eco-checks`` runs the own checks and the bin study there. ``make signoff``
+runs all of these after the release's own.
+
 GDS and views
 -------------
 

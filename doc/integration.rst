@@ -465,6 +465,13 @@ Hand-off views
      - ``build/brx/views/brx_func_slow.sdc``, ``brx_func_fast.sdc``,
        ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
 
+These are the views of the layout that ``make`` builds from ``rtl/``,
+which is release 1.0's. The block delivered since ECO 1 is the ECO's:
+``make eco-views`` writes the same set for it into
+``build/eco1/tree/build/brx/views/``. Its pins are those of release 1.0 in
+layer, place and size, and its LEF differs from the committed one only in
+the antenna areas of nets that the ECO routed again.
+
 Each Liberty view is written in a session of its own corner, because with
 both corners loaded the timing model takes the slow clock-to-output into
 the fast view. The views are written from the block's functional
@@ -526,9 +533,10 @@ Known limits
   beside the detector's choice. The search-grid packet refuses a frequency
   step over 1/16 cycle per symbol and a rate span over 2 x 2^-24, so the
   grid has in practice one rate bin, which must be set from the predicted
-  Doppler rate (see the interface). The frequency step limit assumes that
-  the detector picks the nearest frequency bin, which was not simulated at
-  the decoding threshold.
+  Doppler rate (see the interface). The detector's own choice at the
+  decoding threshold loses no more than the nearest bin since ECO 1 (*Detector
+  bin choice at threshold*). Release 1.0 itself picks late timing offsets on
+  some 16-APSK bursts near threshold and loses them.
 - The Liberty views hold the 5% on-chip variation in their setup and hold
   checks but not in their clock-to-output and clock tree arcs: the chip
   applies its derate to those arcs only. The hold table of the sample

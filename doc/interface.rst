@@ -267,6 +267,13 @@ its rate within 2 of every rate bin. The first rate is therefore set from
 the Doppler rate predicted for the pass, and a rate grid has in practice a
 single bin.
 
+The detector chooses among all hypotheses and offsets by a score, the
+correlation metric less 16 times the window's sample magnitude sum, and
+applies the detection threshold to the chosen window's metric (see the
+burst detector in the specification). The threshold is therefore set in the
+metric's units, as before, and a window with the largest metric may lose to
+one with less energy around it, noise-only slots included.
+
 Status word and output order
 ----------------------------
 
@@ -287,8 +294,8 @@ For each slot, in capture order, the output port sends:
      - Field
    * - [2:0]
      - outcome: 0 decoded, CRC failed; 1 decoded, CRC passed; 2 empty
-       (slot energy below the empty-slot threshold); 3 no burst (best
-       correlation below the detection threshold); 4 short slot (fewer than
+       (slot energy below the empty-slot threshold); 3 no burst (the chosen
+       window's correlation below the detection threshold); 4 short slot (fewer than
        64 samples); 5 overlength slot; 6 framing error (a packet inside the
        slot)
    * - [3]
@@ -297,11 +304,11 @@ For each slot, in capture order, the output port sends:
    * - [7:4]
      - iterations run, 0 when not decoded
    * - [12:8]
-     - frequency bin of the best hypothesis, 0 when not searched
+     - frequency bin of the chosen hypothesis, 0 when not searched
    * - [17:13]
-     - Doppler-rate bin of the best hypothesis, 0 when not searched
+     - Doppler-rate bin of the chosen hypothesis, 0 when not searched
    * - [23:18]
-     - timing offset of the best hypothesis plus 16, 0 to 32, 0 when not
+     - timing offset of the chosen hypothesis plus 16, 0 to 32, 0 when not
        searched
    * - [31:24]
      - SNR estimate from the pilots, 0 when not estimated

@@ -79,7 +79,9 @@ The loop handles a slot in three phases:
    capture, with the empty-slot threshold. A slot below it, a short slot and
    a slot with a framing or length error are not searched. Otherwise the
    correlator lanes test every hypothesis of the search grid at every timing
-   offset, and the best one is compared with the detection threshold.
+   offset. The detector chooses the window with the best score, the metric
+   less 16 times the window's sample magnitude sum, and compares that
+   window's metric with the detection threshold.
 #. **Estimation.** The estimator correlates the preamble and the four short
    pilot blocks with the pattern, after removing the detected frequency and
    Doppler rate. It unwraps the phase block by block and derives the gain,
@@ -454,6 +456,15 @@ At 53% utilization this gives a core of 2,356.32 x 1,474.20 um in a die of
 2,376.48 x 1,496.88 um. The plan's 31,000 cells is corrected to this count,
 as the first synthesis records. From here on an RTL change needs a reason
 from a report, a review or a failing test.
+
+Release 1.0 (commit 3ecc456) was built from this RTL. The bin study then
+showed the detector picking late timing offsets on 16-APSK near threshold
+(*Detector bin choice at threshold*), and ECO 1 changes the detector's
+window choice to the score above. The frozen RTL in ``rtl/`` stays as
+release 1.0 has it, so that make rebuilds that database. The change is the
+patch ``eco/eco1.patch`` (RTL, model and tests), and ``make eco-layout``
+applies it to a copy of the project and edits the routed release database
+with it. The design delivered from then on is the ECO's.
 
 Units
 -----

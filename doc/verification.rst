@@ -388,6 +388,15 @@ below means that the covering runs passed there.
        at residual rates of +2 and -2, a grid of span 2), input unit test
        (steps at, inside and just beyond each limit)
      - passes
+   * - The detector's own choice at threshold, on bins and midway between
+       them
+     - ``make bin-study`` (``tests/bin_study.py``: the model with its
+       detector in the loop against the nearest bin, 6,000 bursts on a
+       16 x 2 grid, paired losses judged by an exact binomial test at
+       p < 0.05/32); detector unit test (three late-pick bursts)
+     - fails on release 1.0 (16-APSK K = 960 at 6.8 dB, rate midway: 10/0,
+       p = 0.00098); passes with ECO 1, which is what ``make eco-checks``
+       runs
    * - Output backpressure
      - ``backpressure`` (random ``m_axis_tready`` at 50% and 12%, a hold-off
        of 20,000 cycles); ``drain_order`` (four empty slots behind a burst
@@ -442,10 +451,11 @@ These requirements are covered only in part, or not at all:
 * The a priori path is counted in the turbo-control unit test only, with
   the real SISO behind it, not in the block testbench, which sees ports
   alone.
-* The search-grid limits rest on the model study of the estimator's reach,
-  which handed the estimator the hypothesis directly. The detector's choice
-  among frequency bins 4,096 apart at threshold Es/N0 was not simulated
-  there, and the frequency step limit assumes that it picks the nearest bin.
+* The bin study runs the model on a 16 x 2 grid at offset 0 only, with four
+  lanes' grid size. A three-bin rate grid, other timing offsets and
+  interference were not run, and its counts cannot resolve the effect of a
+  rate residual of 2 against 0. It runs on the model, which the detector
+  unit test holds bit-exact to the RTL.
 * The gating check finds the through-bus flops by name, and their count of
   146 is a setting of the check, not read from the RTL.
 * Throughput is measured on K = 922 pi/4-QPSK bursts (992 symbols), the

@@ -23,8 +23,9 @@ sets them to 0. A ``detect_start`` during a search is ignored.
 A search runs in rounds. Each round gives up to ``LANES`` hypotheses to the
 lanes and then, for each of the 33 timing offsets in turn, reads the 32
 pilot samples of that offset, one a cycle. The lanes report a metric per
-offset, and the detector compares the lanes' metrics with the best so far,
-one lane a cycle. Rounds follow each other with no gap: the next round's
+offset, and the detector compares the lanes' scores with the best so far,
+one lane a cycle. The score is the metric less 16 times the magnitude sum of
+the offset's window (see *Window choice* below). Rounds follow each other with no gap: the next round's
 hypotheses are loaded while the lanes still work on the last offset of the
 current one.
 
@@ -52,10 +53,10 @@ The tests use only the snapshot, in this order of precedence:
    * - ``slot_energy`` < ``cfg_empty_threshold``
      - 2
      - empty slot
-   * - none of these, best metric < ``cfg_detect_threshold``
+   * - none of these, chosen window's metric < ``cfg_detect_threshold``
      - 3
      - searched, no burst
-   * - none of these, best metric >= ``cfg_detect_threshold``
+   * - none of these, chosen window's metric >= ``cfg_detect_threshold``
      - 0
      - burst found, ``detect_found`` = 1
 
@@ -209,17 +210,71 @@ The bound on M uses the length of the sample vector (at most 2,897) and of
 the table vector, since max + min / 2 is at most 1.118 times the true
 magnitude. No value saturates.
 
-Best hypothesis and ties
-------------------------
+Window choice and ties
+----------------------
 
-The best (h, t) has the largest metric. Among equal metrics the lowest
-hypothesis index wins, and for the same hypothesis the lowest offset index.
-This order does not depend on ``LANES``. The detector compares in time order
-(round, offset, lane) and keeps the order above by two rules: an equal metric
-from a lower lane of the same round replaces the best, and an equal metric
-from a later round never does. The best starts as hypothesis 0 at offset 0
-with metric 0. ``detect_found`` is 1 when the best metric is at least
-``cfg_detect_threshold`` (24 bits, the metric zero-extended).
+The detector chooses the (h, t) with the largest score
+
+  score(h, t) = metric(h, t) - 16 S(t)
+
+where S(t) is the magnitude sum of the window's 32 raw samples, each taken
+as max(abs(i), abs(q)) + floor(min(abs(i), abs(q)) / 2), with zeros beyond
+the slot length. S depends on the offset only, so every lane compared at
+one offset carries the same penalty. ``detect_found`` is 1 when the chosen
+window's metric, not its score, is at least ``cfg_detect_threshold`` (24
+bits, the metric zero-extended).
+
+The penalty keeps 16-APSK data from outscoring the pilot. A window that
+reaches past the preamble into 16-APSK data holds 2.7 times the pilot's
+mean energy, and over many hypotheses and late offsets its metric beat the
+pilot's near threshold, which lost the burst (*Detector bin choice at
+threshold* in ``runs/``). Over the bin study's bursts and noise slots the
+best metric of a data or noise window is 16 to 19 times its S, and that of
+the aligned pilot window 26 to 27 times, so a weight of 16, a power of two
+inside that range, leaves data and noise windows near zero whatever their
+amplitude. The threshold stays on the metric, because a burst raises S, and
+a threshold on the score would miss QPSK bursts that the metric detects.
+Release 1.0's RTL in ``rtl/`` chose the largest metric; ECO 1
+(``eco/eco1.patch``) brings the score.
+
+Among equal scores the lowest hypothesis index wins, and for the same
+hypothesis the lowest offset index. This order does not depend on
+``LANES``. The detector compares in time order (round, offset, lane) and
+keeps the order above by two rules: an equal score from a lower lane of the
+same round replaces the best, and an equal score from a later round never
+does. The best starts at a score of -2^22, below any reachable score, so
+the first window compared is always taken. A slot of zeros reports
+hypothesis 0 at offset 0 with metric 0.
+
+The magnitude of a sample is taken one cycle after the lanes get it, and
+two sums take the offsets in turn, so the finished sum of an offset stays
+put while its lanes are compared (5 to 10 cycles after its last sample) and
+the other sum fills. To keep one carry chain on the path from the lanes to
+the best registers, the detector compares the metric with ``best_reach``,
+which holds best score + 16 S for the offset being compared. It loads on
+every edge, the candidate's metric when one is taken and the sum otherwise,
+and the offset's S is settled five cycles before its first lane is
+compared.
+
+.. list-table:: Formats of the window choice
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Value
+     - Format
+     - Bound
+   * - sample magnitude
+     - 12-bit unsigned
+     - at most 2,048 + 1,024 = 3,072
+   * - S(t)
+     - 17-bit unsigned
+     - at most 32 x 3,072 = 98,304
+   * - score, ``best_score``
+     - 23-bit signed
+     - -1,572,864 to 2^22 - 1
+   * - ``best_reach``
+     - 24-bit signed
+     - below 2^22 + 2^21
 
 ``detect_freq`` and ``detect_rate`` are rebuilt from the best bins after the
 last comparison, in five shift-and-add steps and one addition of the start
@@ -429,6 +484,12 @@ and clock gates inferred from enables, gave these counts:
      - 1,426
      - 8,900
 
+ECO 1 adds 98 flip-flops to ``burst_detector`` (the two window sums 34,
+``best_score`` 23, ``best_reach`` 24, the sample magnitude 12 and five
+control bits), about 660 cells with the subtract and the wider comparison,
+and no clock gate: every new register loads on each edge of the detector's
+clock, but ``best_score``, which shares the enable of ``best_metric``.
+
 Most of a lane's area is in the derotation products and the flip-flops (NCO
 64, derotated terms 36, segment sums, magnitudes and metric 124, table output
 and tags the rest). In the detector the lanes' hypothesis registers (32 per
@@ -454,6 +515,17 @@ that each tie rule changes the result. Every case passes, bit for bit, with
 2, 3, 4, 5 and 6 lanes, and also in the four-state simulator with four
 lanes. A wrong expected metric and a detector without the lane tie rule were
 both seen to fail.
+
+With ECO 1 the test follows the score rule, and three cases come from the
+bin study: 16-APSK K = 960 bursts at 6.8 dB, midway between frequency bins,
+on which the largest metric lies at a late offset (for example 29 against
+the true 16). They fail on release 1.0's RTL (24 passed, 4 failed) and pass
+on the patched RTL at 3, 4 and 6 lanes. After the search interrupted by
+reset the test runs ``tie_across_rounds``, whose choice leans on the energy
+of offset 0, so a sum left over from the interrupted search shows: a copy
+without the clear of both sums on ``detect_start`` fails it (offset 8
+against 0), and passed the test as it was before. Copies with the magnitude
+one symbol late or a weight of 8 fail too.
 
 Limits
 ------
