@@ -55,8 +55,10 @@ eco-stage:
 eco-views: eco-layout
 	$(ECO_IN_TREE) views picture
 
+# The own checks, sign-off's power windows and the bin study are independent
+# and run side by side, three at a time.
 eco-checks: eco-views
-	$(ECO_IN_TREE) checks power-signoff bin-study
+	$(ECO_IN_TREE) -j 3 checks power-signoff bin-study
 
 eco-signoff: eco-views
 	cd $(ECO_TREE) && signoff run signoff/$(TOP)_$(ECO).toml
