@@ -21,3 +21,25 @@ brx,setup_slack_ns,2.12634
 brx,synth_cells,64053
 brx,timed_endpoints,46609
 brx,wire_length_um,3.49104e+06
+brx_eco1,bench_burst_cycles,19329
+brx_eco1,bench_full_end_ns,792795
+brx_eco1,bench_full_start_ns,212925
+brx_eco1,bench_idle_end_ns,2.53242e+06
+brx_eco1,bench_idle_start_ns,2.14584e+06
+brx_eco1,bench_quarter_end_ns,2.14584e+06
+brx_eco1,bench_quarter_start_ns,1.37268e+06
+brx_eco1,bench_quiet_end_ns,2.62906e+06
+brx_eco1,bench_quiet_start_ns,2.53242e+06
+brx_eco1,cell_area_um2,1.25828e+06
+brx_eco1,core_area_um2,3.47369e+06
+brx_eco1,die_area_um2,3.55731e+06
+brx_eco1,excepted_endpoints,6
+brx_eco1,exceptions,6
+brx_eco1,hold_slack_ns,0.102946
+brx_eco1,max_delays_ns,5
+brx_eco1,period_ns,10
+brx_eco1,power_mw,36.9471
+brx_eco1,setup_slack_ns,0.322236
+brx_eco1,synth_cells,64691
+brx_eco1,timed_endpoints,47101
+brx_eco1,wire_length_um,3.63364e+06
