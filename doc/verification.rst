@@ -514,6 +514,15 @@ proved equivalent). A mutant check alone on commit 11ce4db (``--only mutants``) 
 were set aside (the permutation table's macro clock gate stuck open, and
 the load condition of turbo control's bank write register stuck at 1).
 
+With ECO 1 the RTL differs, and so does the draw. Sign-off's run of the
+ECO configuration caught 27 of 30 and 17 of 20. Its survivors are the
+release's 25, 29, 96, 98 and 105 and a new one, 31: ``~halved_imag[19]``
+stuck at 1 in the channel estimator's output saturation, which turns a
+negative imaginary symbol that saturates into -1 instead of -256 (in units
+of 1/32). No test drove the estimator's output into saturation, so the
+symbol-path unit test has a slot whose data symbols are twelve times the
+pilots' amplitude, and a copy with the mutant fails it (538 failures).
+
 Most survivors change nothing at the block's ports, so each is answered by a
 unit test that looks inside its unit. ``make unit-mutants`` builds a copy of
 the RTL for each of them (``tests/units/mutant_copies.py``) and runs the
@@ -586,6 +595,12 @@ above do not change.
      - ``channel_estimator.v`` line 87, ``stage``
      - open at the block's ports. The symbol-path unit test kills it: a copy
        with the mutant fails its check that a reset cancels the estimation
+   * - ``~halved_imag[19]`` stuck at 1 in the estimator's output
+       saturation (ECO 1's draw)
+     - ``channel_estimator.v`` line 388, ``symbol_imag``
+     - killed in the symbol-path unit test by a slot whose data symbols
+       saturate the output in all four quadrants (538 failures on a copy
+       with the mutant)
 
 A priori path
 -------------

@@ -20,7 +20,14 @@ column counts the faults that the router's wiring check lists by metal
 alone after routing (rings, opens and dead ends, which its marker count
 leaves out). It is read from the stage logs from route-5 on, since the
 earlier logs were not kept. A sign-off row gives it for the layout that it
-judged. The three rings are described in ``wiring_rings.rst``.
+judged. The three rings are described in ``wiring_rings.rst``. From eco-10
+on the pins come from the frozen table (``pin_table.rst``); whole-7 is
+``make signoff`` in a clean checkout beside the lock. The eco1 rows are
+ECO 1 on the release database (``eco1.rst``): eco1-1 placed each new cell
+once beside its neighbours, eco1-2 let them relax to their nets, eco1-3
+compared through one carry chain, eco1-4 gave the new flops clock leaves of
+their own, and eco1-5 repairs failing paths only; its sign-off row is the
+ECO configuration's whole run in the patched copy.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -59,6 +66,14 @@ route-5   cc03511   finish      1.978      0.000     0.104     0         0      
 eco-9     cc03511   ECO         1.978      0.000     0.104     0         0      3       1,900,314
 whole-6   5496f7c   sign-off    2.126                0.103               0
 release   3ecc456   sign-off    2.126                0.103               0      3       1,900,314
+eco-10    e08931c*  ECO         1.978      0.000     0.104     0         0      3       1,900,314
+whole-7   6674c8e   sign-off    2.126                0.103               0      3       1,900,314
+eco1-1    6674c8e*  ECO 1       -3.641     -202.807  0.145     0         0      3       1,918,297
+eco1-2    6674c8e*  ECO 1       -1.071     -53.863   0.145     0         0      3       1,918,505
+eco1-3    6674c8e*  ECO 1       -0.163     -0.163    0.144     0         0      3       1,921,058
+eco1-4    6674c8e*  ECO 1       0.470      0.000     0.136     0         0      3       1,920,813
+eco1-5    8fc59a8   ECO 1       0.213      0.000     0.109     0         0      3       1,917,854
+eco1-5    8fc59a8   sign-off    0.322                0.103               0      3       1,917,854
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,

@@ -31,7 +31,8 @@ def apsk_point(bits, ring_ratio):
     return complex(-real if bits[0] else real, -imag if bits[1] else imag)
 
 
-def make_slot(rng, modulation, block_length, ring_ratio, timing, freq, rate, gain, snr_db, pilot, length):
+def make_slot(rng, modulation, block_length, ring_ratio, timing, freq, rate, gain, snr_db, pilot, length,
+              data_scale=1.0):
     """A burst at nominal start 16 + timing, channel of the modulation section, 12-bit samples.
 
     Returns the samples, the coded bits of each burst symbol (None for pilots) and Nd."""
@@ -52,6 +53,7 @@ def make_slot(rng, modulation, block_length, ring_ratio, timing, freq, rate, gai
         else:
             symbol_bits = [rng.getrandbits(1) for _ in range(4)]
             points[n] = apsk_point(symbol_bits, ring_ratio)
+        points[n] *= data_scale
         bits[n] = symbol_bits
     # pi/4 on odd symbols, for pilots and QPSK data
     for n in range(1, len(points), 2):
@@ -97,12 +99,14 @@ def request_plan(rng, modulation, data, count):
 
 
 def case_list():
-    """(modulation, K, ring, timing, freq, rate, gain, snr, length, residual).
+    """(modulation, K, ring, timing, freq, rate, gain, snr, length, residual[, data scale]).
 
     A residual of None puts the detector's frequency within +-15 and its rate within +-1 of
     the truth; otherwise the frequency is that far off the hypothesis (2^-16 cycle per
     symbol, 2048 is 1/32) and the rate is exact. The clean cases are held to hard decisions,
-    the others clip, lose their last blocks or carry no signal."""
+    the others clip, lose their last blocks or carry no signal. A data scale sets the data
+symbols' amplitude against the pilots'; at 12 every data symbol saturates the estimator's
+output, in all four quadrants."""
     return [
         (0, 922, 84, 5, 2100, -900, 600 * cmath.exp(0.7j), 3.0, 1024, None),
         (0, 32, 84, -16, -31000, 12000, 40 * cmath.exp(2.9j), 15.0, 1024, None),
@@ -119,6 +123,7 @@ def case_list():
         (0, 922, 84, 0, 6000, -10, 500 * cmath.exp(-0.9j), 20.0, 1024, RANDOM),
         (1, 960, 84, 7, 1000, 0, 350 * cmath.exp(1.5j), 22.0, 1024, RANDOM),
         (0, 32, 84, -12, 900, 100, 500 * cmath.exp(2.5j), 20.0, 1024, RANDOM),
+        (0, 300, 84, 2, 100, 0, 100 * cmath.exp(0.4j), 30.0, 1024, None, 12.0),
         (1, 32, 84, 13, -1200, -100, 350 * cmath.exp(-1.2j), 22.0, 1024, RANDOM),
     ]
 
@@ -135,11 +140,13 @@ def main():
     hard_errors = 0
     hard_total = 0
     cases = case_list()
-    for modulation, block_length, ring_ratio, timing, freq, rate, gain, snr_db, length, residual in cases:
+    for case in cases:
+        modulation, block_length, ring_ratio, timing, freq, rate, gain, snr_db, length, residual = case[:10]
+        data_scale = case[10] if len(case) > 10 else 1.0
         clean = snr_db is not None and snr_db >= 14 and length == SLOT_WORDS and abs(gain) * ring_ratio / 32 < 1400
         pilot = rng.getrandbits(64)
         samples, bits, data = make_slot(rng, modulation, block_length, ring_ratio, timing,
-                                        freq, rate, gain, snr_db, pilot, length)
+                                        freq, rate, gain, snr_db, pilot, length, data_scale)
         if residual is None:
             # the detector's grid point is near, not at, the true values
             detect_freq = (freq + rng.randrange(-15, 16)) & 0xFFFF

@@ -4,7 +4,7 @@
 // Unit test of channel_estimator and soft_demapper against the models
 module symbol_path_tb;
 
-  localparam CASES = 16;
+  localparam CASES = 17;
   localparam SLOT_WORDS = 1024;
   localparam CONFIG_WORDS = 16;
   localparam MAX_REQUESTS = 512;
