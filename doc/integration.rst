@@ -202,6 +202,11 @@ SRAM clock pins. The chip sees it as an insertion delay from the pin.
      - 0.185 to 0.220 ns
      - finish stage's clock report
 
+These are release 1.0's figures. ECO 1 adds 13 leaf buffers at the depth
+of the old leaves for its new flops, and its sign-off run in release 1.1
+reads a mean arrival of 1.583 ns, a skew of 0.371 ns and a port skew of
+0.256 ns at the slow corner.
+
 The port budgets count from the mean clock arrival at the block's
 registers. They assume that the chip clocks the registers at the far end of
 each port path at that same time, so the chip's tree must reach the
@@ -338,8 +343,10 @@ Scan
 
 Every flop is a scan flop, stitched into eight chains from ``scan_in[i]``
 on the south edge to ``scan_out[i]`` on the north edge. Each chain holds
-1,352 flops (10,816 in all), and on the layout of sign-off run 6 the scan
-check passed a pattern through all eight. Shift runs at 25 MHz with ``scan_en`` = 1,
+1,352 flops (10,816 in all) in release 1.0's layout, and the scan check
+passed a pattern through all eight. ECO 1 appends its 98 new flops to the
+chain ends in turn, so its chains hold 1,364 or 1,365 flops (10,914 in all),
+and the same check passed on its layout in release 1.1's run. Shift runs at 25 MHz with ``scan_en`` = 1,
 ``test_mode`` = 1 and ``rst_core_n`` high. Every clock gate, those in the
 RTL and those that synthesis inferred, opens with ``scan_en``. In
 functional mode both ``scan_en`` and ``test_mode`` must be 0.
@@ -378,8 +385,8 @@ Power figures
 ~~~~~~~~~~~~~
 
 The figures below come from the workload run's activity on the final
-netlist of sign-off run 6, with parasitics extracted from its layout, at the
-typical corner (1.2 V, 25 C). They are sign-off's power analysis, run once a
+netlist of ECO 1 in release 1.1's run, with parasitics extracted from its
+layout, at the typical corner (1.2 V, 25 C). They are sign-off's power analysis, run once a
 window (``make power-signoff``), as recorded in *Power at full load,
 quarter load and idle*. The SRAM figures rest on the kit's typical macro
 model and are estimates. The ratios use standard-cell power, as the
@@ -395,30 +402,30 @@ specification states its targets.
      - Total
      - Ratio to full load (cells)
    * - full load
-     - 32.95 mW
+     - 33.56 mW
      - 3.38 mW
-     - 36.33 mW
+     - 36.95 mW
      - reference
    * - quarter load
-     - 11.24 mW
+     - 11.41 mW
      - 0.44 mW
-     - 11.67 mW
-     - 34.1% (target 40%)
+     - 11.85 mW
+     - 34.0% (target 40%)
    * - idle
-     - 2.02 mW
+     - 2.03 mW
      - 0.03 mW
      - 2.05 mW
-     - 6.1% (target 15%)
+     - 6.0% (target 15%)
    * - idle, no slots
      - 1.89 mW
      - 0.00 mW
-     - 1.89 mW
-     - 5.7%
+     - 1.90 mW
+     - 5.6%
 
 Sign-off's power engine counts each flop's clock-pin energy about 1.7 times,
 because it adds the flop's unconditioned power table to its conditioned
-ones. The layout tool's analysis of the same activity reads 26.41 mW of
-standard cells at full load, and 34.1% and 6.3% for the ratios. Both meet
+ones. The layout tool's analysis of the same activity reads 26.94 mW of
+standard cells at full load, and 34.0% and 6.2% for the ratios. Both meet
 the targets. The chip's power budget can take the lower figure, and the
 figures above are an upper bound.
 
@@ -470,7 +477,8 @@ which is release 1.0's. The block delivered since ECO 1 is the ECO's:
 ``make eco-views`` writes the same set for it into
 ``build/eco1/tree/build/brx/views/``. Its pins are those of release 1.0 in
 layer, place and size, and its LEF differs from the committed one only in
-the antenna areas of nets that the ECO routed again.
+the antenna metal areas of three pins (``cmd_out_data[31]``, ``[37]`` and
+``[42]``), whose nets the ECO's router moved.
 
 Each Liberty view is written in a session of its own corner, because with
 both corners loaded the timing model takes the slow clock-to-output into

@@ -27,7 +27,9 @@ ECO 1 on the release database (``eco1.rst``): eco1-1 placed each new cell
 once beside its neighbours, eco1-2 let them relax to their nets, eco1-3
 compared through one carry chain, eco1-4 gave the new flops clock leaves of
 their own, and eco1-5 repairs failing paths only; its sign-off row is the
-ECO configuration's whole run in the patched copy.
+ECO configuration's whole run in the patched copy. whole-8, the release
+row and eco1-6 are release 1.1's run from a clean checkout of commit
+c6c5eb0 (``release_1.1.rst``), whose ECO stage gave the same DEF as eco1-5.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -74,6 +76,10 @@ eco1-3    6674c8e*  ECO 1       -0.163     -0.163    0.144     0         0      
 eco1-4    6674c8e*  ECO 1       0.470      0.000     0.136     0         0      3       1,920,813
 eco1-5    8fc59a8   ECO 1       0.213      0.000     0.109     0         0      3       1,917,854
 eco1-5    8fc59a8   sign-off    0.322                0.103               0      3       1,917,854
+whole-8   c6c5eb0   sign-off    2.126                0.103               0      3       1,900,314
+release   c6c5eb0   sign-off    2.126                0.103               0      3       1,900,314
+eco1-6    c6c5eb0   ECO 1       0.213      0.000     0.109     0         0      3       1,917,854
+eco1-6    c6c5eb0   sign-off    0.322                0.103               0      3       1,917,854
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,
