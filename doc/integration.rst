@@ -560,5 +560,6 @@ Known limits
   two cycles of the word's acceptance.
 - The SRAM share of the power figures rests on the kit's typical macro
   model and is an estimate.
-- The kit's extra DRC rules ran and passed in sign-off run 1 and were left
-  out of the later runs, as a release leaves them out at this size.
+- Sign-off leaves the kit's extra DRC rules out at this size, as a release
+  does. They were run apart on release 1.1's layouts, with and without
+  ECO 1, and found nothing (*The kit's extra DRC rules*).

@@ -11,8 +11,8 @@ the worst of every corner and mode (run 3's is the shift-mode removal
 miss). Records: ``first_synthesis.rst``
 (synth-1), ``placement_reset.rst`` (place-1 and place-2),
 ``route_first.rst`` (route-1), ``sram_clock_lead.rst`` (routes 2 and 3),
-``signoff_1.rst`` to ``signoff_6.rst``, ``release_1.0.rst`` (the
-release, from a clean checkout), and ``off_grid.rst`` (the
+``signoff_1.rst`` to ``signoff_6.rst``, ``release_1.0.rst`` and
+``release_1.1.rst`` (the releases, from clean checkouts), and ``off_grid.rst`` (the
 four-block estimator of synth-2 and synth-3, and cts-1). From route-5 on
 the finish and ECO stages read their extraction back, one SPEF a corner;
 before, their hold figures had no wires (``signoff_6.rst``). The wiring

@@ -1,0 +1,51 @@
+The kit's extra DRC rules
+=========================
+
+Sign-off runs the kit's main DRC deck on every run and leaves the maximal
+rule set out at this size, as a release does. It ran once, on the first
+whole sign-off, and the release 1.0 GDS was checked without it. We ran it
+again, with ``[decks] extra_rules = true`` in a copy of the configuration,
+as ``signoff run COPY --only drc -j 1`` beside the other work of the day.
+
+Layout of the frozen pins
+-------------------------
+
+The GDS of the build with the frozen pin table (commit e08931c's scripts,
+the layout of release 1.0 with its pins fixed) passed:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 6993.48 seconds
+   PASS  drc          3 of 3 items passed, 8864 s
+
+The maximal set alone took 117 minutes on one core, the main deck's front
+end 9, back end 10 and wells 6. No marker was found, so there was nothing
+to fix.
+
+Layout of ECO 1
+---------------
+
+The ECO's GDS (commit 8fc59a8, run eco1-5, the same DEF as release 1.1's
+run eco1-6) passed as well:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 7423.01 seconds
+   PASS  drc          3 of 3 items passed, 9327 s
+
+===============  ===============  ===============
+Run              frozen pins      ECO 1
+===============  ===============  ===============
+maximal set      0 markers        0 markers
+main deck        0 markers        0 markers
+time, one core   148 min          155 min
+===============  ===============  ===============
+
+Not checked
+-----------
+
+Density rules were not run (``note: density was not checked``), since the
+block has no fill of its own. The SRAM macros are the kit's black boxes,
+not checked inside.

@@ -68,7 +68,7 @@ adds each flop's unconditioned clock-pin power table on top of its
 conditioned ones ([power record](runs/power.rst)). Both methods meet both
 ratios. The release 1.0 layout, which `make` builds from `rtl/`, measures
 +2.126 ns of setup and 58,418 cells in the same run. The kit's extra DRC
-rules found nothing on the frozen-pin layout ([extra rules](runs/drc_extra.rst)).
+rules, run apart on one core, found nothing on the frozen-pin layout or on ECO 1 ([extra rules](runs/drc_extra.rst)).
 
 ## What is open
 
