@@ -7,7 +7,9 @@
 # flow/eco_patch.tcl makes, places and routes in the copy's build folder.
 # The copy's own targets then write its GDS, views and own checks, and its
 # sign-off configuration judges it.
-ECO ?= eco1
+# The ECO is named by its patch in eco/. With no patch there, the ECO
+# targets have nothing to do and make signoff runs no ECO configuration.
+ECO ?= $(basename $(notdir $(firstword $(wildcard eco/*.patch))))
 ECO_TREE := build/$(ECO)/tree
 ECO_BUILD := $(ECO_TREE)/build/$(TOP)
 # the release layout, as the copy sees it
@@ -15,6 +17,8 @@ ECO_START := ../../$(TOP)/final/$(TOP).odb
 ECO_IN_TREE = $(MAKE) --no-print-directory -C $(ECO_TREE) FINAL_STAGE=eco_patch THREADS=$(THREADS)
 
 .PHONY: eco-tree eco-layout eco-views eco-checks eco-signoff
+
+ifneq ($(ECO),)
 
 # the patched copy, made again whenever a tracked file or the patch changes
 $(ECO_TREE).stamp: FORCE
@@ -62,3 +66,8 @@ eco-checks: eco-views
 
 eco-signoff: eco-views
 	cd $(ECO_TREE) && signoff run signoff/$(TOP)_$(ECO).toml
+
+else
+eco-tree eco-layout eco-views eco-checks eco-signoff:
+	@echo "no ECO patch in eco/"
+endif

@@ -384,11 +384,15 @@ Functional ECO
 
 A change after a release goes in as an ECO on the routed release database.
 ``rtl/`` and the flow's scripts stay as the release has them, so make
-rebuilds that database. ``eco/eco1.patch`` changes the RTL, the model and
-the tests, and ``eco/eco1.registers`` names the registers whose next-state
-logic it changes. ``make eco-layout`` goes through these steps:
+rebuilds that database. The patch ``eco/NAME.patch`` changes the RTL, the
+model and the tests, and ``eco/NAME.registers`` names the registers whose
+next-state logic it changes. ECO 1 of release 1.1 was such a patch. Since
+release 2.0 its change is part of ``rtl/``, and ``eco/`` holds no patch, so
+the ECO targets do nothing and ``make signoff`` runs no ECO configuration.
+The flow stays for the next ECO on release 2.0's routed database. ``make
+eco-layout`` goes through these steps:
 
-#. The tracked files are copied into ``build/eco1/tree`` where their
+#. The tracked files are copied into ``build/NAME/tree`` where their
    content differs, and the patch is applied. The copy keeps its build
    folder, which holds the ECO's results.
 #. The patched RTL is synthesized in the copy, with the same script.
@@ -414,7 +418,7 @@ logic it changes. ``make eco-layout`` goes through these steps:
    and the files follow as in the ECO stage above.
 
 In the copy, ``make eco-views`` writes its GDS and views, ``make
-eco-signoff`` runs ``signoff/brx_eco1.toml``, whose limits are the block's
+eco-signoff`` runs ``signoff/brx_NAME.toml``, whose limits are the block's
 and whose frozen table holds ports, pins, outline and the placement of
 every cell outside the replaced cones to the release layout, and ``make
 eco-checks`` runs the own checks and the bin study there. ``make signoff``

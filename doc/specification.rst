@@ -460,11 +460,10 @@ from a report, a review or a failing test.
 Release 1.0 (commit 3ecc456) was built from this RTL. The bin study then
 showed the detector picking late timing offsets on 16-APSK near threshold
 (*Detector bin choice at threshold*), and ECO 1 changes the detector's
-window choice to the score above. The frozen RTL in ``rtl/`` stays as
-release 1.0 has it, so that make rebuilds that database. The change is the
-patch ``eco/eco1.patch`` (RTL, model and tests), and ``make eco-layout``
-applies it to a copy of the project and edits the routed release database
-with it. The design delivered from then on is the ECO's.
+window choice to the score above. Release 1.1 (commit c6c5eb0) delivered
+that change as an ECO on release 1.0's routed database. Release 2.0 has it
+in ``rtl/``, with the model and the test cases in ECO 1's form, and is laid
+out again from its own synthesis on release 1.1's outline and pins.
 
 Units
 -----

@@ -386,9 +386,8 @@ def search_config(settings):
 
 
 def best_metric(settings, samples):
-    """Largest correlation of a slot over the search grid, from the detector model."""
-    table = detector.metric_table(samples, len(samples), search_config(settings))
-    return max(max(row) for row in table)
+    """Metric of the window that the detector model chooses, the one held against the threshold."""
+    return detector.detect(samples, len(samples), 0, 0, search_config(settings))["metric"]
 
 
 def found_exactly(settings, burst):

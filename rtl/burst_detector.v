@@ -4,8 +4,10 @@
 // searches the frequency and Doppler-rate grid in rounds of LANES hypotheses.
 // Each round reads the 64 pilot-window samples once per timing offset and
 // broadcasts them to the lanes, while the next round's hypotheses are loaded
-// during its last offset. The lanes' metrics are compared one lane a cycle,
-// and the best hypothesis's frequency and rate are rebuilt from its bins.
+// during its last offset. The lanes' metrics are compared one lane a cycle
+// by their score, the metric less 16 times the magnitude sum of the offset's
+// window, and the best hypothesis's frequency and rate are rebuilt from its
+// bins, while the threshold applies to the chosen window's metric.
 
 module burst_detector #(
     parameter LANES = 4
@@ -82,6 +84,13 @@ module burst_detector #(
     reg  [1:0]  control3_pilot;
     reg  [23:0] sample;
     reg  [23:0] lane_sample;
+    reg         control4_read;
+    reg         control5_read;
+    reg         control4_last;
+    reg         control5_last;
+    reg  [11:0] window_magnitude;
+    reg         window_select;
+    reg  [16:0] window_energy [0:1];
 
     reg         scanning;
     reg  [2:0]  scan_lane;
@@ -93,6 +102,8 @@ module burst_detector #(
     reg  [4:0]  round_rate_bin;
 
     reg  [21:0] best_metric;
+    reg  signed [22:0] best_score;
+    reg  signed [23:0] best_reach;
     reg  [2:0]  best_lane;
     reg         best_in_round;
 
@@ -200,8 +211,20 @@ module burst_detector #(
         end
     end
 
-    wire        candidate_better = (candidate > best_metric)
-                                 | ((candidate == best_metric) & best_in_round & (scan_lane < best_lane));
+    // The window energy times 16 is a shift. The score's range, below 2^22
+    // and above -2^21, fits 23 bits.
+    wire [16:0] scan_energy = window_select ? window_energy[0] : window_energy[1];
+    wire signed [22:0] candidate_score = $signed({1'b0, candidate}) - $signed({2'b00, scan_energy, 4'd0});
+
+    // Score comparison. We compare the metric with best_reach, which holds
+    // best_score + 16 S, so the candidate crosses one carry chain before the
+    // best registers and the best_score subtract runs beside it.
+    wire signed [23:0] scan_penalty = $signed({3'b000, scan_energy, 4'd0});
+    wire signed [23:0] candidate_reach = $signed({2'b00, candidate});
+    wire signed [23:0] reach_refresh = best_score + scan_penalty;
+
+    wire        candidate_better = (candidate_reach > best_reach)
+                                 | ((candidate_reach == best_reach) & best_in_round & (scan_lane < best_lane));
     wire        candidate_taken = candidate_valid & candidate_better;
     wire        scan_last = scanning & (scan_lane == LAST_LANE);
     wire        round_scanned = scan_last & (scan_offset == 6'd32);
@@ -373,6 +396,46 @@ module burst_detector #(
         lane_sample <= sample;
     end
 
+    // Window energy. The magnitude of each sample, max + min / 2, is taken
+    // beside lane_sample and summed over the offset's 32 symbols. Two sums
+    // take the offsets in turn, so the finished one holds still while its
+    // metrics are compared. Every register here loads on each gated edge, to
+    // add no clock gate.
+    wire [11:0] absolute_i = sample[11] ? -sample[11:0] : sample[11:0];
+    wire [11:0] absolute_q = sample[23] ? -sample[23:12] : sample[23:12];
+    wire        i_larger = (absolute_i >= absolute_q);
+    wire [11:0] i_major = absolute_i + {1'b0, absolute_q[11:1]};
+    wire [11:0] q_major = absolute_q + {1'b0, absolute_i[11:1]};
+    wire        window_end = control5_read & control5_last;
+    wire [16:0] window_addend = control5_read ? {5'd0, window_magnitude} : 17'd0;
+
+    // The sum that is not being filled is cleared as the other one ends,
+    // after its own metrics were compared.
+    wire        window_clear_0 = start | (window_end & window_select);
+    wire        window_clear_1 = start | (window_end & ~window_select);
+    wire [16:0] window_base_0 = window_clear_0 ? 17'd0 : window_energy[0];
+    wire [16:0] window_base_1 = window_clear_1 ? 17'd0 : window_energy[1];
+
+    always @(posedge detector_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control4_read <= 1'b0;
+            control5_read <= 1'b0;
+            window_select <= 1'b0;
+        end else begin
+            control4_read <= |control3_lanes;
+            control5_read <= control4_read;
+            window_select <= window_select ^ window_end;
+        end
+    end
+
+    always @(posedge detector_clk) begin
+        control4_last <= (control3_symbol == 5'd31);
+        control5_last <= control4_last;
+        window_magnitude <= i_larger ? i_major : q_major;
+        window_energy[0] <= window_base_0 + (window_select ? 17'd0 : window_addend);
+        window_energy[1] <= window_base_1 + (window_select ? window_addend : 17'd0);
+    end
+
     // lanes
     genvar index;
 
@@ -396,7 +459,8 @@ module burst_detector #(
 
     // Comparison, one lane a cycle after lane 0 reports. A tie goes to the
     // lower hypothesis index, then to the lower offset: within a round an
-    // equal metric from a lower lane replaces the best, across rounds never.
+    // equal score from a lower lane replaces the best, across rounds never.
+    // The best score starts below every score, so the first candidate is taken.
     always @(posedge detector_clk or negedge rst_n) begin
         if (!rst_n) begin
             scanning <= 1'b0;
@@ -432,9 +496,21 @@ module burst_detector #(
         end
     end
 
+    // Best reach, below 2^22 + 2^21, loads on every edge to add no clock
+    // gate. An offset's energy is selected five cycles before its lane 0 is
+    // compared, so best_reach is current for every lane, after start too.
+    always @(posedge detector_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_reach <= 24'sd0;
+        end else begin
+            best_reach <= candidate_taken ? candidate_reach : reach_refresh;
+        end
+    end
+
     always @(posedge detector_clk or negedge rst_n) begin
         if (!rst_n) begin
             best_metric <= 22'd0;
+            best_score <= 23'sd0;
             best_lane <= 3'd0;
             best_in_round <= 1'b1;
             detect_offset <= 6'd0;
@@ -442,6 +518,7 @@ module burst_detector #(
             detect_rate_index <= 5'd0;
         end else if (start) begin
             best_metric <= 22'd0;
+            best_score <= 23'sh400000;
             best_lane <= 3'd0;
             best_in_round <= 1'b1;
             detect_offset <= 6'd0;
@@ -450,6 +527,7 @@ module burst_detector #(
         end else begin
             if (candidate_taken) begin
                 best_metric <= candidate;
+                best_score <= candidate_score;
                 best_lane <= scan_lane;
                 detect_offset <= scan_offset;
                 detect_freq_index <= scan_freq_bin;

@@ -234,8 +234,8 @@ the aligned pilot window 26 to 27 times, so a weight of 16, a power of two
 inside that range, leaves data and noise windows near zero whatever their
 amplitude. The threshold stays on the metric, because a burst raises S, and
 a threshold on the score would miss QPSK bursts that the metric detects.
-Release 1.0's RTL in ``rtl/`` chose the largest metric; ECO 1
-(``eco/eco1.patch``) brings the score.
+Release 1.0 chose the largest metric. ECO 1 of release 1.1 brought the
+score, and ``rtl/`` holds it since release 2.0.
 
 Among equal scores the lowest hypothesis index wins, and for the same
 hypothesis the lowest offset index. This order does not depend on

@@ -19,6 +19,12 @@ OUTCOME_FRAMING = 6
 # round(31 * cos((k + 0.5) * pi / 32)) for k = 0..15
 TABLE = (31, 31, 30, 29, 28, 27, 25, 23, 21, 18, 16, 13, 10, 8, 5, 2)
 
+# Weight of a window's sample magnitude sum against its metric. The best
+# metric of a window of data or noise is 16 to 19 times its magnitude sum
+# from one hypothesis to 32, so subtracting 16 times the sum leaves such
+# windows near zero whatever their amplitude. A power of two keeps it a shift.
+ENERGY_WEIGHT = 16
+
 # cycles after the last read that the lane pipeline, the per-lane
 # comparison and the frequency and rate resolution take, less the lanes
 SEARCH_TAIL = 17
@@ -121,6 +127,14 @@ def metric_table(samples, length, config):
     return table
 
 
+def window_energies(samples, length):
+    """Sample magnitude sum of the window at every offset index (0..32)."""
+    window = [samples[a] if a < length else (0, 0)
+              for a in range(PILOT_SYMBOLS + OFFSETS - 1)]
+    return [sum(magnitude(i, q) for i, q in window[t:t + PILOT_SYMBOLS])
+            for t in range(OFFSETS)]
+
+
 def slot_outcome(length, energy, flags, config):
     """Outcome of the tests made before a search, or None when the slot is searched."""
     if flags & 1:
@@ -144,21 +158,26 @@ def detect(samples, length, energy, flags, config, lanes=4):
     """
     result = {
         "found": 0, "outcome": 0, "offset": 0, "freq_index": 0,
-        "rate_index": 0, "freq": 0, "rate": 0, "metric": None, "cycles": 1,
+        "rate_index": 0, "freq": 0, "rate": 0, "metric": None, "score": None, "cycles": 1,
     }
     outcome = slot_outcome(length, energy, flags, config)
     if outcome is not None:
         result["outcome"] = outcome
         return result
 
-    # ties go to the lowest hypothesis index, then the lowest offset
+    # The choice goes by score, the metric less the weighted magnitude sum,
+    # to keep 16-APSK data after the pilot from outscoring it. The threshold
+    # still applies to the chosen window's metric. Ties go to the lowest
+    # hypothesis index, then the lowest offset.
     table = metric_table(samples, length, config)
-    best = (0, 0, 0)
+    energies = window_energies(samples, length)
+    best = None
     for index, metrics in enumerate(table):
         for offset_index, metric in enumerate(metrics):
-            if metric > best[0]:
-                best = (metric, index, offset_index)
-    metric, index, offset_index = best
+            score = metric - ENERGY_WEIGHT * energies[offset_index]
+            if best is None or score > best[0]:
+                best = (score, metric, index, offset_index)
+    score, metric, index, offset_index = best
     freq_bin, rate_bin, freq, rate = hypothesis(index, config)
     found = int(metric >= config["cfg_detect_threshold"])
     result.update({
@@ -170,6 +189,7 @@ def detect(samples, length, energy, flags, config, lanes=4):
         "freq": freq & 0xFFFF,
         "rate": rate & 0xFFFF,
         "metric": metric,
+        "score": score,
         "cycles": search_cycles(len(table), lanes),
     })
     return result

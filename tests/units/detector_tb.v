@@ -288,7 +288,7 @@ module detector_tb;
             end
         end
 
-        // reset in the middle of a search, then the same slot again
+        // reset in the middle of a search, then the slot that the stimulus names
         number = 0;
         load_case;
         @(negedge clk);
@@ -302,6 +302,7 @@ module detector_tb;
         if (detector_read | detect_busy | detect_done) report("outputs in reset", 1, 0);
         rst_n = 1'b1;
         repeat (16) @(negedge clk);
+        number = stimulus[0][63:32];
         load_case;
         run_case(1'b1);
         if (errors == 0) begin

@@ -11,14 +11,21 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tests"))
 
 from brx import detector  # noqa: E402
+import bin_study  # noqa: E402
+import rate_study  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "detector")
 CASE_WORDS = 4096
 SAMPLE_BASE = 1024
 METRIC_BASE = 2048
 BANK_WORDS = 1024
+
+# Bin-study bursts (16-APSK, K = 960, 6.8 dB, frequency midway) on which a
+# choice by the largest metric takes an offset 9 to 15 symbols late
+LATE_PICK_BURSTS = (29, 42, 43)
 
 
 def saturate12(value):
@@ -62,14 +69,16 @@ def energy(samples, length):
     return min((1 << 24) - 1, sum(abs(i) + abs(q) for i, q in samples[:length]))
 
 
-def scan_pick(table, lanes, rule):
+def scan_pick(table, energies, lanes, rule):
     """Best (h, t) found by scanning in time order (round, offset, lane).
 
-    Rule "lanes" is the detector's: within a round an equal metric from a
-    lower lane replaces the best. "first" keeps the first of equal metrics,
-    and "sticky" applies the lane rule across rounds as well.
+    The scan compares scores. Rule "lanes" is the detector's: within a
+    round an equal score from a lower lane replaces the best. "first" keeps
+    the first of equal scores, "sticky" applies the lane rule across rounds
+    as well, and "metric" compares the metric alone with the lane rule.
     """
-    best = (0, 0, 0)
+    weight = 0 if rule == "metric" else detector.ENERGY_WEIGHT
+    best = None
     best_lane = 0
     in_round = True
     rounds = -(-len(table) // lanes)
@@ -79,15 +88,46 @@ def scan_pick(table, lanes, rule):
                 h = round_index * lanes + lane
                 if h >= len(table):
                     continue
-                metric = table[h][t]
-                tie = metric == best[0] and rule != "first" and in_round and lane < best_lane
-                if metric > best[0] or tie:
-                    best = (metric, h, t)
+                score = table[h][t] - weight * energies[t]
+                if best is None:
+                    best = (score, h, t)
+                    best_lane = lane
+                    continue
+                tie = score == best[0] and rule != "first" and in_round and lane < best_lane
+                if score > best[0] or tie:
+                    best = (score, h, t)
                     best_lane = lane
                     in_round = True
         if rule != "sticky":
             in_round = False
+    if best is None:
+        return 0, 0
     return best[1], best[2]
+
+
+def late_pick_burst(number):
+    """Samples, grid and true (offset, bins) of a burst of the bin study's K = 960, 6.8 dB row.
+
+    The grid is the study's at frequency midway with one rate bin, since
+    its two rate bins give the same metrics.
+    """
+    row = 1
+    _, modulation, block_length, puncture, esn0_db = rate_study.RATE_ROWS[row]
+    _, freq_residual, rate_residual = bin_study.POSITIONS[1]
+    rng = random.Random(bin_study.burst_seed(row, "rate", number))
+    burst = rate_study.make_burst(rng, modulation, block_length, puncture, esn0_db, freq_residual, rate_residual)
+    settings = bin_study.grid(burst["freq_hypothesis"], burst["rate_hypothesis"], 0)
+    cfg = config(burst["pilot"], (settings["freq_start"], settings["freq_step"]),
+                 (settings["rate_start"], settings["rate_step"]), (settings["freq_bins"], 1))
+    samples = []
+    for word in burst["words"][:BANK_WORDS]:
+        i = word & 0xFFF
+        q = (word >> 12) & 0xFFF
+        samples.append((i - ((i & 0x800) << 1), q - ((q & 0x800) << 1)))
+    length = len(samples)
+    samples += [(0, 0)] * (BANK_WORDS - length)
+    freq_bin = round(((burst["freq"] - settings["freq_start"]) % 65536) / settings["freq_step"])
+    return samples, length, cfg, (detector.NOMINAL_START, freq_bin, 0)
 
 
 def make_cases(lanes):
@@ -181,6 +221,11 @@ def make_cases(lanes):
     best = detector.detect(samples, 1024, energy(samples, 1024), 0, cfg, lanes)["metric"]
     add("threshold_equal", samples, 1024, 0, dict(cfg, cfg_detect_threshold=best))
     add("threshold_above", samples, 1024, 0, dict(cfg, cfg_detect_threshold=best + 1))
+
+    # 16-APSK data after the pilot outweighs it in metric, not in score
+    for number in LATE_PICK_BURSTS:
+        samples, length, cfg, truth = late_pick_burst(number)
+        add("late_pick_%d" % number, samples, length, 0, cfg, truth=truth, rule="metric")
     return cases
 
 
@@ -195,7 +240,10 @@ def expected(case, lanes):
 
 def write_stimulus(cases, lanes, path):
     words = [0] * (CASE_WORDS * (len(cases) + 1))
-    words[0] = len(cases)
+    # The slot searched after the reset case leans on the energy of offset 0,
+    # so energy left over from the interrupted search changes its choice.
+    after_reset = next(number for number, case in enumerate(cases) if case["name"] == "tie_across_rounds")
+    words[0] = (after_reset << 32) | len(cases)
     summary = []
     for number, case in enumerate(cases):
         result, table = expected(case, lanes)
@@ -223,15 +271,16 @@ def write_stimulus(cases, lanes, path):
 
 
 def check_cases(cases, summary, lanes):
-    """The model finds each burst, and each tie case separates its rule."""
+    """The model finds each burst, and each tie and late-pick case separates its rule."""
     faults = 0
     for case, (name, result, table) in zip(cases, summary):
         bins = case["config"]["cfg_freq_bins"]
         pick = (result["freq_index"] + bins * result["rate_index"], result["offset"])
-        if scan_pick(table, lanes, "lanes") != pick and table:
+        energies = detector.window_energies(case["samples"], case["length"])
+        if scan_pick(table, energies, lanes, "lanes") != pick and table:
             print("lanes %d %s: the scan rule disagrees with the model" % (lanes, name))
             faults += 1
-        if case["rule"] and scan_pick(table, lanes, case["rule"]) == pick:
+        if case["rule"] and scan_pick(table, energies, lanes, case["rule"]) == pick:
             print("lanes %d %s: rule %s gives the same pick" % (lanes, name, case["rule"]))
             faults += 1
         # the rate is weakly resolved along f + r * 15.5, so a neighbouring bin may win

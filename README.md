@@ -28,9 +28,13 @@ Commits after c6c5eb0 change only documents and run records.
 | 1.0 | 3ecc456 | first signed-off layout | [release 1.0](runs/release_1.0.rst) |
 | 1.1 | c6c5eb0 | 1.0 with frozen pins, resolved hand-off constraints, new own checks, and ECO 1 | [release 1.1](runs/release_1.1.rst) |
 
-Each release is named by its commit and builds from it with `make signoff`.
-Release 1.0's RTL stays in `rtl/`, so that make rebuilds its database; ECO
-1 is the patch in `eco/`, applied to a copy.
+Each release is named by its commit and builds from it with `make signoff`:
+1.0 from its RTL, and 1.1 from the same RTL with ECO 1 as the patch in that
+commit's `eco/`, applied to a copy. Since release 1.1, ECO 1 is part of
+`rtl/`, the model and the test cases, and `eco/` holds no patch, so `make
+signoff` runs no ECO configuration. Release 2.0, an area recovery in the
+SISO decoder and the channel estimator laid out again on release 1.1's
+outline and pins, is in progress.
 
 ## Targets and results
 
