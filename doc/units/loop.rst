@@ -154,14 +154,16 @@ later than its first step needs, and that step takes the LLRs from
 ``llr_bits`` in the cycle they arrive. Requests stay two cycles apart.
 
 The tag that travels through the SISO with each step carries what the result
-needs:
+needs and the schedule can't give again. The SISO returns the step index k
+(``result_step``) and A = Ls + La' (``result_sum``) beside it.
 
-====== ===================================================================
+====== =================================================================
 Code   ``step_tag``
-====== ===================================================================
-1      [23:18] systematic LLR, [17:10] a priori value (Le2), [9:0] k
-2      [19:10] pi(k), [9:0] k, [23:20] zero
-====== ===================================================================
+====== =================================================================
+1      [7:0] a priori value (Le2), [9:8] zero; systematic LLR at the
+       result: Ls = A - La', where La' is Le2 with -128 read as -127
+2      [9:0] pi(k)
+====== =================================================================
 
 Extrinsic banks
 ^^^^^^^^^^^^^^^
@@ -178,7 +180,8 @@ code 2    bank 1 at pi(k)          bank 0 at pi(k)                [14] hard deci
 
 Bits that a word does not use are written as zero. The write follows the
 result by one cycle, from a register. The code-2 write address is pi(k) from
-the tag, since the table is read for a new step every cycle. After the last
+the tag, since the table is read for a new step every cycle and can't give
+it again. After the last
 code-2 half, bank 0 holds the decisions in natural order. The permutation
 table must hold a permutation of 0 .. K-1 in its first K entries. Any other
 table leaves words unwritten that the next half reads, and their contents are

@@ -18,10 +18,12 @@ The unit contains these modules:
 Module                      Contents
 =========================== ==================================================
 ``siso_decoder``            control, input register, unit clock gate
-``siso_branch_buffer``      32-row window buffer of the step inputs and tags
+``siso_branch_buffer``      32-row window buffer of the step inputs and tags,
+                            a clock gate a row
 ``siso_state_metric``       one recursion: add, compare, select for 8 states
                             (three instances: training, forward, backward)
-``siso_alpha_buffer``       32-row buffer of the forward metrics
+``siso_alpha_buffer``       32-row buffer of the forward metrics, a clock gate
+                            a row
 ``siso_llr_unit``           soft outputs, four pipeline stages
 =========================== ==================================================
 
@@ -40,9 +42,11 @@ Port                        Dir   Width  Meaning
 ``step_systematic``         in    6      Ls, signed
 ``step_parity``             in    6      Lp, signed, 0 when punctured
 ``step_apriori``            in    8      La, signed
-``step_tag``                in    24     returned with the step's result
+``step_tag``                in    10     returned with the step's result
 ``result_valid``            out   1      one result; the data outputs hold between results
-``result_tag``              out   24     tag of the step
+``result_step``             out   10     k, the step's index in the half
+``result_tag``              out   10     tag of the step
+``result_sum``              out   9      A = Ls + La' of the step (see below)
 ``result_extrinsic``        out   8      sat8(floor(3 (APP - Ls - La) / 4))
 ``result_hard``             out   1      1 when APP < 0
 ``result_parity_extrinsic`` out   8      sat8(floor(3 (APPp - Lp) / 4))
@@ -149,7 +153,7 @@ Buffers
 ^^^^^^^
 
 The branch buffer has 32 rows and each row three generations of
-{tag, Lp, A} (39 bits). A counter addresses the rows in the order 0 to 31 in
+{tag, Lp, A} (25 bits). A counter addresses the rows in the order 0 to 31 in
 even slots and 31 to 0 in odd slots. Every cycle of a half the addressed row
 is read and shifted by one generation, and the input register fills the
 newest generation. Since a row is addressed at slot offset i and in the next
@@ -164,6 +168,14 @@ against state 0, seven signed 10-bit values (the spread bound keeps them in
 range). The forward recursion writes the row that the backward recursion
 reads in the same cycle, one cycle behind the branch buffer's row order.
 
+Each row of either buffer is written once in 32 cycles, so every row has a
+clock gate of its own (``clock_gate``, enable = access and row match), and
+the flops hold no multiplexer. Synthesis keeps every register with its
+enable, so it infers no gate for these rows by itself. The row gates sit
+behind the unit clock gate and are held open by ``scan_en`` in scan shift.
+The enable comes from the row register through a 5-bit compare, so it is
+settled early in the cycle.
+
 Every step stays in the unit for three slots, and with one result a cycle no
 schedule with a training pass of W steps holds fewer (see Latency). The
 sizes follow:
@@ -171,15 +183,34 @@ sizes follow:
 ======================= ============ ======
 Buffer                  Bits a row   Bits
 ======================= ============ ======
-branch buffer           3 x 39       3,744
+branch buffer           3 x 25       2,400
 alpha buffer            70           2,240
 ======================= ============ ======
+
+Tags and step indices
+^^^^^^^^^^^^^^^^^^^^^
+
+Only what the schedule can't give again travels with a step. The step index
+k of a result follows from the slot counter: the backward recursion handles
+window s - 4 in slot s, row by row in reverse, so at offset o it has step
+
+    k = 32 (s - 4) + (r0 - 1) - o
+
+(for N = 35, r0 = 4: slot 4 gives steps 3 to 0 at offsets 0 to 3, slot 5
+gives 35 to 4). The step past the end of an odd N is the one at offset 0 of
+the last window, which is not issued. The index is formed in the cycle the
+backward recursion reads the oldest generation, and goes through the soft-
+output pipeline with the tag. The tag holds what ``turbo_control`` can't
+recompute: the a priori value La (code 1) or the permuted address pi(k)
+(code 2), 10 bits. ``result_sum`` returns A, so the caller gets the
+systematic LLR back as Ls = A - La'.
 
 Soft outputs
 ^^^^^^^^^^^^
 
 ``siso_llr_unit`` works on the backward recursion's register (beta(k+1)), the
-forward metric from the alpha buffer (alpha(k)) and the step's A and Lp:
+forward metric from the alpha buffer (alpha(k)), the step's A and Lp, and
+carries the step's index and tag alongside:
 
 ======= ===============================================================================
 Stage   Operation
@@ -189,7 +220,7 @@ Stage   Operation
 3       X0 = max(M00 + Lp, M01), X1 = max(M10 + Lp, M11),
         P0 = max(M00 + A, M10), P1 = max(M01 + A, M11) (12 bits)
 4       Le = X0 - X1 and Lpe = P0 - P1 (13 bits), sat8(floor(3 x / 4)) of each,
-        hard = (A + Le < 0); output registers
+        hard = (A + Le < 0); output registers, with k, the tag and A
 ======= ===============================================================================
 
 Each group holds four of the sixteen branches. The scaled value is built
