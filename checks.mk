@@ -16,9 +16,9 @@ SRAM_LIB_TYP := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_typ_1p20V_25
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF)
 
-.PHONY: checks scan-shift reset-x power clock-gating clock-tree views-check
+.PHONY: checks scan-shift reset-x power clock-gating clock-tree views-check lef-compare
 
-checks: scan-shift reset-x reset-x-netlist power clock-gating clock-tree views-check
+checks: scan-shift reset-x reset-x-netlist power clock-gating clock-tree views-check lef-compare
 
 # A simulation passes when it reached $finish and its last line is $(2).
 # $(1): run name (log and status file), $(2): verdict line
@@ -227,3 +227,16 @@ views-check:
 		--slow-view $(VIEW_LIB_SLOW) --fast-view $(VIEW_LIB_FAST) --spef $(VIEWS)/$(TOP)_CORNER.spef \
 		--tolerance-ps 5 --driven-tolerance-ps 10 --pessimism-ps 15 --threads $(CHECK_THREADS) --out $(VIEWS_CHECK_DIR) \
 		> $(VIEWS_CHECK_DIR).log 2>&1; status=$$?; cat $(VIEWS_CHECK_DIR).log; exit $$status
+
+# outline and pins against the last release
+# The chip's floorplan holds release 1.1's outline and pins, so the built
+# LEF must have exactly its size and pin shapes. Antenna figures may differ.
+# The reference is read from that release's commit.
+LEF_REFERENCE_COMMIT := c6c5eb0
+LEF_CHECK_DIR := $(CHECK_DIR)/lef
+
+lef-compare:
+	@mkdir -p $(LEF_CHECK_DIR)
+	git show $(LEF_REFERENCE_COMMIT):views/$(TOP).lef > $(LEF_CHECK_DIR)/reference.lef
+	python3 checks/lef_compare.py $(VIEWS)/$(TOP).lef $(LEF_CHECK_DIR)/reference.lef
+
