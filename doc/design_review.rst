@@ -14,7 +14,10 @@ once; finding 13 changed the burst format. Findings 16 to 18 came from a
 third review on the same terms, of the four-block pilot format, by reading
 the specification, the interface and the RTL. Findings 19 and 20 came from
 a review of ECO 1, the detector's window choice by score, on the same
-terms, with the bin study and the patch.
+terms, with the bin study and the patch. Findings 21 to 25 came from a
+review of release 2.0's SISO design (row clock gates, a 10-bit tag, the
+step index from the schedule) on the same terms, from the requirements and
+the changed documents, before the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +260,51 @@ terms, with the bin study and the patch.
        choice leans on the energy of offset 0.
      - detector unit test (the copy fails: offset 8 against 0)
      - fixed in the test; passes on the patched RTL
+   * - 21
+     - The SISO document's synthesis and verification figures were still
+       those of the design before the change (2,304 tag bits, 3,843 buffer
+       registers, about six flops a gate, 9,084 checks), although the new
+       tag holds 960 bits and no RTL had the new ports yet.
+     - medium
+     - Figures taken again from the new RTL's synthesis and unit test.
+     - trial synthesis of the unit; SISO unit test checks ``result_step``
+       and ``result_sum``
+     - fixed in the document with release 2.0's figures
+   * - 22
+     - The specification said that below the unit gates synthesis infers
+       the gates, and the notes counted 55 gates, while the design adds 64
+       gates in the RTL behind the SISO's unit gate.
+     - low
+     - The specification's clock gating paragraph names the row gates;
+       counts are taken from the release 2.0 layout.
+     - clock-gating and clock-tree checks, scan shift on release 2.0
+     - fixed in the documents
+   * - 23
+     - The port table gave the extrinsic output as
+       sat8(floor(3 (APP - Ls - La) / 4)), but the datapath uses La', so for
+       Ls = 5, La = -128 and a small Le the table and the datapath differ by
+       one.
+     - low
+     - The table writes La', as the model computes it.
+     - SISO unit vectors with La = -128 against the model
+     - fixed in the document; no design change
+   * - 24
+     - The documents did not say which value the tag's La is. In the
+       first code-1 half bank 0 is read by the output drain, and a tag
+       taken from the raw read data (37, say) would give a wrong Ls and
+       feedback byte.
+     - low
+     - The tag's La is the same forced value as ``step_apriori``, zero in
+       the first half.
+     - loop unit test; ``stale_feedback`` and ``workload`` bench runs
+     - fixed in the document
+   * - 25
+     - The first step may come in the cycle of ``siso_start``. After a half
+       with N = 963 (r0 = 4), a half with N = 64 (r0 = 32) whose r0 came
+       from the stored N would start the counter at 60 instead of 32, and
+       every window and step index would be wrong.
+     - low
+     - r0 comes from ``siso_steps`` in the start cycle; the document says so.
+     - SISO unit test with the first step in the start cycle after a half of
+       another r0
+     - fixed in the document; the RTL already takes r0 that way

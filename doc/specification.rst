@@ -314,7 +314,11 @@ after two edges. In ``test_mode`` the synchronizer is bypassed.
 Clock gating has two levels. Every unit and every correlator lane has its own
 ``clock_gate`` in the RTL, closed whenever it has no work, so an idle block
 stops whole subtrees, SRAM clocks included. Below them, synthesis infers
-gates from register enables. The command pipe's 146 flops are never gated.
+gates from some register enables. It keeps every register with its enable
+multiplexer, so storage that is written a row at a time gets explicit gates
+in the RTL instead: each row of the SISO's two window buffers has its own
+``clock_gate`` behind the unit's gate. The command pipe's 146 flops are
+never gated.
 Every gate's test enable is ``scan_en``.
 
 Scan is full: every flop is a scan flop, in eight chains of about equal

@@ -160,8 +160,9 @@ needs and the schedule can't give again. The SISO returns the step index k
 ====== =================================================================
 Code   ``step_tag``
 ====== =================================================================
-1      [7:0] a priori value (Le2), [9:8] zero; systematic LLR at the
-       result: Ls = A - La', where La' is Le2 with -128 read as -127
+1      [7:0] a priori value (Le2), the same value as ``step_apriori`` (zero
+       in the first half), [9:8] zero; systematic LLR at the result:
+       Ls = A - La', where La' is Le2 with -128 read as -127
 2      [9:0] pi(k)
 ====== =================================================================
 

@@ -47,7 +47,7 @@ Port                        Dir   Width  Meaning
 ``result_step``             out   10     k, the step's index in the half
 ``result_tag``              out   10     tag of the step
 ``result_sum``              out   9      A = Ls + La' of the step (see below)
-``result_extrinsic``        out   8      sat8(floor(3 (APP - Ls - La) / 4))
+``result_extrinsic``        out   8      sat8(floor(3 (APP - Ls - La') / 4))
 ``result_hard``             out   1      1 when APP < 0
 ``result_parity_extrinsic`` out   8      sat8(floor(3 (APPp - Lp) / 4))
 ``siso_done``               out   1      pulse, the cycle after the last result
@@ -248,8 +248,10 @@ K = 960).
 Control
 ^^^^^^^
 
-``siso_start`` stores N and sets ``siso_busy``. The first ``step_valid``
-starts the slot counter at 64 - r0, so that step 0 sits at the offset of the
+``siso_start`` stores N and sets ``siso_busy``. The first ``step_valid``,
+which may come in the cycle of ``siso_start`` (r0 is then taken from
+``siso_steps`` directly, not from the stored N), starts the slot counter at
+64 - r0, so that step 0 sits at the offset of the
 short first window. The counter then runs every cycle until ``siso_done``.
 All start and load events are decoded from it:
 
