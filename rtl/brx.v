@@ -125,9 +125,11 @@ module brx #(
     wire [5:0]  step_systematic;
     wire [5:0]  step_parity;
     wire [7:0]  step_apriori;
-    wire [23:0] step_tag;
+    wire [9:0]  step_tag;
     wire        result_valid;
-    wire [23:0] result_tag;
+    wire [9:0]  result_step;
+    wire [9:0]  result_tag;
+    wire [8:0]  result_sum;
     wire [7:0]  result_extrinsic;
     wire        result_hard;
     wire [7:0]  result_parity_extrinsic;
@@ -382,7 +384,9 @@ module brx #(
         .step_apriori            (step_apriori),
         .step_tag                (step_tag),
         .result_valid            (result_valid),
+        .result_step             (result_step),
         .result_tag              (result_tag),
+        .result_sum              (result_sum),
         .result_extrinsic        (result_extrinsic),
         .result_hard             (result_hard),
         .result_parity_extrinsic (result_parity_extrinsic),
@@ -432,7 +436,9 @@ module brx #(
         .step_apriori            (step_apriori),
         .step_tag                (step_tag),
         .result_valid            (result_valid),
+        .result_step             (result_step),
         .result_tag              (result_tag),
+        .result_sum              (result_sum),
         .result_extrinsic        (result_extrinsic),
         .result_hard             (result_hard),
         .result_parity_extrinsic (result_parity_extrinsic),

@@ -17,9 +17,11 @@ module siso_decoder (
     input  wire [5:0]  step_systematic,
     input  wire [5:0]  step_parity,
     input  wire [7:0]  step_apriori,
-    input  wire [23:0] step_tag,
+    input  wire [9:0]  step_tag,
     output wire        result_valid,
-    output wire [23:0] result_tag,
+    output wire [9:0]  result_step,
+    output wire [9:0]  result_tag,
+    output wire [8:0]  result_sum,
     output wire [7:0]  result_extrinsic,
     output wire        result_hard,
     output wire [7:0]  result_parity_extrinsic,
@@ -108,10 +110,20 @@ module siso_decoder (
         end
     end
 
+    // step index at the backward recursion's read
+    // The backward pass reads window slot - 4 in reverse, and last_step[4:0]
+    // is r0 - 1. Indices are kept modulo 1024, so slot - 4 takes five bits.
+    wire [4:0] backward_window = slot[4:0] - 5'd4;
+    reg  [9:0] backward_step;
+
+    always @(posedge gated_clk) begin
+        backward_step <= {backward_window, last_step[4:0]} - {5'd0, offset};
+    end
+
     // branch terms of the arriving step
     reg  [8:0]  input_sum;
     reg  [5:0]  input_parity;
-    reg  [23:0] input_tag;
+    reg  [9:0]  input_tag;
     wire [7:0]  apriori = (step_apriori == 8'h80) ? 8'h81 : step_apriori;
 
     always @(posedge gated_clk) begin
@@ -132,10 +144,11 @@ module siso_decoder (
     wire [8:0]  backward_sum;
     wire [5:0]  backward_parity;
     wire [9:0]  backward_both;
-    wire [23:0] backward_tag;
+    wire [9:0]  backward_tag;
 
     siso_branch_buffer u_branch_buffer (
         .clk             (gated_clk),
+        .scan_en         (scan_en),
         .access          (counting),
         .row             (row),
         .step_sum        (input_sum),
@@ -212,6 +225,7 @@ module siso_decoder (
 
     siso_alpha_buffer u_alpha_buffer (
         .clk      (gated_clk),
+        .scan_en  (scan_en),
         .access   (alpha_access),
         .row      (alpha_row),
         .metrics  (forward_metrics),
@@ -228,9 +242,12 @@ module siso_decoder (
         .beta                    (backward_metrics),
         .step_sum                (backward_sum),
         .step_parity             (backward_parity),
+        .step_index              (backward_step),
         .step_tag                (backward_tag),
         .result_valid            (result_valid),
+        .result_step             (result_step),
         .result_tag              (result_tag),
+        .result_sum              (result_sum),
         .result_extrinsic        (result_extrinsic),
         .result_hard             (result_hard),
         .result_parity_extrinsic (result_parity_extrinsic),

@@ -4,7 +4,8 @@
 // recursion. Forward and backward metrics are taken against state 0, the
 // sixteen branch sums are reduced to one maximum per (input, parity) pair,
 // and the two extrinsic values follow from those four maxima with the
-// parity and systematic terms added back. Outputs hold between results.
+// parity and systematic terms added back. The step's index, tag and A go
+// along to the output registers, which hold between results.
 module siso_llr_unit (
     input  wire        clk,
     input  wire        rst_n,
@@ -14,9 +15,12 @@ module siso_llr_unit (
     input  wire [79:0] beta,
     input  wire [8:0]  step_sum,
     input  wire [5:0]  step_parity,
-    input  wire [23:0] step_tag,
+    input  wire [9:0]  step_index,
+    input  wire [9:0]  step_tag,
     output reg         result_valid,
-    output reg  [23:0] result_tag,
+    output reg  [9:0]  result_step,
+    output reg  [9:0]  result_tag,
+    output reg  [8:0]  result_sum,
     output reg  [7:0]  result_extrinsic,
     output reg         result_hard,
     output reg  [7:0]  result_parity_extrinsic,
@@ -109,7 +113,8 @@ module siso_llr_unit (
     reg [10:0] sum_11_d;
     reg [8:0]  sum_1;
     reg [5:0]  parity_1;
-    reg [23:0] tag_1;
+    reg [9:0]  index_1;
+    reg [9:0]  tag_1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -140,6 +145,7 @@ module siso_llr_unit (
         sum_11_d <= alpha_s7 + beta_s7;
         sum_1 <= step_sum;
         parity_1 <= step_parity;
+        index_1 <= step_index;
         tag_1 <= step_tag;
     end
 
@@ -152,7 +158,8 @@ module siso_llr_unit (
     reg [10:0] best_11;
     reg [8:0]  sum_2;
     reg [5:0]  parity_2;
-    reg [23:0] tag_2;
+    reg [9:0]  index_2;
+    reg [9:0]  tag_2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -171,6 +178,7 @@ module siso_llr_unit (
         best_11 <= larger(larger(sum_11_a, sum_11_b), larger(sum_11_c, sum_11_d));
         sum_2 <= sum_1;
         parity_2 <= parity_1;
+        index_2 <= index_1;
         tag_2 <= tag_1;
     end
 
@@ -190,7 +198,8 @@ module siso_llr_unit (
     reg [11:0] parity_zero;
     reg [11:0] parity_one;
     reg [8:0]  sum_3;
-    reg [23:0] tag_3;
+    reg [9:0]  index_3;
+    reg [9:0]  tag_3;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -208,6 +217,7 @@ module siso_llr_unit (
         parity_zero <= wider_larger(best_00_wide + sum_term, best_10_wide);
         parity_one <= wider_larger(best_01_wide + sum_term, best_11_wide);
         sum_3 <= sum_2;
+        index_3 <= index_2;
         tag_3 <= tag_2;
     end
 
@@ -228,7 +238,9 @@ module siso_llr_unit (
 
     always @(posedge clk) begin
         if (valid_3) begin
+            result_step <= index_3;
             result_tag <= tag_3;
+            result_sum <= sum_3;
             result_extrinsic <= scaled(extrinsic);
             result_hard <= $signed(posterior) < 13'sd0;
             result_parity_extrinsic <= scaled(parity_extrinsic);

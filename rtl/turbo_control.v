@@ -58,9 +58,14 @@ module turbo_control (
     output wire [5:0]  step_systematic,
     output wire [5:0]  step_parity,
     output wire [7:0]  step_apriori,
-    output wire [23:0] step_tag,
+    output wire [9:0]  step_tag,
     input  wire        result_valid,
-    input  wire [23:0] result_tag,
+    input  wire [9:0]  result_step,
+    input  wire [9:0]  result_tag,
+    // Ls is recovered from the low six bits of A alone.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [8:0]  result_sum,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [7:0]  result_extrinsic,
     input  wire        result_hard,
     input  wire [7:0]  result_parity_extrinsic,
@@ -433,10 +438,15 @@ module turbo_control (
     assign step_systematic = (code2 & ~out_tail) ? bank_word[13:8] : llr_systematic;
     assign step_parity = out_punctured ? 6'd0 : llr_parity;
     assign step_apriori = apriori_valid ? bank_word[7:0] : 8'd0;
-    assign step_tag = code2 ? {4'd0, pi_delay2, out_step} : {step_systematic, step_apriori, out_step};
+    assign step_tag = code2 ? pi_delay2 : {2'b00, step_apriori};
 
     // extrinsic writes
+    // Code 1 gets Ls back as A - La', where La' is La with -128 read as -127
+    // as in the SISO. Ls has six bits, so the low six bits of A and La' do.
     wire        result_data;
+    wire [7:0]  result_apriori;
+    wire [5:0]  result_apriori_read;
+    wire [5:0]  result_systematic;
     wire [8:0]  apriori_sum;
     wire [7:0]  systematic_byte;
     wire        pattern_selected;
@@ -445,7 +455,10 @@ module turbo_control (
     wire [31:0] pair_word;
     wire [3:0]  pair_bytes;
 
-    assign result_data = result_tag[9:0] < cfg_block_length;
+    assign result_data = result_step < cfg_block_length;
+    assign result_apriori = result_tag[7:0];
+    assign result_apriori_read = (result_apriori == 8'h80) ? 6'h01 : result_apriori[5:0];
+    assign result_systematic = result_sum[5:0] - result_apriori_read;
 
     always @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -457,8 +470,8 @@ module turbo_control (
 
     always @(posedge unit_clk) begin
         if (result_valid) begin
-            write_address <= code2 ? result_tag[19:10] : result_tag[9:0];
-            write_data <= code2 ? {1'b0, result_hard, 6'd0, result_extrinsic} : {2'b00, result_tag[23:18], result_extrinsic};
+            write_address <= code2 ? result_tag : result_step;
+            write_data <= code2 ? {1'b0, result_hard, 6'd0, result_extrinsic} : {2'b00, result_systematic, result_extrinsic};
         end
     end
 
@@ -472,13 +485,13 @@ module turbo_control (
     wire feedback_result;
     wire clear_write;
 
-    assign apriori_sum = {result_extrinsic[7], result_extrinsic} + {result_tag[17], result_tag[17:10]};
+    assign apriori_sum = {result_extrinsic[7], result_extrinsic} + {result_apriori[7], result_apriori};
     assign systematic_byte = (apriori_sum[8] == apriori_sum[7]) ? apriori_sum[7:0] : {apriori_sum[8], {7{~apriori_sum[8]}}};
-    assign pattern_selected = cfg_puncture[result_tag[3:0]] == code2;
+    assign pattern_selected = cfg_puncture[result_step[3:0]] == code2;
     assign half_data = {pattern_selected ? result_parity_extrinsic : 8'd0, systematic_byte};
     assign half_mask = {pattern_selected | (first & ~code2), ~code2};
-    assign pair_word = result_tag[0] ? {half_data, pair_data} : {pair_data, half_data};
-    assign pair_bytes = result_tag[0] ? {half_mask, pair_mask} : {pair_mask, half_mask};
+    assign pair_word = result_step[0] ? {half_data, pair_data} : {pair_data, half_data};
+    assign pair_bytes = result_step[0] ? {half_mask, pair_mask} : {pair_mask, half_mask};
 
     assign feedback_result = result_valid & result_data & cfg_modulation;
     assign clear_write = state == ESTIMATE & cfg_modulation & clear_count != 2'd3 & ~feedback_pending;
@@ -517,7 +530,7 @@ module turbo_control (
             feedback_data <= 32'd0;
             feedback_mask <= 4'hF;
         end else if (feedback_result & pair_hold) begin
-            feedback_write_address <= {1'b0, result_tag[9:1]};
+            feedback_write_address <= {1'b0, result_step[9:1]};
             feedback_data <= pair_word;
             feedback_mask <= pair_bytes;
         end

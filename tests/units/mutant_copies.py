@@ -37,7 +37,7 @@ def apriori_stages(extra):
         ("turbo_control.v", "? bank_word[13:8] : llr_systematic;", "? %s[13:8] : llr_systematic;" % bank),
         ("turbo_control.v", "assign step_apriori = apriori_valid ? bank_word[7:0] : 8'd0;",
          "assign step_apriori = %s ? %s[7:0] : 8'd0;" % (valid_names[-1], bank)),
-        ("turbo_control.v", "{4'd0, pi_delay2, out_step}", "{4'd0, %s, out_step}" % pi_names[-1]),
+        ("turbo_control.v", "code2 ? pi_delay2 :", "code2 ? %s :" % pi_names[-1]),
     ]
 
 
@@ -56,7 +56,7 @@ def lane_gate(lane):
 # name, target, the site as the block's mutant list gives it, replacements
 COPIES = [
     ("datapath_gate", "unit-turbo",
-     "rtl/turbo_control.v:306 'state == ESTIMATE_START' inverted in datapath_enable",
+     "rtl/turbo_control.v:311 'state == ESTIMATE_START' inverted in datapath_enable",
      [("turbo_control.v", "assign datapath_enable = state == ESTIMATE_START |",
        "assign datapath_enable = state != ESTIMATE_START |")]),
     ("lane0_gate", "unit-detector",
@@ -77,7 +77,7 @@ COPIES = [
      [("siso_llr_unit.v", "parity_zero <= wider_larger(best_00_wide + sum_term, best_10_wide);",
        "parity_zero <= best_10_wide;")]),
     ("alpha_access_reset", "unit-siso",
-     "rtl/siso_decoder.v:64 alpha_access is never reset",
+     "rtl/siso_decoder.v:66 alpha_access is never reset",
      [("siso_decoder.v", "            alpha_access <= 1'b0;\n", "")]),
     ("estimator_stage_reset", "unit-symbol-path",
      "rtl/channel_estimator.v:87 stage is never reset",

@@ -2,7 +2,7 @@
 `default_nettype none
 
 // SISO unit testbench: halves from build/siso/ (tests/units/siso_vectors.py)
-// against the model's results, order and tags, plus the done pulse, the busy
+// against the model's results, step indices, A sums and tags, plus the done pulse, the busy
 // level and the latency from the last step to the last result.
 module siso_tb;
 
@@ -21,9 +21,11 @@ module siso_tb;
     reg  [5:0]  step_systematic = 6'd0;
     reg  [5:0]  step_parity = 6'd0;
     reg  [7:0]  step_apriori = 8'd0;
-    reg  [23:0] step_tag = 24'd0;
+    reg  [9:0]  step_tag = 10'd0;
     wire        result_valid;
-    wire [23:0] result_tag;
+    wire [9:0]  result_step;
+    wire [9:0]  result_tag;
+    wire [8:0]  result_sum;
     wire [7:0]  result_extrinsic;
     wire        result_hard;
     wire [7:0]  result_parity_extrinsic;
@@ -42,7 +44,9 @@ module siso_tb;
         .step_apriori            (step_apriori),
         .step_tag                (step_tag),
         .result_valid            (result_valid),
+        .result_step             (result_step),
         .result_tag              (result_tag),
+        .result_sum              (result_sum),
         .result_extrinsic        (result_extrinsic),
         .result_hard             (result_hard),
         .result_parity_extrinsic (result_parity_extrinsic),
@@ -53,8 +57,8 @@ module siso_tb;
     always #5 clk = ~clk;
 
     reg [15:0] halves [0:63];
-    reg [43:0] steps [0:32767];
-    reg [40:0] expected [0:32767];
+    reg [29:0] steps [0:32767];
+    reg [45:0] expected [0:32767];
 
     integer passed = 0;
     integer failed = 0;
@@ -83,7 +87,7 @@ module siso_tb;
             step_systematic = steps[index][5:0];
             step_parity = steps[index][11:6];
             step_apriori = steps[index][19:12];
-            step_tag = steps[index][43:20];
+            step_tag = steps[index][29:20];
             last_step_cycle = cycle;
             @(negedge clk);
             siso_start = 1'b0;
@@ -97,7 +101,7 @@ module siso_tb;
             step_systematic = 6'd0;
             step_parity = 6'd0;
             step_apriori = 8'd0;
-            step_tag = 24'd0;
+            step_tag = 10'd0;
         end
     endtask
 
@@ -205,13 +209,13 @@ module siso_tb;
             rewind = 1'b0;
         end
         if (rst_n && result_valid) begin
-            if ({result_tag, result_extrinsic, result_hard, result_parity_extrinsic}
+            if ({result_step, result_sum, result_tag, result_extrinsic, result_hard, result_parity_extrinsic}
                     !== expected[result_index]) begin
-                $display("  result %0d: got %h %h %h %h expected %h", result_index,
-                         result_tag, result_extrinsic, result_hard, result_parity_extrinsic,
-                         expected[result_index]);
+                $display("  result %0d: got k %0d, A %h, tag %h, %h %h %h, expected %h", result_index,
+                         result_step, result_sum, result_tag, result_extrinsic, result_hard,
+                         result_parity_extrinsic, expected[result_index]);
             end
-            check({result_tag, result_extrinsic, result_hard, result_parity_extrinsic}
+            check({result_step, result_sum, result_tag, result_extrinsic, result_hard, result_parity_extrinsic}
                       === expected[result_index], "result differs from the model");
             result_index = result_index + 1;
             half_results = half_results + 1;

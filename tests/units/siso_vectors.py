@@ -87,22 +87,27 @@ def main():
         # start to step 0: same cycle for some halves, later for others
         delay = index % 4
         header.append((len(half) << 4) | delay)
-        tags = [rng.getrandbits(24) for _ in half]
+        tags = [rng.getrandbits(10) for _ in half]
         for (ls, lp, la), tag in zip(half, tags):
             stimulus.append((tag << 20) | (to_unsigned(la, 8) << 12)
                             | (to_unsigned(lp, 6) << 6) | to_unsigned(ls, 6))
+        # result word: k, A = Ls + La' (La' = La with -128 read as -127),
+        # tag, extrinsic, hard decision, parity extrinsic
         for k in order:
             extrinsic, hard, parity_extrinsic = results[k]
-            expected.append((tags[k] << 17) | (to_unsigned(extrinsic, 8) << 9)
+            ls, _, la = half[k]
+            step_sum = ls + max(la, -127)
+            expected.append((k << 36) | (to_unsigned(step_sum, 9) << 27)
+                            | (tags[k] << 17) | (to_unsigned(extrinsic, 8) << 9)
                             | (hard << 8) | to_unsigned(parity_extrinsic, 8))
         print(f"half {index:2d}: {kind:7s} N = {len(half):3d}")
     with open(os.path.join(OUTPUT, "siso_halves.hex"), "w") as handle:
         handle.write(f"{len(header):04x}\n")
         handle.writelines(f"{word:04x}\n" for word in header)
     with open(os.path.join(OUTPUT, "siso_steps.hex"), "w") as handle:
-        handle.writelines(f"{word:011x}\n" for word in stimulus)
+        handle.writelines(f"{word:08x}\n" for word in stimulus)
     with open(os.path.join(OUTPUT, "siso_results.hex"), "w") as handle:
-        handle.writelines(f"{word:011x}\n" for word in expected)
+        handle.writelines(f"{word:012x}\n" for word in expected)
     print(f"{len(header)} halves, {len(stimulus)} steps, {len(expected)} results")
     print(f"halves where modulo metrics differ from plain integers: {modulo_misses}")
 

@@ -69,15 +69,19 @@ module turbo_control_tb #(
     wire [5:0]  step_systematic;
     wire [5:0]  step_parity;
     wire [7:0]  step_apriori;
-    wire [23:0] step_tag;
+    wire [9:0]  step_tag;
     wire        result_valid;
-    wire [23:0] result_tag;
+    wire [9:0]  result_step;
+    wire [9:0]  result_tag;
+    wire [8:0]  result_sum;
     wire [7:0]  result_extrinsic;
     wire        result_hard;
     wire [7:0]  result_parity_extrinsic;
     wire        siso_done;
     reg         stand_in_valid;
-    reg  [23:0] stand_in_tag;
+    reg  [9:0]  stand_in_step;
+    reg  [9:0]  stand_in_tag;
+    reg  [8:0]  stand_in_sum;
     reg  [7:0]  stand_in_extrinsic;
     reg         stand_in_hard;
     reg  [7:0]  stand_in_parity_extrinsic;
@@ -169,7 +173,9 @@ module turbo_control_tb #(
         .step_apriori            (step_apriori),
         .step_tag                (step_tag),
         .result_valid            (result_valid),
+        .result_step             (result_step),
         .result_tag              (result_tag),
+        .result_sum              (result_sum),
         .result_extrinsic        (result_extrinsic),
         .result_hard             (result_hard),
         .result_parity_extrinsic (result_parity_extrinsic),
@@ -385,7 +391,7 @@ module turbo_control_tb #(
     reg  [5:0]  in_systematic [0:1023];
     reg  [5:0]  in_parity [0:1023];
     reg  [7:0]  in_apriori [0:1023];
-    reg  [23:0] in_tag [0:1023];
+    reg  [9:0]  in_tag [0:1023];
     integer     steps_in;
     integer     steps_total;
     integer     window_out;
@@ -436,7 +442,10 @@ module turbo_control_tb #(
             end
             if (result_index >= 0) begin
                 stand_in_valid <= 1'b1;
+                stand_in_step <= result_index[9:0];
                 stand_in_tag <= in_tag[result_index];
+                stand_in_sum <= {{3{in_systematic[result_index][5]}}, in_systematic[result_index]}
+                              + ((in_apriori[result_index] == 8'h80) ? 9'h181 : {in_apriori[result_index][7], in_apriori[result_index]});
                 stand_in_extrinsic <= 8'd3 * {{2{in_systematic[result_index][5]}}, in_systematic[result_index]} + 8'd5 * {{2{in_parity[result_index][5]}}, in_parity[result_index]} + in_apriori[result_index] + 8'd7 * result_index[7:0];
                 stand_in_hard <= hard_zero ? 1'b0 : (in_systematic[result_index][0] ^ in_apriori[result_index][0] ^ result_index[0]);
                 stand_in_parity_extrinsic <= {{2{in_systematic[result_index][5]}}, in_systematic[result_index]} - 8'd2 * {{2{in_parity[result_index][5]}}, in_parity[result_index]} + result_index[7:0];
@@ -472,7 +481,9 @@ module turbo_control_tb #(
                 .step_apriori            (step_apriori),
                 .step_tag                (step_tag),
                 .result_valid            (result_valid),
-                .result_tag              (result_tag),
+                .result_step             (result_step),
+        .result_tag              (result_tag),
+        .result_sum              (result_sum),
                 .result_extrinsic        (result_extrinsic),
                 .result_hard             (result_hard),
                 .result_parity_extrinsic (result_parity_extrinsic),
@@ -481,7 +492,9 @@ module turbo_control_tb #(
             );
         end else begin : stand_in_siso
             assign result_valid = stand_in_valid;
+            assign result_step = stand_in_step;
             assign result_tag = stand_in_tag;
+            assign result_sum = stand_in_sum;
             assign result_extrinsic = stand_in_extrinsic;
             assign result_hard = stand_in_hard;
             assign result_parity_extrinsic = stand_in_parity_extrinsic;
@@ -522,6 +535,9 @@ module turbo_control_tb #(
     integer    found;
     integer    feedback_count;
     integer    errors;
+    integer    recovery_errors;
+    reg  [7:0] recovery_apriori;
+    reg  [5:0] recovery_systematic;
     integer    cycles;
     integer    half_cycles;
     integer    half_start;
@@ -835,6 +851,29 @@ module turbo_control_tb #(
         end
         check(errors == 0, "output words against the model");
         check(collisions == 0, "no port collision, requests every other cycle");
+
+        // Ls = A - La' for every La and Ls, with the loop idle
+        // The SISO's results above never carry La = -128, so the result
+        // port is forced here with A as the gamma register forms it.
+        recovery_errors = 0;
+        for (j = 0; j < 256 * 64; j = j + 1) begin
+            recovery_apriori = j[13:6];
+            recovery_systematic = j[5:0];
+            force result_tag = {2'b00, recovery_apriori};
+            force result_sum = {{3{recovery_systematic[5]}}, recovery_systematic}
+                             + ((recovery_apriori == 8'h80) ? 9'h181 : {recovery_apriori[7], recovery_apriori});
+            #1;
+            if (u_control.result_systematic !== recovery_systematic) begin
+                if (recovery_errors < 5) begin
+                    $display("FAIL Ls recovery: La %0d, Ls %0d, got %0d", $signed(recovery_apriori),
+                             $signed(recovery_systematic), $signed(u_control.result_systematic));
+                end
+                recovery_errors = recovery_errors + 1;
+            end
+        end
+        release result_tag;
+        release result_sum;
+        check(recovery_errors == 0, "systematic LLR recovered from A for every La");
         check(gaps == 0, "steps on consecutive cycles");
         check(lead_errors == 0, "first step 19 cycles after siso_start");
         check(gate_errors == 0, "datapath gate closed outside the halves");
