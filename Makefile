@@ -424,13 +424,13 @@ ci:
 
 # sign-off
 # The whole layout to GDS and views, the sign-off command, then the own
-# checks on the same layout, and the same for the ECO on that layout.
+# checks, sign-off's power windows and the bin study on the same layout,
+# three at a time, and the same for an ECO on that layout if eco/ has one.
 .PHONY: signoff
 
 signoff: gds views picture
 	signoff run signoff/$(TOP).toml
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory power-signoff
+	$(MAKE) --no-print-directory -j 3 checks power-signoff bin-study
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-checks
 
