@@ -277,35 +277,39 @@ Verification
 ``tests/units/siso_vectors.py`` writes halves of random inputs, inputs at
 the ends of their ranges and noisy terminated codewords with a priori values,
 N from 35 to 963, odd, even and multiples of 32, with the model's results in
-output order. ``tests/units/siso_tb.v`` compares every result, its tag and
-its order, and checks the result count, the done pulse and the latency of
-each half. It passes with 9,084 checks in Verilator, in four-state
-simulation, and from three random start states of the unit's registers.
-An inverted select in the recursions, or a known-state vector of -64 instead
-of -128, makes it fail.
+output order and a random 10-bit tag for each step. Every fourth half sends
+step 0 in the cycle of ``siso_start``, half 4 (N = 65, r0 = 2) right after a
+half with r0 = 32. ``tests/units/siso_tb.v`` compares each result as one
+word (k, A, tag, extrinsic, hard decision, parity extrinsic) in output order,
+and checks the result count, the done pulse and the latency of each half.
+At commit e375e60 it passes with 9,394 checks in Verilator, in four-state
+simulation, and from three random start states of the unit's registers. An
+inverted select in the recursions, a known-state vector of -64 instead of
+-128, a step index with its sign flipped or A taken one stage early makes
+it fail.
 
 Synthesis
 ^^^^^^^^^
 
-A trial synthesis of the unit alone at 10 ns (slow corner, clock gating as
-in the flow) gives the figures below. The clock gate count follows from the
-row enables, about six flops behind each gate.
+In the block's synthesis at commit e375e60 (slow corner, 10 ns) the unit
+has 14,684 cells: 8,201 logic cells, 5,456 flops and 65 clock gates, in
+360,808 um2. Release 1.1 had 30,965 cells, 20,788 of them logic, 6,828
+flops and one gate, in 554,038 um2. The flops divide as below.
 
-==================== ======== =========
-Part                 Cells    Registers
-==================== ======== =========
-branch buffer        6,765    3,843
-alpha buffer         3,003    2,240
-soft outputs         4,264    428
-recursions (three)   2,077    240
-top level            1,209    77
-total                17,318   6,828
-==================== ======== =========
+==================== =========
+Part                 Registers
+==================== =========
+branch buffer        2,485
+alpha buffer         2,240
+soft outputs         418
+recursions (three)   240
+control and input    73
+total                5,456
+==================== =========
 
-The top level holds the control and the logic that synthesis moved across
-the module borders. Most of the cells are the window storage, whose size follows from the
-schedule above. The tags alone take 2,304 of the buffer bits. The recursion
-loops have about 3 ns of slack with ideal clocks and wires, and the
-synthesis estimate of the layout leaves 1.0 ns on the worst path (row
-address, buffer read and the A + Lp adder into a recursion's branch
-register).
+The buffers' rows hold 70 to 75 flops behind each row gate, and their flops
+carry no multiplexer, so most of the remaining logic is the read
+multiplexers, the soft outputs and the recursions. The branch buffer's
+registers are its 2,400 bits and the 85 bits of its three read ports. The
+recursion loops are the same as before the change. Synthesis drops the
+three top bits of ``result_sum``, which the caller does not read.
