@@ -17,7 +17,10 @@ a review of ECO 1, the detector's window choice by score, on the same
 terms, with the bin study and the patch. Findings 21 to 25 came from a
 review of release 2.0's SISO design (row clock gates, a 10-bit tag, the
 step index from the schedule) on the same terms, from the requirements and
-the changed documents, before the RTL.
+the changed documents, before the RTL. Findings 26 to 28 came from a review
+of release 2.0's channel estimator design (register group gates, one
+divider for the slope, SNR and gain divisions) on the same terms, before
+its RTL was taken into the design.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +311,35 @@ the changed documents, before the RTL.
      - SISO unit test with the first step in the start cycle after a half of
        another r0
      - fixed in the document; the RTL already takes r0 that way
+   * - 26
+     - The document said that the phase line takes each quotient before the
+       next division starts, but the data line is written at cycle 327,
+       after the gain division of cycles 306 to 326. Had D been held in a
+       register that the gain division steps, a weak QPSK burst (K = 922,
+       c_4 = 134, a gain quotient of 11,051) would get a data slope off by
+       0.64 cycle at symbol 992.
+     - medium
+     - The document states that D stays in the slope quotient register,
+       which the pass by 31 rotates back to D by cycle 327, and that the
+       gain bits go only to the SNR and gain quotient register. The RTL
+       already did so.
+     - symbol path unit test (every data symbol against the model); bench
+       runs
+     - fixed in the document; the RTL was right
+   * - 27
+     - The sample register's gate was clocked from ``clk`` and opened on
+       every ``sample_valid``, which also marks the detector's reads, so a
+       searched slot clocked 24 flops 10,560 times while the unit was
+       meant to be stopped.
+     - low
+     - Every group gate is clocked from the unit gate's output.
+     - clock gating check; idle and quarter-load power
+     - fixed in the RTL and the document
+   * - 28
+     - The specification's clock plan named unit gates, inferred gates and
+       the SISO's row gates, but not the estimator's group gates.
+     - low
+     - The specification's clock gating paragraph names them, behind the
+       unit gate with ``scan_en`` as test enable.
+     - scan shift check; clock gating check
+     - fixed in the document

@@ -317,7 +317,8 @@ stops whole subtrees, SRAM clocks included. Below them, synthesis infers
 gates from some register enables. It keeps every register with its enable
 multiplexer, so storage that is written a row at a time gets explicit gates
 in the RTL instead: each row of the SISO's two window buffers has its own
-``clock_gate`` behind the unit's gate. The command pipe's 146 flops are
+``clock_gate`` behind the unit's gate, and so has each group of the channel
+estimator's registers that is written in a few cycles of a burst. The command pipe's 146 flops are
 never gated.
 Every gate's test enable is ``scan_en``.
 

@@ -167,20 +167,24 @@ module channel_estimator (
   wire [9:0]  data_symbols = cfg_modulation ? {1'b0, cfg_block_length[9:1]} + 10'd3 : cfg_block_length + 10'd6;
   wire [9:0]  first_threshold = {4'd0, 1'b1, data_count[9:5]};
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [11:0] triple_count = {2'd0, data_count} + {1'd0, data_count, 1'd0};
+  wire [11:0] triple_count = {2'd0, data_symbols} + {1'd0, data_symbols, 1'd0};
   /* verilator lint_on UNUSEDSIGNAL */
   wire [24:0] rate_wide = {{9{detect_rate[15]}}, detect_rate};
+  wire        burst_clk;
 
-  always @(posedge gated_clk) begin
-    if (estimate_start) begin
-      offset <= detect_offset;
-      rate <= detect_rate;
-      data_count <= data_symbols;
-    end
-    if (preamble & (phase == 7'd0)) begin
-      second_threshold <= {1'b0, data_count[9:3]} + 8'd32;
-      third_threshold <= triple_count[11:3] + 9'd32;
-    end
+  clock_gate u_burst_gate (
+      .clk(gated_clk),
+      .enable(estimate_start),
+      .test_enable(scan_en),
+      .gated_clk(burst_clk)
+  );
+
+  always @(posedge burst_clk) begin
+    offset <= detect_offset;
+    rate <= detect_rate;
+    data_count <= data_symbols;
+    second_threshold <= {1'b0, data_symbols[9:3]} + 8'd32;
+    third_threshold <= triple_count[11:3] + 9'd32;
   end
 
   // data requests: thresholds reached, then burst position, then delay
@@ -342,10 +346,20 @@ module channel_estimator (
   always @(posedge gated_clk) begin
     weight_cosine <= cosine_negative ? -{1'b0, cosine_weight} : {1'b0, cosine_weight};
     weight_sine <= sine_negative ? -{1'b0, sine_weight} : {1'b0, sine_weight};
-    if (sample_valid) begin
-      sample_real <= sample_data[11:0];
-      sample_imag <= sample_data[23:12];
-    end
+  end
+
+  wire sample_clk;
+
+  clock_gate u_sample_gate (
+      .clk(gated_clk),
+      .enable(sample_valid),
+      .test_enable(scan_en),
+      .gated_clk(sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
+    sample_real <= sample_data[11:0];
+    sample_imag <= sample_data[23:12];
   end
 
   // complex multiply by the conjugate weight
@@ -433,20 +447,40 @@ module channel_estimator (
   wire        block_real_sign = block_real[16];
   wire        block_imag_sign = block_imag[16];
 
-  always @(posedge gated_clk) begin
-    if (term_valid) begin
-      block_real <= block_real_base + (term_real ^ {17{negate_real}}) + {16'd0, negate_real};
-      block_imag <= block_imag_base + (term_imag ^ {17{negate_imag}}) + {16'd0, negate_imag};
-    end
+  wire term_clk;
+  wire coherent_clk;
+
+  clock_gate u_term_gate (
+      .clk(gated_clk),
+      .enable(estimate_start | term_valid),
+      .test_enable(scan_en),
+      .gated_clk(term_clk)
+  );
+
+  clock_gate u_coherent_gate (
+      .clk(gated_clk),
+      .enable(estimate_start | group_load),
+      .test_enable(scan_en),
+      .gated_clk(coherent_clk)
+  );
+
+  // The block sums also take a term at the start, which the next group's
+  // first term discards.
+  always @(posedge term_clk) begin
+    block_real <= block_real_base + (term_real ^ {17{negate_real}}) + {16'd0, negate_real};
+    block_imag <= block_imag_base + (term_imag ^ {17{negate_imag}}) + {16'd0, negate_imag};
     if (estimate_start) begin
       noncoherent <= 19'd0;
-    end else if (term_valid) begin
+    end else begin
       noncoherent <= noncoherent + {5'd0, pilot_sum ^ {14{sum_sign}}} + {18'd0, sum_sign}
                    + {5'd0, pilot_difference ^ {14{difference_sign}}} + {18'd0, difference_sign};
     end
+  end
+
+  always @(posedge coherent_clk) begin
     if (estimate_start) begin
       coherent <= 19'd0;
-    end else if (group_load) begin
+    end else begin
       coherent <= coherent + {2'd0, block_real ^ {17{block_real_sign}}} + {18'd0, block_real_sign}
                 + {2'd0, block_imag ^ {17{block_imag_sign}}} + {18'd0, block_imag_sign};
     end
@@ -461,6 +495,7 @@ module channel_estimator (
   cordic_vectoring u_cordic_vectoring (
       .clk(gated_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .load(group_load),
       .x_in(block_real),
       .y_in(block_imag),
@@ -471,14 +506,6 @@ module channel_estimator (
 
   // The eight group magnitudes stay below 2^17 each (see the CORDIC).
   reg  [19:0] magnitude_sum;
-
-  always @(posedge gated_clk) begin
-    if (estimate_start) begin
-      magnitude_sum <= 20'd0;
-    end else if (group_angle) begin
-      magnitude_sum <= magnitude_sum + {2'd0, magnitude};
-    end
-  end
 
   // preamble anchor 4 A = 4 a0 + 3 d1 + 2 d2 + d3 and slope G_0 / 8 = d1 + 2 d2 + d3
   reg         [17:0] anchor;
@@ -494,84 +521,191 @@ module channel_estimator (
   // straight from a register and the decode stays off the carry chain.
   wire slope_again = preamble & (phase == 7'd62);
 
-  always @(posedge gated_clk) begin
+  wire angle_clk;
+  wire preamble_clk;
+
+  clock_gate u_angle_gate (
+      .clk(gated_clk),
+      .enable(estimate_start | group_angle),
+      .test_enable(scan_en),
+      .gated_clk(angle_clk)
+  );
+
+  clock_gate u_preamble_gate (
+      .clk(gated_clk),
+      .enable(quarter_angle | slope_again),
+      .test_enable(scan_en),
+      .gated_clk(preamble_clk)
+  );
+
+  // The angle gate also opens for the short blocks. The offset is 0 there
+  // already, and the anchor has been read by then.
+  always @(posedge angle_clk) begin
     if (estimate_start) begin
+      magnitude_sum <= 20'd0;
+    end else begin
+      magnitude_sum <= magnitude_sum + {2'd0, magnitude};
+    end
+    if (estimate_start | ~quarter_angle | quarter_last) begin
       angle_offset <= 16'd0;
+    end else begin
+      angle_offset <= angle_offset - angle;
+    end
+    if (quarter_first) begin
+      anchor <= {angle, 2'd0};
+    end else begin
+      anchor <= anchor + anchor_single + anchor_double;
+    end
+  end
+
+  always @(posedge preamble_clk) begin
+    if (quarter_first) begin
       preamble_slope <= 18'sd0;
-    end else if (quarter_angle) begin
-      angle_offset <= quarter_last ? 16'd0 : angle_offset - angle;
-      if (quarter_first) begin
-        anchor <= {angle, 2'd0};
-      end else begin
-        anchor <= anchor + anchor_single + anchor_double;
-        preamble_slope <= preamble_slope + slope_increment;
-      end
-    end else if (slope_again) begin
+    end else begin
       preamble_slope <= preamble_slope + slope_increment;
     end
   end
 
-  // Slope divider: |e| x 2^8 over T in 21 restoring steps, while the
-  // weighted quotient collects M x quotient (mod 2^25) bit by bit. M is 31,
-  // or 13 in the last block, whose weighted quotient over 16 gives the data
-  // line's correction 13 c_4 >>> 4, rounded up in magnitude when c_4 < 0.
+  // One restoring divider serves the slope, SNR and gain divisions, which
+  // never overlap. Slope: |e| x 2^8 over T in 21 steps, while the weighted
+  // quotient collects M x quotient (mod 2^25) bit by bit. M is 31, or 13 in
+  // the last block, whose weighted quotient over 16 gives the data line's
+  // correction 13 c_4 >>> 4, rounded up in magnitude when c_4 < 0.
   // Two passes only multiply by 31, bits rotating through: the data line's
   // correction and G_0. G_0 rotates in 21-bit two's complement, and the
   // weighted quotient starts from its sign bit instead of 0. Shifted up 21
   // times, that bit adds the 31 x 2^21 (mod 2^25) that the missing sign
-  // extension would have given.
-  reg  [9:0]  slope_remainder;
+  // extension would have given. The gain division runs beside the last pass,
+  // which uses neither the subtractor nor the remainder.
+  reg  [19:0] remainder;
   reg  [20:0] slope_quotient;
   reg         slope_negative;
   reg  [9:0]  slope_divisor;
   reg  [24:0] weighted_quotient;
   reg         slope_pass;
   reg  [4:0]  slope_steps;
+  reg         frozen;
+  reg         ratio_gain;
+  reg  [4:0]  ratio_steps;
+  reg         ratio_active;
+
+  // SNR ratio, then gain mantissa and shift. The mantissa stays in the
+  // quotient register until the next estimation.
+  wire        snr_load = last_block & (phase == SNR_LOAD);
+  wire        snr_save = last_block & (phase == SNR_SAVE);
+  wire        gain_load = data_load;
+  wire        slope_active = (slope_steps != 5'd0);
 
   wire [15:0] residual_magnitude = angle[15] ? -angle : angle;
   wire        data_round = slope_negative & (weighted_quotient[3:0] != 4'd0);
   wire [20:0] data_correction = weighted_quotient[24:4] + {20'd0, data_round};
 
-  wire [10:0] slope_trial = {slope_remainder, slope_quotient[20]};
-  wire [10:0] slope_difference = slope_trial - {1'b0, slope_divisor};
-  wire        slope_fits = ~slope_difference[10];
-  wire        quotient_bit = slope_pass ? slope_quotient[20] : slope_fits;
+  // 13490 x 2^14 is 105 x 2^21 plus bits 19, 18 and 15, shifted in at
+  // steps 1, 2 and 5. The shift register holds s - 1 for the rounding stage,
+  // so a freeze at step t = 21 - steps gives 14 - steps.
+  wire        gain_bit = ratio_gain & ((ratio_steps == 5'd20) | (ratio_steps == 5'd19) | (ratio_steps == 5'd16));
+  wire [19:0] gain_divisor = (magnitude_sum[19:7] == 13'd0) ? 20'd128 : magnitude_sum;
+  wire [19:0] ratio_divisor = ratio_gain ? gain_divisor : {noncoherent, 1'b0};
+  wire [19:0] divisor = ratio_active ? ratio_divisor : {10'd0, slope_divisor};
+  wire        next_bit = ratio_active ? gain_bit : slope_quotient[20];
+  wire [20:0] trial = {remainder, next_bit};
+  wire [19:0] trial_difference = trial[19:0] - divisor;
+
+  // The remainder stays below the divisor, so the trial fits exactly when it
+  // is not below the divisor. The compare is split at bit 11 to keep the
+  // upper bits, which a slope division leaves at 0, off its carry chain.
+  wire        low_below = (trial[10:0] < divisor[10:0]);
+  wire        high_above = (trial[20:11] > {1'b0, divisor[19:11]});
+  wire        high_equal = (trial[20:11] == {1'b0, divisor[19:11]});
+  wire        fits = high_above | (high_equal & ~low_below);
+  wire [19:0] trial_remainder = fits ? trial_difference : trial[19:0];
+  wire [3:0]  freeze_shift = 4'd14 - ratio_steps[3:0];
+
+  wire        quotient_bit = slope_pass ? slope_quotient[20] : fits;
   wire        last_division = ~slope_pass & (block == 2'd3);
   wire [4:0]  multiplier = last_division ? 5'd13 : 5'd31;
   wire [24:0] weighted_doubled = {weighted_quotient[23:0], 1'b0};
   wire [24:0] weighted_sum = weighted_doubled + {20'd0, multiplier};
 
-  always @(posedge gated_clk or negedge rst_n) begin
+  wire divider_clk;
+
+  clock_gate u_divider_gate (
+      .clk(gated_clk),
+      .enable(anchor_ready | residual_load | data_load | snr_load | slope_active | ratio_active),
+      .test_enable(scan_en),
+      .gated_clk(divider_clk)
+  );
+
+  always @(posedge divider_clk or negedge rst_n) begin
     if (!rst_n) begin
       slope_steps <= 5'd0;
-    end else if (anchor_ready | residual_load | data_load) begin
-      slope_steps <= 5'd21;
-    end else if (slope_steps != 5'd0) begin
-      slope_steps <= slope_steps - 5'd1;
+      ratio_steps <= 5'd0;
+      ratio_active <= 1'b0;
+    end else begin
+      if (anchor_ready | residual_load | data_load) begin
+        slope_steps <= 5'd21;
+      end else begin
+        slope_steps <= slope_steps - {4'd0, slope_active};
+      end
+      if (snr_load) begin
+        ratio_steps <= 5'd9;
+      end else if (gain_load) begin
+        ratio_steps <= 5'd21;
+      end else begin
+        ratio_steps <= ratio_steps - {4'd0, ratio_active};
+      end
+      ratio_active <= snr_load | gain_load | (ratio_steps > 5'd1);
     end
   end
 
-  always @(posedge gated_clk) begin
+  // Every register here steps in each open cycle that loads none of it, even
+  // while its own division is idle. Each division loads what it reads, and
+  // the phase line takes the quotients before the next division starts.
+  always @(posedge divider_clk) begin
+    slope_divisor <= block_start - 10'd12;
+    if (residual_load) begin
+      remainder <= {17'd0, residual_magnitude[15:13]};
+    end else if (snr_load) begin
+      remainder <= {1'b0, coherent};
+    end else if (gain_load) begin
+      remainder <= 20'd105;
+    end else begin
+      remainder <= trial_remainder;
+    end
     if (anchor_ready) begin
       slope_quotient <= {preamble_slope, 3'd0};
       slope_negative <= 1'b0;
       slope_pass <= 1'b1;
       weighted_quotient <= {24'd0, preamble_slope[17]};
     end else if (residual_load) begin
-      slope_remainder <= {7'd0, residual_magnitude[15:13]};
       slope_quotient <= {residual_magnitude[12:0], 8'd0};
       slope_negative <= angle[15];
-      slope_divisor <= block_start - 10'd12;
       slope_pass <= 1'b0;
       weighted_quotient <= 25'd0;
     end else if (data_load) begin
       slope_quotient <= data_correction;
       slope_pass <= 1'b1;
       weighted_quotient <= 25'd0;
-    end else if (slope_steps != 5'd0) begin
-      slope_remainder <= slope_fits ? slope_difference[9:0] : slope_trial[9:0];
+    end else begin
       slope_quotient <= {slope_quotient[19:0], quotient_bit};
       weighted_quotient <= quotient_bit ? weighted_sum : weighted_doubled;
+    end
+    if (snr_load) begin
+      quotient <= 9'd0;
+      ratio_gain <= 1'b0;
+    end else if (gain_load) begin
+      quotient <= 9'd0;
+      frozen <= 1'b0;
+      shift <= 4'd13;
+      ratio_gain <= 1'b1;
+    end else if (!ratio_gain) begin
+      quotient <= {quotient[7:0], fits};
+    end else if (!frozen) begin
+      quotient <= {quotient[7:0], fits};
+      if (quotient[6]) begin
+        frozen <= 1'b1;
+        shift <= freeze_shift;
+      end
     end
   end
 
@@ -583,74 +717,38 @@ module channel_estimator (
   wire [24:0] linear_sum = linear + (doubled_quotient ^ {25{slope_negative}}) + {24'd0, slope_negative};
   wire [24:0] constant_sum = constant + (weighted_quotient ^ {25{~slope_negative}}) + {24'd0, ~slope_negative};
 
-  always @(posedge gated_clk) begin
+  wire linear_clk;
+  wire constant_clk;
+
+  clock_gate u_linear_gate (
+      .clk(gated_clk),
+      .enable(estimate_start | block_begin | data_ready),
+      .test_enable(scan_en),
+      .gated_clk(linear_clk)
+  );
+
+  clock_gate u_constant_gate (
+      .clk(gated_clk),
+      .enable(estimate_start | anchor_ready | block_begin | data_ready),
+      .test_enable(scan_en),
+      .gated_clk(constant_clk)
+  );
+
+  always @(posedge linear_clk) begin
     if (estimate_start) begin
       linear <= {detect_freq, 9'd0} - rate_wide;
+    end else begin
+      linear <= linear_sum;
+    end
+  end
+
+  always @(posedge constant_clk) begin
+    if (estimate_start) begin
       constant <= 25'd0;
     end else if (anchor_ready) begin
       constant <= {anchor[17:2], 9'd0};
-    end else if (block_begin | data_ready) begin
-      linear <= linear_sum;
+    end else begin
       constant <= constant_sum;
-    end
-  end
-
-  // divider for the SNR ratio, then for the gain mantissa and shift.
-  // The mantissa stays in the quotient register until the next estimation.
-  reg  [19:0] ratio_remainder;
-  reg         frozen;
-  reg         ratio_gain;
-  reg  [4:0]  ratio_steps;
-
-  wire        snr_load = last_block & (phase == SNR_LOAD);
-  wire        snr_save = last_block & (phase == SNR_SAVE);
-  wire        gain_load = last_block & (phase == GROUP_ANGLE);
-  wire [19:0] gain_divisor = (magnitude_sum[19:7] == 13'd0) ? 20'd128 : magnitude_sum;
-  wire [19:0] divisor = ratio_gain ? gain_divisor : {noncoherent, 1'b0};
-  // 13490 x 2^14 is 105 x 2^21 plus bits 19, 18 and 15, shifted in at
-  // steps 1, 2 and 5. The shift register holds s - 1 for the rounding stage,
-  // so a freeze at step t = 21 - steps gives 14 - steps.
-  wire        gain_bit = ratio_gain & ((ratio_steps == 5'd20) | (ratio_steps == 5'd19) | (ratio_steps == 5'd16));
-  wire [20:0] trial = {ratio_remainder, gain_bit};
-  wire [20:0] trial_difference = trial - {1'b0, divisor};
-  wire        fits = ~trial_difference[20];
-  wire [19:0] trial_remainder = fits ? trial_difference[19:0] : trial[19:0];
-  wire [3:0]  freeze_shift = 4'd14 - ratio_steps[3:0];
-
-  always @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ratio_steps <= 5'd0;
-    end else if (snr_load) begin
-      ratio_steps <= 5'd9;
-    end else if (gain_load) begin
-      ratio_steps <= 5'd21;
-    end else if (ratio_steps != 5'd0) begin
-      ratio_steps <= ratio_steps - 5'd1;
-    end
-  end
-
-  always @(posedge gated_clk) begin
-    if (snr_load) begin
-      ratio_remainder <= {1'b0, coherent};
-      quotient <= 9'd0;
-      ratio_gain <= 1'b0;
-    end else if (gain_load) begin
-      ratio_remainder <= 20'd105;
-      quotient <= 9'd0;
-      frozen <= 1'b0;
-      shift <= 4'd13;
-      ratio_gain <= 1'b1;
-    end else if (ratio_steps != 5'd0) begin
-      ratio_remainder <= trial_remainder;
-      if (!ratio_gain) begin
-        quotient <= {quotient[7:0], fits};
-      end else if (!frozen) begin
-        quotient <= {quotient[7:0], fits};
-        if (quotient[6]) begin
-          frozen <= 1'b1;
-          shift <= freeze_shift;
-        end
-      end
     end
   end
 

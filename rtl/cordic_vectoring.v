@@ -7,6 +7,7 @@
 module cordic_vectoring (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
     input  wire               load,
     input  wire signed [16:0] x_in,
     input  wire signed [16:0] y_in,
@@ -22,6 +23,15 @@ module cordic_vectoring (
   reg        [15:0] z;
   reg        [3:0]  step;
   reg               running;
+
+  wire rotation_clk;
+
+  clock_gate u_rotation_gate (
+      .clk(clk),
+      .enable(load | running),
+      .test_enable(scan_en),
+      .gated_clk(rotation_clk)
+  );
 
   // half-cycle turn for the left half plane
   wire               flip = x_in[16];
@@ -54,12 +64,12 @@ module cordic_vectoring (
     endcase
   end
 
-  always @(posedge clk) begin
+  always @(posedge rotation_clk) begin
     if (load) begin
       x <= x_start;
       y <= y_start;
       z <= {angle_in[15] ^ flip, angle_in[14:0]};
-    end else if (running) begin
+    end else begin
       if (clockwise) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
@@ -73,18 +83,16 @@ module cordic_vectoring (
   end
 
   // step sequencing
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       step <= 4'd0;
     end else if (load) begin
       running <= 1'b1;
       step <= 4'd0;
-    end else if (running) begin
+    end else begin
       step <= step + 4'd1;
-      if (step == 4'd11) begin
-        running <= 1'b0;
-      end
+      running <= (step != 4'd11);
     end
   end
 

@@ -102,10 +102,12 @@ Ports
      - ``{llr3, llr2, llr1, llr0}``, 6-bit signed each, 16 cycles after the request
 
 Both units also have ``clk``, ``rst_n`` and ``scan_en``. Each sits behind its
-own ``clock_gate``. The estimator's gate is open from ``estimate_start`` to
+own unit ``clock_gate``. The estimator's gate is open from ``estimate_start`` to
 ``estimate_done`` and while a request is anywhere in its pipeline, the
 demapper's while a symbol or an a priori read is in flight. Nothing else runs,
-so both are stopped between bursts and during detection.
+so both are stopped between bursts and during detection. The estimator's
+registers that are written only now and then have gates of their own (see
+register gates below).
 
 Numeric formats
 ---------------
@@ -272,7 +274,8 @@ takes 13 cycles a group. Each short block can be requested only once the
 slope of the block before it is known. Its residual comes 29 cycles after
 its pilot line is written, and the division by T_j then takes 21 cycles, so
 the blocks are 51 cycles apart and nothing overlaps. A single restoring
-divider serves every division. While it finds a quotient Q one bit a cycle,
+divider serves every division, those of the SNR and the gain included
+(see the schedule). While it finds a quotient Q one bit a cycle,
 it also builds M x Q modulo 2^25 (Horner's rule, one add a step), with
 M = 31 for blocks 1 to 3 and M = 13 for block 4. The phase line updates
 then take one add each::
@@ -295,9 +298,7 @@ pass without a division.
    * - Cycles
      - Step
    * - 0
-     - detector results taken, Nd, the detector's line (F, 0)
-   * - 1
-     - thresholds t2 + 32 and t3 + 32
+     - detector results taken, Nd, thresholds t2 + 32 and t3 + 32, the detector's line (F, 0)
    * - 2 to 9, 18 to 25, 34 to 41, 50 to 57
      - preamble quarter requests, capture bank reads one cycle later
    * - 17, 33, 49, 65
@@ -316,16 +317,29 @@ pass without a division.
      - residual e_j, division by T_j (cycles t_j + 30 to t_j + 50), M = 13 for j = 4
    * - 271 to 281
      - SNR division (9 steps), ``snr_estimate`` valid from cycle 282
-   * - 283 to 304
-     - gain division (21 steps)
    * - 305
-     - 13 c_4 >>> 4 taken from the weighted quotient, multiplication by 31 (cycles 306 to 326)
+     - 13 c_4 >>> 4 taken from the weighted quotient, multiplication by 31 (cycles 306 to 326),
+       gain division (21 steps, cycles 306 to 326)
    * - 327
      - data line (F_d, C_d) written
    * - 328
      - ``estimate_done``
 
 Blocks 1 to 4 start at cycles 101, 152, 203 and 254.
+
+The divider's subtractor and remainder are 21 and 20 bits wide, as the SNR
+and gain divisions need, and a division by T_j uses their low bits only,
+because its remainder stays below T_j. Its three kinds of division never
+overlap. The SNR division falls between the divisions of blocks 3 and 4,
+and the gain division waits until the last pass by 31, which uses the
+weighted quotient but neither the subtractor nor the remainder. During that
+pass the data line's correction D stays in the slope quotient register,
+which rotates its 21 bits once and holds D again at cycle 327, where the
+update reads it. The gain division's bits go only to the SNR and gain
+quotient register, which holds the mantissa and shift from its last step at
+cycle 326. They are first used by data requests, after ``estimate_done``.
+``snr_estimate`` has its own register under the unit gate, written at cycle
+281 and cleared by reset, so the gain division does not disturb it.
 
 SNR estimate
 ------------
@@ -382,6 +396,82 @@ The 20-bit results are shifted right by s - 1, rounded half up by one more
 halving and saturated to 9 bits. A QPSK point of the channel then lands on
 (+-32, +-32), the 16-APSK inner ring on radius 32 and the outer ring on radius
 32 x ring ratio / 32.
+
+Register gates
+--------------
+
+A register that holds its value while its clock runs costs a multiplexer in
+front of every flop, and most of the estimator's registers are written in a
+few cycles of a burst only. Each group of them therefore gets a
+``clock_gate`` of its own, behind the unit gate and open exactly in the
+cycles that write the group, with ``scan_en`` as its test enable. Since
+every group sits behind the unit gate, nothing in the unit is clocked during
+detection, although ``sample_valid`` also marks the detector's reads. Its flops have no hold path, and a data select
+remains only where a group takes more than one value. The unit gate keeps
+the symbol pipeline, whose registers are written in every cycle, and the
+small control registers.
+
+.. list-table:: Group gates of ``channel_estimator``
+   :header-rows: 1
+
+   * - Gate
+     - Open in the cycles of
+     - Registers
+   * - ``u_burst_gate``
+     - ``estimate_start``
+     - ``offset``, ``rate``, ``data_count``, ``second_threshold``, ``third_threshold``
+   * - ``u_sample_gate``
+     - ``sample_valid``
+     - ``sample_real``, ``sample_imag``
+   * - ``u_term_gate``
+     - ``estimate_start``, ``term_valid``
+     - ``block_real``, ``block_imag``, ``noncoherent``
+   * - ``u_coherent_gate``
+     - ``estimate_start``, ``group_load``
+     - ``coherent``
+   * - ``u_rotation_gate`` (in the CORDIC)
+     - ``load``, ``running``
+     - ``x``, ``y``, ``z``, ``step``, ``running``
+   * - ``u_angle_gate``
+     - ``estimate_start``, ``group_angle``
+     - ``angle_offset``, ``anchor``, ``magnitude_sum``
+   * - ``u_preamble_gate``
+     - ``quarter_angle``, ``slope_again``
+     - ``preamble_slope``
+   * - ``u_divider_gate``
+     - a load or a step of the divider
+     - the divider, the weighted quotient, the gain mantissa and shift
+   * - ``u_linear_gate``
+     - ``estimate_start``, ``block_begin``, ``data_ready``
+     - ``linear``
+   * - ``u_constant_gate``
+     - as ``u_linear_gate``, and ``anchor_ready``
+     - ``constant``
+
+Some gates also open in cycles in which a register of their group has
+nothing to take. What it takes there is never read, so no output depends on
+it:
+
+* the block sums take a term at ``estimate_start``, and the next term starts
+  a new group;
+* ``angle_offset`` is written with 0 at the angle of a short block, where it
+  is 0 already, and ``anchor`` takes the angles of the short blocks after
+  ``anchor_ready`` has read it;
+* ``preamble_slope`` is cleared at the angle of the first quarter instead of
+  at ``estimate_start``, and nothing reads it in between;
+* in the divider's gate every register steps in each cycle that loads none
+  of it, also while its own division is idle (the remainder during a pass by
+  31, the slope and weighted quotients during the SNR division, the SNR and
+  gain quotient during the division of block 4). Each division loads what it
+  reads. The phase line takes the quotients of blocks 1 to 4 before the next
+  division starts, and D after the pass by 31, which returns it to the slope
+  quotient register unchanged. The divisor register takes T_j of the present
+  block in every cycle;
+* the thresholds are taken at ``estimate_start`` from the block length
+  rather than one cycle later from ``data_count``.
+
+Nothing is shared between requests, so they may still come in any order and
+every latency above stays as it is.
 
 Demapping
 ---------
