@@ -28,8 +28,9 @@ define check_sim_verdict
 endef
 
 # scan shift
-# Every flop of the netlist must sit on one of the eight chains, and each
-# chain must pass a pattern from scan_in to scan_out unchanged at 25 MHz.
+# Every flop of the netlist but the spare flops (spare_*) must sit on one of
+# the eight chains, and each chain must pass a pattern from scan_in to
+# scan_out unchanged at 25 MHz.
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_CYCLES ?= 3000
 
@@ -37,7 +38,8 @@ scan-shift:
 	@test -f $(CHECK_NETLIST) || { echo "scan-shift: no netlist $(CHECK_NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/shift.status
-	flops=$$(grep -cE '^ *sg13g2_s?df[a-z0-9_]* ' $(CHECK_NETLIST)); \
+	flops=$$(grep -E '^ *sg13g2_s?df[a-z0-9_]* ' $(CHECK_NETLIST) | grep -cvE '^ *[a-z0-9_]+ spare_'); \
+	echo "scan-shift: $$flops flops to stitch, $$(grep -cE '^ *sg13g2_s?df[a-z0-9_]* spare_' $(CHECK_NETLIST)) spare flops left out"; \
 	timeout 900 $(call CHECK_SIM,$(SCAN_DIR)/shift) --top scan_shift_tb tests/scan_shift_tb.sv \
 		$(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +flops=$$flops +cycles=$(SCAN_CYCLES) +period_ns=40 \
 		> $(SCAN_DIR)/shift.log 2>&1; \
@@ -176,14 +178,15 @@ power-signoff:
 # clock gating share
 # The command pipe's flops (72 data and one valid bit, two stages) stay out
 # of the share, and each of them must be clocked from clk_core through
-# buffers and inverters alone.
+# buffers and inverters alone. The spare flops are given apart, with the
+# share that they would bring, and each must have its clock tied off.
 GATING_DIR := $(CHECK_DIR)/gating
 
 clock-gating:
 	@test -f $(CHECK_DEF) || { echo "clock-gating: no $(CHECK_DEF)"; exit 1; }
 	@mkdir -p $(GATING_DIR)
 	$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" GATING_DIR=$(GATING_DIR) \
-		GATING_EXCLUDE='u_command_pipe.*' GATING_EXCLUDE_PORT=clk_core GATING_EXCLUDE_FLOPS=146 GATING_TARGET=90 \
+		GATING_EXCLUDE='u_command_pipe.*' GATING_EXCLUDE_PORT=clk_core GATING_EXCLUDE_FLOPS=146 GATING_SPARE='spare_*' GATING_TARGET=90 \
 		$(call CHECK_LAYOUT,$(GATING_DIR)/clock_gating.log,checks/clock_gating.tcl) || { tail -5 $(GATING_DIR)/clock_gating.log; exit 1; }
 	@grep -E '^FIGURE|^clock gating' $(GATING_DIR)/clock_gating.log
 

@@ -5,6 +5,7 @@ source checks/open.tcl
 set excluded $::env(GATING_EXCLUDE)
 set excluded_port $::env(GATING_EXCLUDE_PORT)
 set excluded_expected $::env(GATING_EXCLUDE_FLOPS)
+set spare $::env(GATING_SPARE)
 set limit $::env(GATING_TARGET)
 
 # Walk from a clock pin back through buffers and inverters to its source. A
@@ -38,11 +39,13 @@ proc clock_source {net} {
 }
 
 # Excluded flops are left out of the share, but each must be clocked from
-# the port through buffers and inverters alone.
+# the port through buffers and inverters alone. Spare flops are counted
+# apart, and each must have its clock pin on a tie cell, off the tree.
 set gated 0
 set ungated 0
 set skipped 0
 set skipped_on_port 0
+set spares 0
 set sources [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -54,6 +57,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set source "unconnected"
     if {[llength $net] == 1 && $net ne "NULL"} {
         set source [clock_source $net]
+    }
+    if {[string match $spare [get_full_name $cell]]} {
+        incr spares
+        if {![string match "logic sg13g2_tie*" $source]} {
+            lappend clocked_spares "[get_full_name $cell] $source"
+        }
+        continue
     }
     if {[string match $excluded [get_full_name $cell]]} {
         incr skipped
@@ -86,6 +96,7 @@ if {$flops == 0} {
     error "clock gating: no flops found"
 }
 set share [expr {100.0 * $gated / $flops}]
+set share_with_spares [expr {100.0 * $gated / ($flops + $spares)}]
 set gates [llength [get_cells -quiet -filter "is_clock_gate" *]]
 dict for {source count} $sources {
     puts "clock gating: $count flops, source $source"
@@ -101,9 +112,11 @@ set figures [dict create \
     gating_gated $gated \
     gating_excluded $skipped \
     gating_excluded_on_port $skipped_on_port \
+    gating_spare_flops $spares \
     gating_sequential $sequential \
     gating_gates $gates \
-    gating_share_pct [format %.2f $share]]
+    gating_share_pct [format %.2f $share] \
+    gating_share_with_spares_pct [format %.2f $share_with_spares]]
 write_figures $::env(GATING_DIR)/clock_gating.figures $figures
 dict for {key value} $figures {
     puts "FIGURE $key $value"
@@ -119,8 +132,14 @@ if {[info exists misclocked_flops]} {
 if {$skipped != $excluded_expected} {
     lappend faults "$skipped flops match $excluded, $excluded_expected expected"
 }
-if {$flops + $skipped != $sequential} {
-    lappend faults "[expr {$sequential - $flops - $skipped}] of $sequential flops neither counted nor excluded"
+if {[info exists clocked_spares]} {
+    foreach flop [lrange [lsort $clocked_spares] 0 9] {
+        puts "clock gating: spare flop not tied off: $flop"
+    }
+    lappend faults "[llength $clocked_spares] spare flops with a clock"
+}
+if {$flops + $skipped + $spares != $sequential} {
+    lappend faults "[expr {$sequential - $flops - $skipped - $spares}] of $sequential flops neither counted, excluded nor spare"
 }
 if {$share < $limit} {
     lappend faults "[format %.2f $share]% of $flops flops behind a gate, below $limit%"

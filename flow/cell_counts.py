@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells of a flat netlist by unit: logic without buffers, flops, clock gates and all."""
+"""Cells of a flat netlist by unit: logic without buffers, flops, clock gates and all, and the spare cells apart."""
 import re
 import sys
 from pathlib import Path
@@ -17,8 +17,14 @@ def main():
             sizes[master] = float(words[1]) * float(words[3])
 
     units = {}
+    spare = {"gates": 0, "flops": 0, "ties": 0, "area": 0.0}
     for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+\S*)\s*\(", Path(netlist).read_text(), re.M):
         if cell in ("module", "input", "output", "wire", "assign") or cell not in sizes and not cell.startswith("RM_"):
+            continue
+        if name.lstrip("\\").startswith("spare_"):
+            kind = "flops" if re.match(r"sg13g2_s?df", cell) else "ties" if cell.startswith("sg13g2_tie") else "gates"
+            spare[kind] += 1
+            spare["area"] += sizes.get(cell, 0.0)
             continue
         unit = name.lstrip("\\").split(".")[0] if "." in name else "(top)"
         row = units.setdefault(unit, {"all": 0, "logic": 0, "flops": 0, "gates": 0, "area": 0.0})
@@ -39,7 +45,11 @@ def main():
         for key in total:
             total[key] += row[key]
     print(f"{'total':32} {total['logic']:8} {total['flops']:7} {total['gates']:6} {total['all']:8} {total['area']:10.0f}")
+    spares = spare["gates"] + spare["flops"] + spare["ties"]
+    print(f"{'spare':32} {spare['gates']:8} {spare['flops']:7} {0:6} {spares:8} {spare['area']:10.0f}")
     print("logic counts every standard cell but buffers, flops and clock gates; area leaves out the SRAM macros")
+    print(f"spare cells (spare_*) stand apart from the units and the total: {spare['gates']} gates, "
+          f"{spare['flops']} flops and {spare['ties']} tie cells")
 
 
 if __name__ == "__main__":

@@ -152,8 +152,10 @@ def check_floorplan(design, sizes, checks):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = sum(sizes[master][0] * sizes[master][1] for master, location in design.components.values())
     utilization = 100 * area / core_area
-    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization of the frozen outline {utilization:.1f}% (target {UTILIZATION}%)")
+    # The outline was sized at the starting utilization and is frozen since.
+    # A smaller netlist leaves it emptier, so only a fuller one is a fault.
+    checks.expect(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                  f"utilization of the frozen outline {utilization:.1f}% (sized at {UTILIZATION}%)")
     width, height = core[2] - core[0], core[3] - core[1]
     checks.expect(1.45 <= width / height <= 1.75, f"core {width:.1f} x {height:.1f} um, aspect {width / height:.2f}")
     return core
@@ -296,7 +298,8 @@ def trace_chains(design, checks):
                 found.extend(follow(output_net[inst].get("X")))
         return found
 
-    flops = {name for name, (master, location) in design.components.items() if master.startswith("sg13g2_sdf")}
+    flops = {name for name, (master, location) in design.components.items()
+             if master.startswith("sg13g2_sdf") and not name.startswith("spare_")}
     plain = [name for name, (master, location) in design.components.items() if re.match(r"sg13g2_df", master)]
     checks.expect(not plain, f"every flop is a scan flop ({len(flops)} scan flops, {len(plain)} others)")
     seen = set()

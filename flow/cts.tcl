@@ -239,6 +239,17 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
+# spare flops
+# The tree must have left their clock pins on their tie cells.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
+            error "cts: the clock pin of [$inst getName] is no longer tied low"
+        }
+    }
+}
+
 estimate_parasitics -placement
 write_timing_reports 4_cts
 report_clock_skew > $::env(BUILD)/4_cts.skew.rpt

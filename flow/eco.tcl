@@ -70,9 +70,48 @@ set antennas [check_antennas -report_file $reports.antenna.rpt]
 set opens [wiring_faults]
 read_extraction 7_eco
 write_timing_reports 7_eco
+
+# spare cells
+# Each must still be locked where placement put it, with every input and
+# each sg13g2_tielo output on its group's tie nets and no other output
+# connected.
+set spares 0
+set spare_area 0.0
+set spare_faults {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_[0-9]+_} [$inst getName] group]} {
+        continue
+    }
+    incr spares
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set intact [expr {[$inst getPlacementStatus] eq "LOCKED"}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] || [$master getName] eq "sg13g2_tielo"} {
+            if {$net eq "NULL" || ![string match ${group}low_* [$net getName]]} {
+                set intact 0
+            }
+        } elseif {$net ne "NULL"} {
+            set intact 0
+        }
+    }
+    if {!$intact} {
+        lappend spare_faults [$inst getName]
+    }
+}
+if {[llength $spare_faults]} {
+    error "eco: [llength $spare_faults] spare cells moved or connected: [lrange $spare_faults 0 9]"
+}
+
 write_figures 7_eco [dict create \
     clock propagated \
     parasitics extracted \
+    spare_cells $spares \
+    spare_area_um2 [format %.0f $spare_area] \
     repaired $repaired \
     setup_before_ns [format %.3f $setup_before] \
     hold_before_ns [format %.3f $hold_before] \

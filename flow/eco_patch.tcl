@@ -250,7 +250,22 @@ remove_fillers
 global_route -start_incremental
 
 # edits
+# The edits may reconnect a spare cell but must not remove one, since the
+# sweep of cells without loads does not know them.
+proc spare_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set spares_before [spare_count]
 source $::env(ECO_EDITS)
+if {[spare_count] != $spares_before} {
+    error "eco: the edits removed [expr {$spares_before - [spare_count]}] spare cells"
+}
 global_connect
 place_near_neighbours $eco_added
 set eco_flops {}

@@ -45,9 +45,47 @@ puts $out [join $clock_lines \n]
 close $out
 puts [join $clock_lines \n]
 
+# spare cells
+# Each must still be locked where placement put it, with every input and
+# each sg13g2_tielo output on its group's tie nets and no other output
+# connected.
+set spares 0
+set spare_area 0.0
+set spare_faults {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_[0-9]+_} [$inst getName] group]} {
+        continue
+    }
+    incr spares
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set intact [expr {[$inst getPlacementStatus] eq "LOCKED"}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] || [$master getName] eq "sg13g2_tielo"} {
+            if {$net eq "NULL" || ![string match ${group}low_* [$net getName]]} {
+                set intact 0
+            }
+        } elseif {$net ne "NULL"} {
+            set intact 0
+        }
+    }
+    if {!$intact} {
+        lappend spare_faults [$inst getName]
+    }
+}
+if {[llength $spare_faults]} {
+    error "finish: [llength $spare_faults] spare cells moved or connected: [lrange $spare_faults 0 9]"
+}
+
 write_figures 6_finish [dict create \
     clock propagated \
     parasitics extracted \
+    spare_cells $spares \
+    spare_area_um2 [format %.0f $spare_area] \
     drc_violations $violations \
     antenna_violations $antennas \
     wiring_faults $opens]

@@ -26,6 +26,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+
+# spare cells
+# They are placed once the logic is legal and take free sites around their
+# grid points, so that the logic's placement and the clock tree built on it
+# stay as they would be without them. The spare flops stay off the chains.
+source flow/spare_cells.tcl
 check_placement -verbose
 
 # constraints
@@ -34,7 +40,19 @@ check_placement -verbose
 set problems [with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }]
-if {[string trim $report] ne ""} {
+# The spare flops' clock pins are tied low, so they are the only unclocked
+# register pins that may be listed, and their count must match.
+set listed {}
+set spare_clocks 0
+foreach line [split $report \n] {
+    if {[regexp {^\s*spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend listed $line
+    }
+}
+set listed [lsearch -all -inline -exact -not $listed "Warning: There are $spare_clocks unclocked register/latch pins."]
+if {[string trim [join $listed \n]] ne ""} {
     puts $report
     error "place: check_setup found unconstrained or unclocked parts"
 }
@@ -53,10 +71,17 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set cell_area 0.0
 set cells 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    }
 }
 set figures [dict create \
     stage place \
@@ -66,6 +91,9 @@ set figures [dict create \
     instances $cells \
     area_um2 [format %.0f $cell_area] \
     utilization_pct [format %.1f [expr {100 * $cell_area / $core_area}]] \
+    spare_cells $spares \
+    spare_area_um2 [format %.0f $spare_area] \
+    utilization_without_spares_pct [format %.1f [expr {100 * ($cell_area - $spare_area) / $core_area}]] \
     scan_chains [join $chain_lengths ,] \
     clock ideal]
 puts "place: $figures"
