@@ -601,6 +601,27 @@ above do not change.
      - killed in the symbol-path unit test by a slot whose data symbols
        saturate the output in all four quadrants (538 failures on a copy
        with the mutant)
+   * - ``magnitude_sum[17]`` stuck at 0 in the estimator (commit f849a03's
+       draw)
+     - ``channel_estimator.v`` line 543, ``magnitude_sum``
+     - open at the block's ports, whose bursts have channel gains of 400 or
+       less. At about 206 per unit of gain (the ratio in the unit-test
+       slots) their group magnitudes sum to some 82,000, below 2^17. The
+       symbol-path unit test already killed it through its two clipped
+       slots, whose sums pass 2^18, but no slot set bit 17 of the final
+       sum, and a copy whose divider alone reads that bit as 0 passed. A
+       strong unclipped slot with a sum of 179,386 now fails both copies
+       (2,782 and 1,024 failures)
+   * - ``anchor_ready | residual_load`` stuck at 1 in the enable of the
+       estimator's divider gate (commit f849a03's draw)
+     - ``channel_estimator.v`` line 634, ``u_divider_gate``
+     - a power fault only: the gate then opens in every cycle of the unit
+       clock, but each division loads what it reads, the phase line takes
+       the quotients in the cycle after the last step, and the mantissa and
+       shift stay frozen, so no output changes (a copy passes every output
+       check of the symbol-path unit test). The unit test checks the gate's
+       enable against the estimation schedule in every cycle, and the copy
+       fails it from the first cycle after reset (46,662 failures)
 
 A priori path
 -------------

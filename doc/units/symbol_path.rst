@@ -566,7 +566,7 @@ registers.
 Verification
 ------------
 
-``tests/units/symbol_path_gen.py`` builds sixteen slots with a simple burst
+``tests/units/symbol_path_gen.py`` builds eighteen slots with a simple burst
 generator of its own, which places the pilot blocks and the data symbols with
 the model's ``block_starts`` and ``burst_position``. The slots cover QPSK and
 16-APSK, K from 32 to 960, ring ratios 84 to 255, offsets -16 to +16,
@@ -576,16 +576,27 @@ hypothesis by +-68, +-34 and random amounts within +-2048 (1/32 cycle per
 symbol), among them QPSK and 16-APSK at K = 32, where block 1 stands right
 behind the preamble or one symbol later. Across the slots G_0 and c_4 take
 both signs, so the two's complement pass of G_0 and the rounding of
-13 c_4 >>> 4 toward minus infinity are both exercised. The script runs the
-models, writes stimuli and expected results into ``build/symbol_path/`` and
-checks that the model's hard decisions are right on the clean high-SNR slots.
+13 c_4 >>> 4 toward minus infinity are both exercised. The eight group
+magnitudes of the two strongest slots (channel gains 2,000 and 1,500, both
+clipped) add up to more than 2^18, and those of the others stay below 2^17,
+so the last slot is a strong QPSK burst without clipping (channel gain 850, 25 dB) whose sum of
+179,386 sets bit 17 of the gain divisor. The script runs the models, writes
+stimuli and expected results into ``build/symbol_path/`` and checks that the model's hard decisions are right on the clean high-SNR slots.
 ``tests/units/symbol_path_tb.v`` drives both units with behavioural capture
 and feedback banks. It compares the ``estimate_done`` timing, ``snr_estimate``,
 every pilot read of the estimation at its scheduled cycle, every data read,
-every symbol and every LLR word and its cycle for 8,192 requests in runs,
+every symbol and every LLR word and its cycle for 9,216 requests in runs,
 jumps and pauses, with the a priori enable toggled between runs. A few jumps
 go to request indices outside the data, which the unit maps modulo 1024 like
 the model. A reset in the middle of the first estimation must cancel it: no
-``estimate_done``, no read and an SNR estimate of 0. Run it from the
+``estimate_done``, no read and an SNR estimate of 0.
+
+The testbench also compares the enable of ``u_divider_gate`` in every cycle
+out of reset with the estimation schedule. The gate must be open in the
+load cycle and the steps of each division (142 cycles per estimation) and
+shut in every other cycle, the data requests after ``estimate_done``
+included. A gate that opens too often changes no output, because each
+division loads what it reads and the mantissa and shift stay frozen after
+the gain division, so only this check can see it. Run the test from the
 repository root with ``make unit-symbol-path``, which runs the generator and
 then Verilator ``--binary --timing``. It prints ``N passed, N failed``.

@@ -105,8 +105,9 @@ def case_list():
     the truth; otherwise the frequency is that far off the hypothesis (2^-16 cycle per
     symbol, 2048 is 1/32) and the rate is exact. The clean cases are held to hard decisions,
     the others clip, lose their last blocks or carry no signal. A data scale sets the data
-symbols' amplitude against the pilots'; at 12 every data symbol saturates the estimator's
-output, in all four quadrants."""
+    symbols' amplitude against the pilots'; at 12 every data symbol saturates the estimator's
+    output, in all four quadrants. The last case is strong enough that the eight group
+    magnitudes add up to between 2^17 and 2^18, so the gain divisor has its bit 17 set."""
     return [
         (0, 922, 84, 5, 2100, -900, 600 * cmath.exp(0.7j), 3.0, 1024, None),
         (0, 32, 84, -16, -31000, 12000, 40 * cmath.exp(2.9j), 15.0, 1024, None),
@@ -125,6 +126,7 @@ output, in all four quadrants."""
         (0, 32, 84, -12, 900, 100, 500 * cmath.exp(2.5j), 20.0, 1024, RANDOM),
         (0, 300, 84, 2, 100, 0, 100 * cmath.exp(0.4j), 30.0, 1024, None, 12.0),
         (1, 32, 84, 13, -1200, -100, 350 * cmath.exp(-1.2j), 22.0, 1024, RANDOM),
+        (0, 922, 84, -5, 1800, 200, 850 * cmath.exp(-1.6j), 25.0, 1024, None),
     ]
 
 
@@ -143,7 +145,8 @@ def main():
     for case in cases:
         modulation, block_length, ring_ratio, timing, freq, rate, gain, snr_db, length, residual = case[:10]
         data_scale = case[10] if len(case) > 10 else 1.0
-        clean = snr_db is not None and snr_db >= 14 and length == SLOT_WORDS and abs(gain) * ring_ratio / 32 < 1400
+        outer_radius = abs(gain) * ring_ratio / 32 if modulation else abs(gain)
+        clean = snr_db is not None and snr_db >= 14 and length == SLOT_WORDS and outer_radius < 1400
         pilot = rng.getrandbits(64)
         samples, bits, data = make_slot(rng, modulation, block_length, ring_ratio, timing,
                                         freq, rate, gain, snr_db, pilot, length, data_scale)

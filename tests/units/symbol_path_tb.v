@@ -4,7 +4,7 @@
 // Unit test of channel_estimator and soft_demapper against the models
 module symbol_path_tb;
 
-  localparam CASES = 17;
+  localparam CASES = 18;
   localparam SLOT_WORDS = 1024;
   localparam CONFIG_WORDS = 16;
   localparam MAX_REQUESTS = 512;
@@ -18,6 +18,15 @@ module symbol_path_tb;
   localparam PREAMBLE_READ = 3;
   localparam BLOCK_READ = 103;
   localparam BLOCK_PERIOD = 51;
+
+  // divider loads, each followed by its steps
+  localparam ANCHOR_LOAD = 79;
+  localparam BLOCK_LINE = 101;
+  localparam RESIDUAL_LOAD = 29;
+  localparam SNR_LOAD = 271;
+  localparam GAIN_LOAD = 305;
+  localparam DIVISION_STEPS = 21;
+  localparam SNR_STEPS = 9;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -173,6 +182,8 @@ module symbol_path_tb;
   integer    block_index;
   reg        pilot_expected;
   reg [9:0]  pilot_number;
+  reg        divider_expected;
+  integer    division_start;
 
   initial begin
     read_history = 8'd0;
@@ -235,6 +246,34 @@ module symbol_path_tb;
       check(estimator_read == pilot_expected, "pilot read timing");
       if (pilot_expected) begin
         check(estimator_address == {4'd0, detect_offset} + pilot_number, "pilot read address");
+      end
+    end
+
+    // The divider's gate must stay shut outside its loads and steps. An open
+    // gate there changes no output, so only the enable itself can show it.
+    divider_expected = 1'b0;
+    if (estimating) begin
+      if (pilot_time >= ANCHOR_LOAD && pilot_time <= ANCHOR_LOAD + DIVISION_STEPS) begin
+        divider_expected = 1'b1;
+      end
+      for (block_index = 0; block_index < 4; block_index = block_index + 1) begin
+        division_start = BLOCK_LINE + BLOCK_PERIOD * block_index + RESIDUAL_LOAD;
+        if (pilot_time >= division_start && pilot_time <= division_start + DIVISION_STEPS) begin
+          divider_expected = 1'b1;
+        end
+      end
+      if (pilot_time >= SNR_LOAD && pilot_time <= SNR_LOAD + SNR_STEPS) begin
+        divider_expected = 1'b1;
+      end
+      if (pilot_time >= GAIN_LOAD && pilot_time <= GAIN_LOAD + DIVISION_STEPS) begin
+        divider_expected = 1'b1;
+      end
+    end
+    if (rst_n) begin
+      check(u_channel_estimator.u_divider_gate.enable == divider_expected, "divider gate schedule");
+      if (u_channel_estimator.u_divider_gate.enable != divider_expected && failed <= 20) begin
+        $display("  divider gate %0d expected %0d, %0s", u_channel_estimator.u_divider_gate.enable,
+                 divider_expected, estimating ? "estimating" : "outside the estimation");
       end
     end
     if (!rst_n && reset_held) begin
