@@ -75,6 +75,27 @@ clock_tree_synthesis \
     -no_inverters \
     -apply_ndr none
 
+# root buffer at the clock pin
+# The builder puts the root at the middle of its first branches, 490 um from
+# the pin in release 2.0's placement, and the chip's clock driver then saw
+# that wire. The Liberty view follows such a wire poorly for a driven clock
+# (hold 10 to 16 ps off in the views check), so the root moves to the pin and
+# the port drives one buffer input. Legalization comes with the repair below.
+set clock_port [$block findBTerm clk_core]
+set roots [lmap iterm [[$clock_port getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm getInst
+}]
+if {[llength $roots] != 1} {
+    error "cts: clk_core drives [llength $roots] cells, expected the root buffer alone"
+}
+set root [lindex $roots 0]
+set pin_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}] [$core_box yMin]
+$root setOrient R0
+puts "cts: root [$root getName] moved to the clk_core pin"
+
 # Gated nets that the builder left unbuffered (ten sinks or fewer) get one
 # buffer, so that every register and macro hangs below a built tree.
 set lone 0
