@@ -94,6 +94,23 @@ is spent on the crossing between the stages, which runs in the band on
 Metal3 beside the logic. The regions are inclusive, so other cells may use
 the room that the flops leave.
 
+Release 2.0 on the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is laid out again from its own synthesis in release 1.1's die,
+with the frozen pins. Its standard cells take 972,963 um2 after the scan
+swap (release 1.1's function at commit 53caaf0: 1,193,674 um2, or 53.4%), so the outline sized at 53% now
+holds them at 47.0% at the floorplan and 50.0% once the tree, repair and
+the spare cells are placed (run of commit 6ee62bc). We kept the macro rows,
+the halos and channels, the command pipe regions and the band. The data
+flow that placed them has not changed: the capture banks still face the
+sample pins, the extrinsic banks and the permutation table still face the
+SISO, and the through-bus still needs the free band from west to east. The
+placement picture shows the smaller SISO and estimator taking less of the
+band's north half, with room to spare around the east end, and no unit
+pressed against a macro row, so nothing there calls for a move. The
+integration notes give the outline that the new count would take at 53%.
+
 Track grid
 ~~~~~~~~~~
 
@@ -238,21 +255,63 @@ The tools' own command lines stand in ``tools/`` (see its README). Lanes are
 set with ``make LANES=N``, and ``BUILD`` and ``RTL_FILES`` can be given on
 the command line to try the flow on another top.
 
+Spare cells
+-----------
+
+``flow/spare_cells.tcl`` adds 64 groups of spare cells during placement,
+once the logic is legalized and mirrored and the scan chains are stitched.
+Each group starts on its point of an 8 x 8 grid over the standard-cell area
+in rows of about 36 um. Every input is tied low from ``sg13g2_tielo`` cells
+of eight loads each, the kit's fanout limit, and one ``sg13g2_tiehi`` is
+added without loads. All other cells are then locked, so that detailed
+placement moves only the spares into free sites near their points, and are
+set free again. The logic's placement stays as it would be without spares.
+Spare cells and their tie nets are marked dont-touch and locked.
+
+The group's mix follows ECO 1, the one functional change so far. A
+metal-only version of its edit would have needed its 98 flops and about 890
+gates, mostly ``a22oi_1`` (161), ``inv_1`` (160), ``nand2_1`` (117),
+``nor2_1`` (75) and ``o21ai_1`` (69). A group holds two ``inv_1``, two
+``nand2_1``, two ``a22oi_1``, one each of ``nor2_1``, ``a21oi_1``,
+``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``nand3_1``, ``mux2_1`` and
+``a221oi_1``, and two scan flops (``sg13g2_sdfrbpq_1``) held in reset: 896
+gates and 128 flops in all, enough for an edit of ECO 1's size.
+
+Placed before legalization, the spares moved the logic, and the lead of
+``u_feedback_bank``'s clock swung between 0.396 and 0.503 ns through all
+eight passes of the tree stage, since one delay buffer or one tree level
+moves it by about 0.107 ns, more than its window. Hence the spares go in
+last. The spare flops' clock pins are tied, so ``check_setup`` lists them as
+unclocked, and the placement stage accepts exactly those pins. The tree
+stage stops if a spare flop's clock pin has left its tie net, and the
+finish and ECO stages stop if a spare cell has moved or has a pin off its
+group's tie nets. The functional ECO stage stops if its edits remove a
+spare cell. The stages' figures and ``flow/cell_counts.py`` give the spare
+count and area apart from the logic.
+
 Clock tree
 ----------
 
 The tree is built by ``flow/cts.tcl`` on the placed design. Its root is the
 ``clk_core`` pin at the centre of the south pin gap, and it drives a
-``sg13g2_buf_16``. The tree uses buffers only (``sg13g2_buf_2`` to
+``sg13g2_buf_16``. The tree builder places that buffer amid its first
+branches, which in release 2.0's placement was 490 um from the pin, so the
+stage moves it to the pin before the SRAM clocks are set. The chip's clock
+driver then sees one buffer input, as the Liberty view assumes (with the
+long wire the views check found hold 16 ps off for a driven clock). The
+tree uses buffers only (``sg13g2_buf_2`` to
 ``sg13g2_buf_16``), so that every net in it carries the clock with its own
 polarity and a clock gate can hang on any of them. Leaf clusters hold eight
 sinks at most, which is the kit's fanout limit, and the skew bound of
 0.15 ns keeps the port registers near the mean arrival that the port
 budgets count from.
 
-The 55 clock gates stay where synthesis put them, each with its subtree:
-the unit gates, the gates that synthesis inferred inside the units, and
-the six gates in the SRAM wrappers, which drive one macro clock pin each.
+The 130 clock gates of release 2.0 stay where synthesis put them, each
+with its subtree: the unit gates, the gates that synthesis inferred inside
+the units, the six gates in the SRAM wrappers, which drive one macro clock
+pin each, and the 74 gates in the RTL behind the SISO's and the
+estimator's unit gates (64 buffer rows of 70 or 75 flops, ten register
+groups).
 The tree builder leaves a gated net of ten sinks or fewer unbuffered, and
 sign-off counts such a net as a clock without a tree, so each of these
 (eight in the present netlist, the SRAM gates among them) gets one

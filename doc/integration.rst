@@ -41,6 +41,51 @@ TopMetal1. The LEF abstract obstructs Metal1 to Metal5 over the whole die,
 and on TopMetal1 it holds only the supply stripes, as pins. The chip routes
 over the block on TopMetal2, where the block draws nothing.
 
+Release 2.0 holds 972,963 um2 of standard cells after the scan swap (1,472
+spare cells add 20,554 um2), so the frozen outline is at 47.0% when
+floorplanned and 50.0% when finished, against the 53% it was sized at. A
+later derivative outline sized as the specification derives it, at 53% and
+an aspect of 1.6, would have a core of 2,220.00 x 1,391.04 um and a die of
+2,240.16 x 1,413.72 um (3,166,959 um2, 11% less), or with the spare cells a
+core of 2,234.40 x 1,398.60 um and a die of 2,254.56 x 1,421.28 um
+(3,204,361 um2). Release 2.0 keeps the frozen outline.
+
+Changes for the chip in release 2.0
+-----------------------------------
+
+Release 2.0 replaces release 1.1 in place. Its outline, its pins (layer,
+place and size of every pin, ``make lef-compare``), its supply stripes and
+its function at the ports are those of release 1.1. The model and the test
+cases are unchanged, and the testbench's twelve runs pass on both. What the
+chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Port timing (Liberty views)
+     - insertion delay 0.990 to 1.788 ns (slow)
+     - 1.330 to 1.949 ns (slow), 0.592 to 0.834 ns (fast); new tables
+       for every arc, so the chip's timing must load the new views
+   * - Hand-off constraints
+     - reference arrival of release 1.1's layout
+     - new numbers from release 2.0's layout (``make views``)
+   * - Power, typical corner, full load
+     - 36.95 mW (sign-off's method)
+     - see *Power figures*
+   * - Antenna figures in the LEF
+     - those of release 1.1's nets
+     - new metal areas on most pins, since the nets inside are new
+   * - Spare cells
+     - none
+     - 64 groups (*Spare cells*)
+   * - Flops, chains, clock gates
+     - 10,914 flops, chains of 1,364 or 1,365, 56 gates
+     - 9,533 flops, chains of 1,191 or 1,192, 130 gates
+
 Signal pins
 -----------
 
@@ -170,10 +215,10 @@ Clock
 -----
 
 The clock tree starts at the ``clk_core`` pin and is built inside the block
-from buffers only. It drives every register, the 55 clock gates and the six
-SRAM clock pins. The chip sees it as an insertion delay from the pin.
+from buffers only. It drives every register, the clock gates (130 since
+release 2.0) and the six SRAM clock pins. The chip sees it as an insertion delay from the pin.
 
-.. list-table:: Clock figures of the layout of sign-off run 6
+.. list-table:: Clock figures of release 2.0 (run of commit 9e3abaf)
    :header-rows: 1
    :widths: 34 18 18 30
 
@@ -182,30 +227,32 @@ SRAM clock pins. The chip sees it as an insertion delay from the pin.
      - Fast corner (1.32 V, -40 C)
      - Source
    * - Mean clock arrival at the registers
-     - 1.577 ns
-     - 0.684 ns
-     - *Sign-off run 6*
+     - 1.886 ns
+     - 0.811 ns
+     - sign-off
    * - Insertion delay, shortest to longest register
-     - 0.990 to 1.788 ns
-     - 0.439 to 0.781 ns
-     - Liberty views (*Hand-off views*)
+     - 1.330 to 1.949 ns
+     - 0.592 to 0.834 ns
+     - Liberty views (views check)
    * - Clock skew over all registers
-     - 0.371 ns
+     - 0.234 ns
      - not recorded
-     - *Sign-off run 6*
+     - sign-off
    * - Port skew (port registers against the mean)
-     - 0.261 ns
+     - 0.129 ns
      - not recorded
-     - *Sign-off run 6*
+     - sign-off
    * - SRAM clock lead against the mean
-     - 0.452 to 0.506 ns
-     - 0.185 to 0.220 ns
+     - 0.447 to 0.514 ns
+     - 0.191 to 0.205 ns
      - finish stage's clock report
 
-These are release 1.0's figures. ECO 1 adds 13 leaf buffers at the depth
-of the old leaves for its new flops, and its sign-off run in release 1.1
-reads a mean arrival of 1.583 ns, a skew of 0.371 ns and a port skew of
-0.256 ns at the slow corner.
+Release 1.1 read a mean arrival of 1.583 ns, a skew of 0.371 ns and a port
+skew of 0.256 ns at the slow corner. The tree of release 2.0 drives 130
+clock gates, and its root buffer stands at the ``clk_core`` pin, so the
+chip's clock driver sees one buffer input. The lead of ``u_capture_bank1``
+comes out 14 ps above the 0.5 ns that the tree stage aims at, once routed,
+which setup and hold at sign-off absorb.
 
 The port budgets count from the mean clock arrival at the block's
 registers. They assume that the chip clocks the registers at the far end of
@@ -341,18 +388,96 @@ directly, so it must be held high during shift.
 Scan
 ----
 
-Every flop is a scan flop, stitched into eight chains from ``scan_in[i]``
-on the south edge to ``scan_out[i]`` on the north edge. Each chain holds
-1,352 flops (10,816 in all) in release 1.0's layout, and the scan check
-passed a pattern through all eight. ECO 1 appends its 98 new flops to the
-chain ends in turn, so its chains hold 1,364 or 1,365 flops (10,914 in all),
-and the same check passed on its layout in release 1.1's run. Shift runs at 25 MHz with ``scan_en`` = 1,
+Every functional flop is a scan flop, stitched into eight chains from
+``scan_in[i]`` on the south edge to ``scan_out[i]`` on the north edge. In
+release 2.0's layout each chain holds 1,191 or 1,192 flops (9,533 in all),
+against 1,364 or 1,365 (10,914) in release 1.1. The 128 spare flops are on
+no chain until an ECO uses them. Shift runs at 25 MHz with ``scan_en`` = 1,
 ``test_mode`` = 1 and ``rst_core_n`` high. Every clock gate, those in the
 RTL and those that synthesis inferred, opens with ``scan_en``. In
 functional mode both ``scan_en`` and ``test_mode`` must be 0.
 
 Power
 -----
+
+Spare cells
+-----------
+
+The block carries 64 groups of spare cells for metal-only changes. They
+stand on an 8 x 8 grid over the standard-cell area: eight columns spread
+evenly between the two command pipe regions, and in each column eight rows
+spread over the span that the SRAM rows and their halos leave free. Columns
+0 to 2 (x about 190, 470 and 760 um) therefore hold their groups in the
+band between the SRAM rows, columns 3 to 6 (x about 1,040 to 1,900 um) run
+from the south edge to the north edge, and column 7 (x about 2,180 um) runs
+from the band to the north edge. A group's cells lie within about
+40 x 20 um of each other, and within 53 x 83 um at most.
+
+.. list-table:: One group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Instance names
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``spare_R_C_inv_0``, ``spare_R_C_inv_1``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``spare_R_C_nand2_0``, ``spare_R_C_nand2_1``
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - ``spare_R_C_a22oi_0``, ``spare_R_C_a22oi_1``
+   * - ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_nand3_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_a221oi_1``
+     - 1 each
+     - ``spare_R_C_nor2_0`` and so on
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``spare_R_C_flop_0``, ``spare_R_C_flop_1``
+   * - ``sg13g2_tielo``
+     - 6
+     - ``spare_R_C_tielo_0`` to ``spare_R_C_tielo_5``, driving the nets
+       ``spare_R_C_low_0`` to ``spare_R_C_low_5``
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``spare_R_C_tiehi_0``, output open
+
+R is the row (0 at the south edge) and C the column (0 at the west edge).
+In all there are 896 spare gates, 128 spare flops and 448 tie cells
+(1,472 cells, 20,554 um2, 0.6% of the core) in release 2.0's layout
+(run of commit 6ee62bc). The group's mix follows the cells that
+functional changes have needed so far, with two ``sg13g2_a22oi_1`` because
+that cell was used most.
+
+Every input of a spare cell is tied low, and each ``sg13g2_tielo`` drives
+eight inputs at most, the kit's fanout limit. The spare flops are held in
+reset (``RESET_B`` low) with their clock, data and scan pins low, so
+nothing in a group toggles. Spare outputs are open. The spare flops are on
+no scan chain and on no clock tree, and the scan and gating figures leave
+them out. Every spare cell is locked in place and marked dont-touch, so
+repair, the clock tree and later legalization leave it alone.
+
+An ECO finds the spares by name, for example ``get_cells spare_*_flop_*``
+for all spare flops, ``get_cells spare_3_4_*`` for one group, or
+``[$block findInst spare_3_4_nand2_0]`` in the database. The nearest group
+to a point is found from the instances' locations. To use a spare cell, an
+ECO:
+
+#. disconnects each input that it needs from its ``spare_R_C_low_N`` net
+   and connects it to the new signal, and connects the output;
+#. ties an input that must be high to ``spare_R_C_tiehi_0``, for example
+   one input of the AND pair of a ``sg13g2_a21oi_1`` that is to act as a
+   NOR;
+#. for a spare flop, connects ``CLK`` to a leaf of the clock tree with room
+   (eight sinks at most), ``RESET_B`` to the reset net, and appends it to a
+   scan chain through ``SCD`` and ``SCE``;
+#. renames the cell (``eco_`` instead of ``spare_``), so that the stage
+   checks and the cell counts take it as logic, and clears its dont-touch
+   only if repair may size it;
+#. routes only the nets that it changed.
 
 Static drop
 ~~~~~~~~~~~
@@ -473,12 +598,11 @@ Hand-off views
        ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
 
 These are the views of the layout that ``make`` builds from ``rtl/``,
-which is release 1.0's. The block delivered since ECO 1 is the ECO's:
-``make eco-views`` writes the same set for it into
-``build/eco1/tree/build/brx/views/``. Its pins are those of release 1.0 in
-layer, place and size, and its LEF differs from the committed one only in
-the antenna metal areas of three pins (``cmd_out_data[31]``, ``[37]`` and
-``[42]``), whose nets the ECO's router moved.
+which is release 2.0's, and ``views/`` holds its LEF and Liberty. The
+LEF's outline and pin shapes equal release 1.1's (``make lef-compare``
+holds them to the LEF of commit c6c5eb0, and failed on a copy with one pin
+moved by a track). Its antenna figures differ, since the nets inside the
+block are new.
 
 Each Liberty view is written in a session of its own corner, because with
 both corners loaded the timing model takes the slow clock-to-output into
