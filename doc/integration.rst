@@ -73,9 +73,9 @@ chip sees differently:
    * - Hand-off constraints
      - reference arrival of release 1.1's layout
      - new numbers from release 2.0's layout (``make views``)
-   * - Power, typical corner, full load
-     - 36.95 mW (sign-off's method)
-     - see *Power figures*
+   * - Power, typical corner, full load (sign-off's method)
+     - 36.95 mW, 33.56 mW of it in standard cells
+     - 25.19 mW, 21.81 mW of it in standard cells (*Power figures*)
    * - Antenna figures in the LEF
      - those of release 1.1's nets
      - new metal areas on most pins, since the nets inside are new
@@ -510,49 +510,57 @@ Power figures
 ~~~~~~~~~~~~~
 
 The figures below come from the workload run's activity on the final
-netlist of ECO 1 in release 1.1's run, with parasitics extracted from its
-layout, at the typical corner (1.2 V, 25 C). They are sign-off's power analysis, run once a
-window (``make power-signoff``), as recorded in *Power at full load,
-quarter load and idle*. The SRAM figures rest on the kit's typical macro
-model and are estimates. The ratios use standard-cell power, as the
-specification states its targets.
+netlist of release 2.0 (run of commit 9e3abaf), with parasitics extracted
+from its layout, at the typical corner (1.2 V, 25 C). They are sign-off's
+power analysis, run once a window (``make power-signoff``), beside release
+1.1's (ECO 1's layout, release 1.1's run). The SRAM figures rest on the
+kit's typical macro model and are estimates. The ratios use standard-cell
+power, as the specification states its targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 16 16 28
+   :widths: 18 14 12 14 20 22
 
    * - Window
      - Standard cells
      - SRAMs
      - Total
      - Ratio to full load (cells)
+     - Release 1.1 (cells, ratio)
    * - full load
-     - 33.56 mW
+     - 21.81 mW
      - 3.38 mW
-     - 36.95 mW
+     - 25.19 mW
      - reference
+     - 33.56 mW
    * - quarter load
-     - 11.41 mW
+     - 8.14 mW
      - 0.44 mW
-     - 11.85 mW
-     - 34.0% (target 40%)
+     - 8.58 mW
+     - 37.3% (target 40%)
+     - 11.41 mW, 34.0%
    * - idle
-     - 2.03 mW
+     - 2.00 mW
      - 0.03 mW
-     - 2.05 mW
-     - 6.0% (target 15%)
+     - 2.02 mW
+     - 9.1% (target 15%)
+     - 2.03 mW, 6.0%
    * - idle, no slots
-     - 1.89 mW
+     - 1.87 mW
      - 0.00 mW
-     - 1.90 mW
-     - 5.6%
+     - 1.87 mW
+     - 8.6%
+     - 1.89 mW, 5.6%
 
-Sign-off's power engine counts each flop's clock-pin energy about 1.7 times,
-because it adds the flop's unconditioned power table to its conditioned
-ones. The layout tool's analysis of the same activity reads 26.94 mW of
-standard cells at full load, and 34.0% and 6.2% for the ratios. Both meet
-the targets. The chip's power budget can take the lower figure, and the
-figures above are an upper bound.
+The row gates of release 2.0 stop the SISO's buffer flops in 31 of every 32
+cycles of a half, which takes most of the saving at full load. Quarter load
+and idle save less, since they spend less time decoding, so both ratios
+rise while every figure falls. Sign-off's power engine counts each flop's
+clock-pin energy about 1.7 times, because it adds the flop's unconditioned
+power table to its conditioned ones. The layout tool's analysis of the same
+activity reads 17.57 mW of standard cells at full load, and 38.3% and 9.3%
+for the ratios. Both meet the targets. The chip's power budget can take the
+lower figure, and the figures above are an upper bound.
 
 Antennas
 --------

@@ -440,7 +440,7 @@ gives the figures, from commit 6a09c71.
 
 .. figure:: units.png
 
-   Placed cells by unit, from ``make units-picture``.
+   Placed cells by unit in release 2.0 (run of commit 9e3abaf), from ``make units-picture``.
 
 The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
 stripes, which are the block's power pins. Over each SRAM, Metal5 stripes

@@ -294,8 +294,8 @@ The table maps each requirement on the block's function, interface, reset
 and tests to what covers it: a bench run (``+test=NAME``), a unit test, the
 model test, one of the own checks, or a check of the sign-off command.
 Statuses come from the release run unless a row names another run: ``make
-signoff`` and ``make ci``, each from a clean checkout of the release commit
-3ecc456 with an empty ``build/``. ``make signoff`` gave SIGNOFF PASS and
+signoff`` and ``make ci``, each from a clean checkout of release 2.0's
+commit 0a0f653 with an empty ``build/``. ``make signoff`` gave SIGNOFF PASS and
 passed every own check, and ``make ci`` passed its seven steps, so "passes"
 below means that the covering runs passed there.
 
@@ -422,29 +422,31 @@ below means that the covering runs passed there.
        each on the final netlist, with the kit's cell and SRAM models and
        the scan inputs at 0, every valid, ready, last and user output
        checked from reset on, and each data output while its valid is high)
-     - passes (RTL of commit 1cb4072; netlist of the release run)
+     - passes (RTL and netlist of the release run)
    * - Scan shift through every chain at 25 MHz
      - ``make scan-shift`` on the final netlist
-     - eight chains of 1,352 flops, pattern passed (release run)
+     - eight chains of 1,191 or 1,192 flops (9,533), pattern passed; the
+       128 spare flops are on no chain
    * - Gate-level runs
      - sign-off ``gatesim`` (every bench run on the netlists, four starts
        each, random and all ones)
      - passes, 24 of 24 items
    * - Coverage and mutants
      - sign-off ``coverage`` and ``mutants``
-     - passes: lines 99.2%, branches 98.8%, mutants 28 of 30 and 17 of
-       20
+     - passes on release 2.0 (commit 9e3abaf): lines 99.2%, branches
+       98.8%, mutants 28 of 30 and 16 of 20
    * - Clock gating share of at least 90% outside the through-bus, and
        the through-bus flops ungated
      - ``make clock-gating`` on the final layout, which also traces the
        clock of each of the 146 command-pipe flops to ``clk_core`` through
        buffers and inverters and counts every flop apart from its clock pin
-     - 99.82%, 146 of 146 on the bare clock (release run)
+     - 99.80% (98.46% counting the 128 spare flops), 146 of 146 on the
+       bare clock (release 2.0 run)
    * - Idle at most 15% and quarter load at most 40% of full-load cell power
      - ``make power-signoff`` (sign-off's power check on each window of
        the ``workload`` run); ``make power`` as the cross check
-     - idle 6.1%, quarter load 34.1% (release run; the cross check 6.3% and
-       34.1%)
+     - idle 9.1%, quarter load 37.3% (release 2.0 run; the cross check
+       9.3% and 38.3%)
 
 These requirements are covered only in part, or not at all:
 
@@ -523,6 +525,13 @@ of 1/32). No test drove the estimator's output into saturation, so the
 symbol-path unit test has a slot whose data symbols are twelve times the
 pilots' amplitude, and a copy with the mutant fails it (538 failures).
 
+Release 2.0's RTL differs again in the SISO and the estimator. Its whole
+sign-off run on commit 9e3abaf caught 28 of 30 and 16 of 20. The survivors
+are the SISO's ``alpha_access`` reset (25), turbo control's datapath gate
+(97), the lanes' gate enables (99, 106), and two new ones in the estimator:
+bit 17 of the magnitude sum (27) and the divider gate's enable (108). The
+symbol-path unit test gained a slot and a gate check for the two new ones.
+
 Most survivors change nothing at the block's ports, so each is answered by a
 unit test that looks inside its unit. ``make unit-mutants`` builds a copy of
 the RTL for each of them (``tests/units/mutant_copies.py``) and runs the
@@ -554,7 +563,7 @@ above do not change.
        compares every parity extrinsic with the model and fails on a copy
        with the mutant (4,507 of 9,394 checks)
    * - reset of the SISO's forward-metric access flop removed
-     - ``siso_decoder.v`` line 64, ``alpha_access``
+     - ``siso_decoder.v`` line 66, ``alpha_access``
      - open at the block's ports. The SISO unit test resets the unit in the
        fifth window of a 256-step half, after 48 results, and starts the
        same half in the first cycle after the reset. Its results match the
@@ -563,7 +572,7 @@ above do not change.
        cycle after it
    * - datapath clock gate of turbo control: the ESTIMATE_START term
        inverted
-     - ``turbo_control.v`` line 306, ``datapath_enable``
+     - ``turbo_control.v`` line 311, ``datapath_enable``
      - open at the block's ports. The turbo-control unit test checks that
        the gate is closed in every loop state outside ESTIMATE_START to
        HALF_END, and fails on a copy in the first idle cycle. The mutant is

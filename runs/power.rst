@@ -334,6 +334,28 @@ window with every net of ``u_siso_decoder`` set to X stops the pin step with
 total of the power script was not seen to fail, since no bad input for it was
 found short of editing the script.
 
+Release 2.0
+-----------
+
+Release 2.0's layout (run of commit 9e3abaf) reads, by sign-off's method
+and by the own check (cells only, typical corner):
+
+==============  ==============  ==============  ==============
+Window          sign-off (mW)   own check (mW)  1.1, sign-off
+==============  ==============  ==============  ==============
+full load       21.810          17.573          33.564        
+quarter load    8.143 (37.3%)   6.730 (38.3%)   11.408 (34.0%)
+idle            1.995 (9.1%)    1.632 (9.3%)    2.025 (6.0%)
+idle, no slots  1.865 (8.6%)    1.532 (8.7%)    1.893 (5.6%)
+==============  ==============  ==============  ==============
+
+Every window costs less, but both ratios rose. The row gates stop the
+SISO's 4,640 buffer flops in 31 of every 32 cycles of a half, and the
+decoder runs for most of the full-load window and a quarter of the
+quarter-load one, so most of the saving falls at full load. The idle floor
+(clock tree, unit gates, through-bus) hardly moved. The quarter-load ratio
+keeps 2.7 points to its limit by sign-off's method and 1.7 by the own one.
+
 Not checked
 -----------
 

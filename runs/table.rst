@@ -11,8 +11,8 @@ the worst of every corner and mode (run 3's is the shift-mode removal
 miss). Records: ``first_synthesis.rst``
 (synth-1), ``placement_reset.rst`` (place-1 and place-2),
 ``route_first.rst`` (route-1), ``sram_clock_lead.rst`` (routes 2 and 3),
-``signoff_1.rst`` to ``signoff_6.rst``, ``release_1.0.rst`` and
-``release_1.1.rst`` (the releases, from clean checkouts), and ``off_grid.rst`` (the
+``signoff_1.rst`` to ``signoff_6.rst``, ``release_1.0.rst``,
+``release_1.1.rst`` and ``release_2.0.rst`` (the releases, from clean checkouts), and ``off_grid.rst`` (the
 four-block estimator of synth-2 and synth-3, and cts-1). From route-5 on
 the finish and ECO stages read their extraction back, one SPEF a corner;
 before, their hold figures had no wires (``signoff_6.rst``). The wiring
@@ -29,7 +29,15 @@ compared through one carry chain, eco1-4 gave the new flops clock leaves of
 their own, and eco1-5 repairs failing paths only; its sign-off row is the
 ECO configuration's whole run in the patched copy. whole-8, the release
 row and eco1-6 are release 1.1's run from a clean checkout of commit
-c6c5eb0 (``release_1.1.rst``), whose ECO stage gave the same DEF as eco1-5.
+c6c5eb0 (``release_1.1.rst``), whose ECO stage gave the same DEF as eco1-5. From synth-5 on the
+rows are release 2.0 (``area_recovery.rst``, ``release_2.0.rst``): the
+SISO's and the estimator's area recovery, with spare cells from place-6
+on. whole-9 failed only sign-off's record check (figures against release
+1.0's), and the views check missed two limits by up to 1 ps with a driven clock
+(``views.rst``); route-7 moves the clock root to the pin, and whole-10 is
+the run that recorded release 2.0's figures. whole-11 and the release row
+are release 2.0's run from a clean checkout of commit 0a0f653, whose layout
+equals that of whole-10.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -80,6 +88,16 @@ whole-8   c6c5eb0   sign-off    2.126                0.103               0      
 release   c6c5eb0   sign-off    2.126                0.103               0      3       1,900,314
 eco1-6    c6c5eb0   ECO 1       0.213      0.000     0.109     0         0      3       1,917,854
 eco1-6    c6c5eb0   sign-off    0.322                0.103               0      3       1,917,854
+synth-5   f849a03   synthesis   -1.560                                                  1,493,891
+place-6   6ee62bc   placement   1.374      0.000     -0.483                             1,686,287
+route-6   6ee62bc   finish      1.854      0.000     0.024     0         0      1       1,724,669
+eco-11    6ee62bc   ECO         1.854      0.000     0.134     0         0      1       1,735,289
+whole-9   6ee62bc   sign-off    1.961                0.133               0      1       1,735,289
+route-7   14492db   finish      1.864      0.000     0.021     0         0      0       1,724,989
+eco-12    14492db   ECO         1.864      0.000     0.135     0         0      0       1,735,585
+whole-10  9e3abaf   sign-off    1.978                0.130               0      0       1,735,585
+whole-11  0a0f653   sign-off    1.978                0.130               0      0       1,735,585
+release   0a0f653   sign-off    1.978                0.130               0      0       1,735,585
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,

@@ -312,3 +312,37 @@ at the slow corner, 6.6636 to 6.7636 ns) the check failed:
 
 The numbers belong to one layout. ``make views`` writes them anew from each
 routed block, and the views check holds them to it.
+
+Release 2.0: the clock root and the LEF comparison
+--------------------------------------------------
+
+The first layout of release 2.0 (commit 6ee62bc) failed the views check on
+two of 134 items, both with the clock and inputs driven by
+``sg13g2_buf_4``:
+
+.. code-block:: text
+
+   driven          slow    sample_data    hold   0.4525      0.4365      -16.0      +-10, -15  MISS
+   driven          slow    decoded_data   hold   0.7062      0.7163      +10.1      +-10, -15  MISS
+   views check: 132 passed, 2 failed
+
+Every item with ideal inputs agreed within 5 ps, so the Liberty tables
+themselves were right, and only the driven clock was followed poorly. The
+tree builder had put its root buffer 490 um from the ``clk_core`` pin
+(release 1.0: 194 um), so the port drove a long wire, whose delay with a
+driven input the timing model takes from one input slew table. The pin's
+Metal4 area in the LEF had grown from 2.6 to 70.6 um2. The tree stage now
+moves the root buffer to the pin before the SRAM clocks are set (commit
+14492db). The next layout passed all 134 items (largest difference 3.4 ps
+with driven inputs, 1.2 ps with ideal ones), and sign-off's setup and hold
+moved from +1.961 / +0.133 ns to +1.978 / +0.130 ns.
+
+``make lef-compare`` holds the built LEF's size, pin names, directions and
+port shapes to the LEF of release 1.1's commit, antenna figures aside. It
+passed on release 1.1's delivered LEF and on release 2.0's, and failed on a
+copy with ``cmd_in_data[0]`` moved up one track:
+
+.. code-block:: text
+
+   FAIL pin cmd_in_data[0] shapes [('Metal3', ('0.000', '857.120', '0.720', '857.320'))], reference [('Metal3', ('0.000', '856.700', '0.720', '856.900'))]
+   lef_compare: size 2376.48 x 1496.88, 248 pins, 328 shapes; 1 differences
