@@ -22,6 +22,7 @@ locked testbench, and every own check and the bin study pass; `signoff run
 signoff/brx.toml --release` passes in the same checkout, and `make ci`
 passes ([release record](runs/release_2.0.rst)). The block delivered is the
 one that `make views` builds, and `views/` holds its LEF and Liberty.
+Commits after 0a0f653 change only documents and run records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
