@@ -110,7 +110,11 @@ The floorplan check of CI held the frozen outline's utilization to 53%
 within 1.5 points, which release 2.0 no longer reaches (47.0% at the
 floorplan). The outline stays as the chip's floorplan holds it, so the
 check now fails only a fuller outline than the 53% it was sized at, and the
-utilization is recorded instead.
+utilization is recorded instead. With the sizing figure set to 45% in a copy of
+the check it failed on this layout (``FAIL utilization of the frozen
+outline 47.0% (sized at 45.0%)``). Its scan rule leaves the spare flops out
+of the chain count; before that it failed on the first layout with spares
+(``chains cover all 11042 scan flops (10914 stitched)``).
 
 Not run
 -------
