@@ -116,6 +116,16 @@ outline 47.0% (sized at 45.0%)``). Its scan rule leaves the spare flops out
 of the chain count; before that it failed on the first layout with spares
 (``chains cover all 11042 scan flops (10914 stitched)``).
 
+The stages' guards on the spare cells were tried on bad inputs in a copy:
+the ECO stage on a finished database with one spare cell unlocked stopped
+with ``eco: 1 spare cells moved or connected: spare_3_4_nand2_0`` (the
+finish stage holds the same guard), and with the cell also moved a track it
+stopped earlier, at extraction, on the cell's open tie net. The gating
+check failed when given through-bus flops as spares. The placement stage's
+list of accepted unclocked pins was seen to fail only before the spare
+flops were on it, and the tree stage's guard on their clock pins was not
+tried.
+
 Not run
 -------
 
