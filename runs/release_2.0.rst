@@ -125,7 +125,7 @@ check failed when given through-bus flops as spares. The placement stage's
 list of accepted unclocked pins was seen to fail only before the spare
 flops were on it. The tree stage's guard on their clock pins was not
 reached on a bad input: the dont-touch mark refused the edit that tied a
-spare flop's clock to ``clk_core`` (ODB-0370), and with the mark cleared the
+spare flop's clock to ``clk_core``, and with the mark cleared the
 changed tree stopped the stage earlier, at its SRAM clock window.
 
 Not run
