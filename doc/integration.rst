@@ -466,6 +466,9 @@ for all spare flops, ``get_cells spare_3_4_*`` for one group, or
 to a point is found from the instances' locations. To use a spare cell, an
 ECO:
 
+#. clears the dont-touch mark of the spare cell and of the tie nets that
+   it leaves, since the database refuses to disconnect a pin of a
+   dont-touch cell;
 #. disconnects each input that it needs from its ``spare_R_C_low_N`` net
    and connects it to the new signal, and connects the output;
 #. ties an input that must be high to ``spare_R_C_tiehi_0``, for example
@@ -475,8 +478,8 @@ ECO:
    (eight sinks at most), ``RESET_B`` to the reset net, and appends it to a
    scan chain through ``SCD`` and ``SCE``;
 #. renames the cell (``eco_`` instead of ``spare_``), so that the stage
-   checks and the cell counts take it as logic, and clears its dont-touch
-   only if repair may size it;
+   checks and the cell counts take it as logic, and marks it dont-touch
+   again unless repair may size it;
 #. routes only the nets that it changed.
 
 Static drop
