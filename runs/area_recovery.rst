@@ -24,7 +24,7 @@ which the register check of sign-off needs), and it infers a clock gate for
 few of them (37 gates for 167 bits in release 1.0's synthesis log). Every
 other flop that holds its value costs a multiplexer, in practice an
 ``a22oi`` and an inverter beside the flop. The SISO's buffers alone had
-5,984 such flops, each written once in 32 cycles, and the SISO had 8,662
+5,984 such flops, each written once in 32 cycles, and release 1.0's SISO had 8,662
 ``a22oi`` cells. This, more than the bit count itself, was the excess.
 
 Changes
