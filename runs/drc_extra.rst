@@ -35,13 +35,25 @@ run eco1-6) passed as well:
    KLayout DRC run for maximum ruleSet completed in 7423.01 seconds
    PASS  drc          3 of 3 items passed, 9327 s
 
-===============  ===============  ===============
-Run              frozen pins      ECO 1
-===============  ===============  ===============
-maximal set      0 markers        0 markers
-main deck        0 markers        0 markers
-time, one core   148 min          155 min
-===============  ===============  ===============
+Release 2.0
+-----------
+
+Release 2.0's GDS (the layout of commit 9e3abaf, the same DEF as the
+release run of commit 0a0f653), spare cells included, passed too:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 6557.37 seconds
+   PASS  drc          3 of 3 items passed, 8022 s
+
+===============  ===============  ===============  ===============
+Run              frozen pins      ECO 1            release 2.0
+===============  ===============  ===============  ===============
+maximal set      0 markers        0 markers        0 markers
+main deck        0 markers        0 markers        0 markers
+time, one core   148 min          155 min          134 min
+===============  ===============  ===============  ===============
 
 Not checked
 -----------

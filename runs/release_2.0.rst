@@ -132,9 +132,9 @@ Not run
 -------
 
 The kit's extra DRC rules are not part of the release runs (sign-off
-notes that a release of over 10,000 cells leaves them out). A run of them
-apart on one core, on the same layout, had not ended at this record's
-commit; *The kit's extra DRC rules* gives its result. The ECO flow was
+notes that a release of over 10,000 cells leaves them out). They ran apart
+on one core on the same layout and found nothing: 0 markers in the maximal
+rule set, in 134 minutes (*The kit's extra DRC rules*). The ECO flow was
 not exercised on release 2.0's database, since no change is pending. The
 lead of ``u_capture_bank1``'s clock reads 0.514 ns at the finish stage,
 14 ps above the window that the tree stage aims at; sign-off's setup and

@@ -105,8 +105,9 @@ limits stand, each listed where it belongs in the documents:
 - Metal5 stripes lie only over the SRAMs.
 - Six mutant survivors of the sign-off check change nothing at the ports;
   unit tests kill each ([verification](doc/verification.rst)).
-- The kit's extra DRC rules are not part of sign-off at this size; on
-  release 2.0's layout they ran apart as the release record says.
+- The kit's extra DRC rules are not part of sign-off at this size; run
+  apart on one core, they found nothing on release 2.0's layout ([extra
+  rules](runs/drc_extra.rst)).
 
 ## Building
 
