@@ -61,13 +61,13 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),LANES=$(LANES) $(KIT_VIEWS) $(SYNTH_VERSION))
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/brx_pins.csv flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/spare_group.tcl flow/brx_pins.csv flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/pdn.stamp: $(BUILD)/1_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb FORCE
-	$(call stamp,$(BUILD)/2_pdn.odb flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/2_pdn.odb flow/place.tcl flow/spare_cells.tcl flow/spare_group.tcl flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
@@ -88,6 +88,19 @@ $(NETLIST): $(BUILD)/synth.stamp
 	$(call run_synth,$(SYNTH_DIR))
 	python3 flow/cell_counts.py $(NETLIST) $(CELL_LEF) > $(SYNTH_DIR)/units.rpt
 	@cat $(SYNTH_DIR)/units.rpt
+
+# frozen pin table
+# Release 3.0's pins are release 2.0's, moved for the smaller outline by the
+# rule in flow/pin_table.py. The south stretch ends at capture bank 1's halo.
+PIN_SOURCE_COMMIT := 0a0f653
+.PHONY: pin-table
+
+pin-table:
+	@mkdir -p $(BUILD)
+	git show $(PIN_SOURCE_COMMIT):flow/brx_pins.csv > $(BUILD)/pins_source.csv
+	python3 flow/pin_table.py --table $(BUILD)/pins_source.csv --old-die 2376.48 1496.88 --new-die 2250.72 1421.28 \
+		--south-end 1814.00 --how "from release 2.0's table (commit $(PIN_SOURCE_COMMIT)) for release 3.0's outline: 'make pin-table'" \
+		--out flow/brx_pins.csv
 
 # layout through placement
 floorplan: $(BUILD)/2_pdn.odb

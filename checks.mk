@@ -231,15 +231,17 @@ views-check:
 		--tolerance-ps 5 --driven-tolerance-ps 10 --pessimism-ps 15 --threads $(CHECK_THREADS) --out $(VIEWS_CHECK_DIR) \
 		> $(VIEWS_CHECK_DIR).log 2>&1; status=$$?; cat $(VIEWS_CHECK_DIR).log; exit $$status
 
-# outline and pins against the last release
-# The chip's floorplan holds release 1.1's outline and pins, so the built
-# LEF must have exactly its size and pin shapes. Antenna figures may differ.
-# The reference is read from that release's commit.
-LEF_REFERENCE_COMMIT := c6c5eb0
+# outline and pins against the frozen table and the last release
+# The built LEF must have the frozen outline and every signal pin where the
+# pin table puts it, and each edge must keep release 2.0's pin order and
+# layers, which the chip's wiring follows. Antenna figures may differ. The
+# reference is read from that release's commit.
+LEF_REFERENCE_COMMIT := 0a0f653
 LEF_CHECK_DIR := $(CHECK_DIR)/lef
 
 lef-compare:
 	@mkdir -p $(LEF_CHECK_DIR)
 	git show $(LEF_REFERENCE_COMMIT):views/$(TOP).lef > $(LEF_CHECK_DIR)/reference.lef
-	python3 checks/lef_compare.py $(VIEWS)/$(TOP).lef $(LEF_CHECK_DIR)/reference.lef
+	python3 checks/lef_compare.py $(VIEWS)/$(TOP).lef --table flow/brx_pins.csv --size 2250.72 1421.28 \
+		--reference $(LEF_CHECK_DIR)/reference.lef
 

@@ -15,15 +15,15 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core holds the standard cells as they will be after the scan swap plus
-the six macros at 53% utilization, with a 1.6:1 aspect ratio and the long
-side west to east:
+The core holds the standard cells as they will be after the scan swap, the
+spare cells and the six macros at 53% utilization, with a 1.6:1 aspect ratio
+and the long side west to east:
 
 .. code-block:: text
 
-   core area   = (cell area after scan + macro area) / 0.53
-   core width  = sqrt(1.6 x core area), in whole sites (0.48 um)
-   core height = core area / core width, in whole rows (3.78 um)
+   core area   = (cell area after scan + spare cells + macro area) / 0.53
+   core height = sqrt(core area / 1.6), up to whole rows (3.78 um)
+   core width  = core area / core height, up to whole sites (0.48 um)
 
 The macros take 659,570 um2 (three 1024x32 at 416.64 x 336.46 um, three
 1024x16 at 236.80 x 336.46 um). With the planned cell area the core is
@@ -33,7 +33,8 @@ east and 11.34 um (3 rows) at the south and north, as room for the pins'
 wires.
 
 The floorplan counts each flop at the area of its scan twin, since the swap
-follows right after, so the 53% holds for what is placed. Port buffers, the
+follows right after, and the spare cells from their group's contents, since
+placement adds them, so the 53% holds for what is placed. Port buffers, the
 scan enable tree and repair add about one point by the end of placement.
 
 Macro rows
@@ -66,12 +67,21 @@ Pins
 
 Pins stand on Metal2 (south and north) and Metal3 (west and east), two
 tracks apart at least. Each interface was given a stretch of its edge, and
-the pin placer chose the positions within it for release 1.0. Since then
-the floorplan places every port from ``flow/brx_pins.csv``, which
-``flow/pin_table.py`` wrote once from that release's routed DEF, and stops
-on a port without a row or a row without a port. The floorplan check holds
-each placed pin to the table, so no later netlist moves a pin under the
-chip (*Pins frozen at release 1.0* in ``runs/``).
+the pin placer chose the positions within it for release 1.0, which
+releases 1.1 and 2.0 kept (*Pins frozen at release 1.0* in ``runs/``). The
+floorplan places every port from ``flow/brx_pins.csv`` and stops on a port
+without a row or a row without a port, and the floorplan check holds each
+placed pin to the table, so no later netlist moves a pin under the chip.
+
+For release 3.0, ``make pin-table`` derives the table from release 2.0's
+with ``flow/pin_table.py``. Every pin keeps its edge, layer, size and place
+in the order along its edge. West and east pins move 37.8 um south with the
+middle of the band, north pins move down with the north edge and keep their
+x, and south pins keep their x except ``scan_in[7:6]``, which move west with
+capture bank 1 by 125.76 um. Each move is a whole number of tracks (90 on
+Metal3, 262 on Metal2). The script stops if a pin would leave its stretch or
+change places with a neighbour, and ``make lef-compare`` holds the built
+LEF to the table and to release 2.0's order and layers on each edge.
 
 =====  ============================================  ====================================
 Edge   Ports                                         Stretch
@@ -94,22 +104,21 @@ is spent on the crossing between the stages, which runs in the band on
 Metal3 beside the logic. The regions are inclusive, so other cells may use
 the room that the flops leave.
 
-Release 2.0 on the frozen outline
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 3.0 outline
+~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 is laid out again from its own synthesis in release 1.1's die,
-with the frozen pins. Its standard cells take 972,963 um2 after the scan
-swap (release 1.1's function at commit 53caaf0: 1,193,674 um2, or 53.4%), so the outline sized at 53% now
-holds them at 47.0% at the floorplan and 50.0% once the tree, repair and
-the spare cells are placed (run of commit 6ee62bc). We kept the macro rows,
-the halos and channels, the command pipe regions and the band. The data
-flow that placed them has not changed: the capture banks still face the
-sample pins, the extrinsic banks and the permutation table still face the
-SISO, and the through-bus still needs the free band from west to east. The
-placement picture shows the smaller SISO and estimator taking less of the
-band's north half, with room to spare around the east end, and no unit
-pressed against a macro row, so nothing there calls for a move. The
-integration notes give the outline that the new count would take at 53%.
+Releases 1.0 to 2.0 kept the outline sized at RTL freeze, 2,376.48 x
+1,496.88 um. After the area recovery, release 2.0's cells filled it to only
+47.0% at the floorplan. Release 3.0 is the same netlist on an outline sized
+by the rule above: 972,963 um2 of cells after scan, 20,554 um2 of spare
+cells and 659,570 um2 of macros give a core of 2,230.56 x 1,398.60 um and a
+die of 2,250.72 x 1,421.28 um, at 53.0% (the specification's floorplan
+section has the arithmetic). The macro rows, halos, channels and command
+pipe regions are placed by the same script, which finds every position from
+the core's edges, so only the outline and the pin table changed. The west
+macros keep their places and the east and north parts of the die shrink,
+where release 2.0's placement had left room (*Placement of release 3.0* in
+``runs/`` has the pictures and figures).
 
 Track grid
 ~~~~~~~~~~
@@ -129,7 +138,9 @@ Metal1      horizontal    rails on every row, 0.44 um
 Metal5      horizontal    over each SRAM: 2.2 um stripes at a 20 um pitch,
                           crossing its Metal4 bars VDD!, VDDARRAY! and VSS!
 TopMetal1   vertical      4.0 um stripes at a 60 um pitch, VDD and VSS 30 um
-                          apart; these are the block's supply pins
+                          apart, 74 of them centred in the core (the outer
+                          ones 20.28 um from its edges); these are the
+                          block's supply pins
 TopMetal2   none          left to the chip
 ==========  ============  ======================================================
 
@@ -328,10 +339,14 @@ corner. We aim at 0.4 to 0.5 ns, the upper part of that window, because
 the lead shrinks to less than half at the fast corner, where hold into the
 SRAMs binds. Each SRAM's gate is moved up its branch towards the root, one
 tree level (about 0.1 to 0.15 ns) at a time, until the macro pin is inside
-the window. A gate that ends up too early gets a ``sg13g2_buf_1`` in front
-of it. Buffers that fed only the moved gate are removed. The stage stops
-with an error when a macro is outside the window. The placement estimates
-of the lead agree with sign-off's extraction within 0.02 ns.
+the tree's aim. A gate that ends up too early gets a ``sg13g2_buf_1`` in front
+of it. Buffers that fed only the moved gate are removed. The placement
+estimates of the lead agree with the routed extraction within about
+0.02 ns, and release 2.0, which aimed at the whole window, left
+``u_capture_bank1`` at 0.514 ns after routing. The tree stage therefore
+aims at 0.42 to 0.48 ns and stops with an error when a macro is outside
+that aim, and the finish stage stops when a routed lead at the slow corner
+is outside 0.4 to 0.5 ns.
 
 Take ``u_capture_bank0`` as an example. After the tree is built its clock
 pin arrives with the registers, so its gate moves up until the pin is

@@ -14,9 +14,10 @@ block*. This page gives what the chip needs to place, connect and time it.
 Outline
 -------
 
-The outline was frozen with the RTL, as the floorplan section of the
-specification derives it, and no later netlist moves it. Coordinates below
-are in um from the die's south-west corner.
+Release 3.0's outline is sized from its netlist at the specification's 53%,
+as the floorplan section of the specification derives it, and is frozen
+with its pin table. Coordinates below are in um from the die's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +27,10 @@ are in um from the die's south-west corner.
      - Size (um)
      - Position
    * - Die
-     - 2,376.48 x 1,496.88
+     - 2,250.72 x 1,421.28
      - long side west to east, along the through-bus
    * - Core
-     - 2,356.32 x 1,474.20
+     - 2,230.56 x 1,398.60
      - 10.08 in from the west and east edges, 11.34 in from the south and
        north edges
    * - SRAM rows
@@ -41,14 +42,9 @@ TopMetal1. The LEF abstract obstructs Metal1 to Metal5 over the whole die,
 and on TopMetal1 it holds only the supply stripes, as pins. The chip routes
 over the block on TopMetal2, where the block draws nothing.
 
-Release 2.0 holds 972,963 um2 of standard cells after the scan swap (1,472
-spare cells add 20,554 um2), so the frozen outline is at 47.0% when
-floorplanned and 50.0% when finished, against the 53% it was sized at. A
-later derivative outline sized as the specification derives it, at 53% and
-an aspect of 1.6, would have a core of 2,220.00 x 1,391.04 um and a die of
-2,240.16 x 1,413.72 um (3,166,959 um2, 11% less), or with the spare cells a
-core of 2,234.40 x 1,398.60 um and a die of 2,254.56 x 1,421.28 um
-(3,204,361 um2). Release 2.0 keeps the frozen outline.
+The die is 3,198,903 um2, 10% less than the 3,557,305 um2 of releases 1.0
+to 2.0 (2,376.48 x 1,496.88 um), which release 2.0's smaller netlist filled
+to only 47.0% at the floorplan.
 
 Changes for the chip in release 2.0
 -----------------------------------
@@ -91,15 +87,13 @@ Signal pins
 
 Every signal pin is a rectangle on the die edge, 0.20 x 0.72 um on Metal2
 (south and north) or 0.72 x 0.20 um on Metal3 (west and east), two tracks
-apart at least. The floorplan gave each group a stretch of its edge, and
-the pin placer chose the positions within it for release 1.0. Those
-positions are frozen since: ``flow/brx_pins.csv`` gives the layer, edge,
-centre and size of every signal pin, the floorplan places each port from it
-and stops on a port that the table lacks or a row without a port, and the
-floorplan check holds every placed pin to it. A new netlist, an ECO or a
-derivative therefore keeps the pins where the chip's floorplan has them,
-and the LEF abstract of every later build gives the same pins as the
-committed ``views/brx.lef``. The spans below are read from the table.
+apart at least. ``flow/brx_pins.csv`` gives the layer, edge, centre and
+size of every signal pin. The floorplan places each port from it and stops
+on a port that the table lacks or a row without a port, the floorplan check
+holds every placed pin to it, and ``make lef-compare`` holds the built LEF
+to it. A new netlist or an ECO on release 3.0 therefore keeps the pins
+where the chip's floorplan has them. The spans below are read from the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -115,21 +109,21 @@ committed ``views/brx.lef``. The spans below are read from the table.
      - ``cmd_in_data[71:0]``, ``cmd_in_valid``
      - west
      - Metal3
-     - y 357.80 to 1,139.08
-     - y 841.68 to 981.96
+     - y 357.80 to 1,063.48
+     - y 694.68 to 871.08
    * - Command out
      - ``cmd_out_data[71:0]``, ``cmd_out_valid``
      - east
      - Metal3
-     - y 357.80 to 1,139.08
-     - y 841.68 to 983.64
+     - y 357.80 to 1,063.48
+     - y 694.68 to 871.92
    * - Sample input
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser``, ``s_axis_tready``
      - south
      - Metal2
-     - x 893.36 to 1,939.76
-     - x 1,264.32 to 1,309.44
+     - x 893.36 to 1,814.00
+     - x 1,197.12 to 1,290.24
    * - Clock
      - ``clk_core``
      - south
@@ -140,39 +134,48 @@ committed ``views/brx.lef``. The spans below are read from the table.
      - ``rst_core_n``
      - south
      - Metal2
-     - x 893.36 to 1,939.76
-     - x 1,611.84
+     - x 893.36 to 1,814.00
+     - x 1,510.08
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
      - south
      - Metal2
-     - x 893.36 to 1,939.76
-     - x 893.76 to 1,937.28
+     - x 893.36 to 1,814.00
+     - x 893.76 to 1,811.52
    * - Decoded output
      - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tuser``, ``m_axis_tid[7:0]``, ``m_axis_tready``
      - north
      - Metal2
-     - x 810.48 to 2,366.40
-     - x 1,202.88 to 1,461.12
+     - x 810.48 to 2,240.64
+     - x 1,148.16 to 1,461.12
    * - Scan out
      - ``scan_out[7:0]``
      - north
      - Metal2
-     - x 810.48 to 2,366.40
-     - x 961.92 to 984.96
+     - x 810.48 to 2,240.64
+     - x 960.96 to 978.24
 
 The west and east stretches are the band between the SRAM rows, the south
 stretch is the gap between the two capture banks, and the north stretch
-lies east of the north SRAM row. ``scan_en`` and
-``scan_in[5:0]`` sit at the west end of the south stretch, ``scan_in[7:6]``
-at its east end and ``test_mode`` beside ``rst_core_n``.
+lies east of the north SRAM row. ``scan_en`` and ``scan_in[5:0]`` sit at
+the west end of the south stretch, ``scan_in[7:6]`` at its east end and
+``test_mode`` beside ``rst_core_n``.
+
+Release 3.0 moves every pin, but no pin changes its edge, layer, size or
+place in the order along its edge. Against release 2.0, west and east pins
+are 37.80 um further south, the east pins stand on the new east edge
+(x = 2,250.36 um), north pins stand on the new north edge (y = 1,420.92 um)
+at the same x, and south pins keep their place except ``scan_in[6]`` and
+``scan_in[7]``, which are 125.76 um further west. The specification's
+floorplan section gives the reason for each move.
 
 Supply pins
 -----------
 
 The block's supply pins are its vertical TopMetal1 stripes. VDD and VSS
-alternate 30 um apart, so each net repeats at 60 um.
+alternate 30 um apart, so each net repeats at 60 um, and the 74 stripes are
+centred in the core.
 
 .. list-table::
    :header-rows: 1
@@ -186,22 +189,22 @@ alternate 30 um apart, so each net repeats at 60 um.
      - Stripe centres (x, um)
    * - VSS
      - TopMetal1
-     - 40
+     - 37
      - 4.0 um
      - 60 um
-     - 25.08 to 2,365.08
+     - 30.36 to 2,190.36
    * - VDD
      - TopMetal1
-     - 39
+     - 37
      - 4.0 um
      - 60 um
-     - 55.08 to 2,335.08
+     - 60.36 to 2,220.36
 
-The full stripes run from y = 11.12 um to about 1,485.8 um. Three short
-stripes in the channels between SRAMs belong to the same pins, two of VDD
-at x = 452.90 um (y 11.12 to 363.51) and x = 275.06 um (y 1,133.37 to
-1,485.76) and one of VSS at x = 546.38 um (y 1,137.15 to 1,486.17). Inside the
-block the Metal1 rails join the TopMetal1 stripes through via stacks at
+The full stripes run from y = 11.12 um to 1,410.16 um. Three short stripes
+in the channels between SRAMs belong to the same pins, two of VDD at
+x = 441.50 um (y 11.12 to 363.51) and x = 261.38 um (y 1,057.77 to
+1,410.16) and one of VSS at x = 548.66 um (y 1,061.55 to 1,410.57). Inside
+the block the Metal1 rails join the TopMetal1 stripes through via stacks at
 every crossing, and over each SRAM, Metal5 stripes (2.2 um at a 20 um
 pitch) join the macro's Metal4 supply bars to TopMetal1. Both SRAM supplies
 (``VDD!`` and ``VDDARRAY!``) are on VDD.

@@ -395,23 +395,48 @@ outside the command pipe must sit behind a clock gate.
 Floorplan
 ---------
 
-The core holds the standard cells and the macros at 53% utilization. The
-macros are 660,000 um2: three 1024x32 macros of 416.64 x 336.46 um and three
-1024x16 macros of 236.8 x 336.46 um. The plan assumed about 680,000 um2 of
-cells, for a core of 2.5 mm2. The frozen RTL has 1,179,000 um2 of cells after
-the scan swap, so the core is (1,179,000 + 660,000) / 0.53 = 3.47 mm2:
-2,356.32 um wide and 1,474.20 um high (1.6:1, the long side along the
-through-bus), in a die of 2,376.48 x 1,496.88 um.
+The core holds the standard cells, the spare cells and the macros at 53%
+utilization. The macros are 659,570 um2: three 1024x32 macros of 416.64 x
+336.46 um and three 1024x16 macros of 236.8 x 336.46 um. Release 2.0's
+netlist has 972,963 um2 of cells after the scan swap, and its 64 spare-cell
+groups add 20,554 um2, so the core is (972,963 + 20,554 + 659,570) / 0.53 =
+3,119,031 um2. An aspect of 1.6 gives a height of 1,396.2 um, which rounds
+up to 370 rows (1,398.60 um), and the area then needs 2,230.56 um of width
+in whole sites. The die adds 10.08 um at the west and east and 11.34 um at
+the south and north, so it is 2,250.72 x 1,421.28 um (3,198,903 um2). This
+is release 3.0's outline, frozen with its pin table. Releases 1.0 to 2.0
+used an outline of 2,376.48 x 1,496.88 um, sized the same way from the
+larger netlist at RTL freeze.
 
 The macros sit in two rows flush with the core's south and north edges, pins
 facing the central band. The south row (MX, pins up) holds, west to east, the
 feedback bank, capture bank 0, a gap for the south pins and the clock, and
 capture bank 1. The north row (R0, pins down) holds the permutation table and
 the two extrinsic banks, with extrinsic bank 1 near the centre. This leaves a
-band of 1,474.2 - 2 x 336.5 = 801 um with no macro across the whole width, where
-the 73 through-bus wires cross on Metal3 clear of the macros' Metal1 to Metal4
-obstructions. Macros are 40 um apart, keep 10 um halos, and the channels
-between them carry soft placement blockages.
+band of 1,398.60 - 2 x 336.46 = 725.7 um with no macro across the whole
+width, where the 73 through-bus wires cross on Metal3 clear of the macros'
+Metal1 to Metal4 obstructions. Macros are 40 um apart, keep 10 um halos, and
+the channels between them carry soft placement blockages.
+
+The smaller outline keeps this arrangement, because the data flow that set
+it has not changed. The sample pins and capture banks feed the input unit,
+the detector and the estimator in the south half. The demapper reads the
+feedback bank at the south-west. The SISO, the permutation table and the
+extrinsic banks form the a priori path and the SISO loop in the north-west.
+The west macros therefore keep their places, and the outline loses 125.76 um
+at the east and 75.6 um of height, which the release 2.0 placement left
+empty (the north-east corner and the space above capture bank 1). The south
+pin gap between the capture banks becomes 940.64 um and the north stretch
+east of the north row 1,430.16 um.
+
+The pins keep their edges, layers, sizes and order. West and east pins
+keep their distance from the middle of the band, which moves 37.8 um south
+with the die's middle, so the through-bus still enters and leaves at the
+height where it crosses. South pins keep their x, except ``scan_in[7:6]``,
+which sat 2.48 um from capture bank 1's halo and move west with that bank by
+125.76 um. North pins keep their x on the new north edge. Every moved pin
+moves by whole tracks. ``make pin-table`` derives release 3.0's table from
+release 2.0's by this rule, and the integration notes give the positions.
 
 The command pipe's stages are the only cells held in regions, at the west
 and east edges. The timing-driven placer places the rest at a target

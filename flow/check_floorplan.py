@@ -5,8 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-DIE = (0.0, 0.0, 2376.48, 1496.88)
-CORE = (10.08, 11.34, 2366.40, 1485.54)
+DIE = (0.0, 0.0, 2250.72, 1421.28)
+CORE = (10.08, 11.34, 2240.64, 1409.94)
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.5
 MACRO_SPACING = 40.0
@@ -142,7 +142,7 @@ def overlaps(a, b):
     return a[0] < b[2] - 0.001 and b[0] < a[2] - 0.001 and a[1] < b[3] - 0.001 and b[1] < a[3] - 0.001
 
 
-def check_floorplan(design, sizes, checks):
+def check_floorplan(design, placed, sizes, checks):
     design.row_height = sizes["sg13g2_inv_1"][1]
     core = design.core()
     checks.expect(all(abs(a - b) < 0.005 for a, b in zip(design.die, DIE)),
@@ -151,11 +151,12 @@ def check_floorplan(design, sizes, checks):
                   "core %s um, frozen outline %s" % (list(core), list(CORE)))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = sum(sizes[master][0] * sizes[master][1] for master, location in design.components.values())
-    utilization = 100 * area / core_area
-    # The outline was sized at the starting utilization and is frozen since.
-    # A smaller netlist leaves it emptier, so only a fuller one is a fault.
-    checks.expect(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
-                  f"utilization of the frozen outline {utilization:.1f}% (sized at {UTILIZATION}%)")
+    spares = [master for name, (master, location) in placed.components.items() if name.startswith("spare_")]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
+    checks.expect(bool(spares), f"{len(spares)} spare cells placed, {spare_area:.0f} um2")
+    utilization = 100 * (area + spare_area) / core_area
+    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"utilization at the floorplan {utilization:.1f}% with the spare cells (sized at {UTILIZATION}%)")
     width, height = core[2] - core[0], core[3] - core[1]
     checks.expect(1.45 <= width / height <= 1.75, f"core {width:.1f} x {height:.1f} um, aspect {width / height:.2f}")
     return core
@@ -357,11 +358,11 @@ def main():
     checks = Checks()
 
     floorplan = Def(args.floorplan)
-    print(f"floorplan {args.floorplan}")
-    core = check_floorplan(floorplan, sizes, checks)
-
     placed = Def(args.placed)
     placed.row_height = sizes["sg13g2_inv_1"][1]
+    print(f"floorplan {args.floorplan}")
+    core = check_floorplan(floorplan, placed, sizes, checks)
+
     print(f"placed {args.placed}")
     boxes = check_macros(placed, sizes, core, checks)
     check_pins(placed, checks, boxes)

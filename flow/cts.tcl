@@ -124,10 +124,13 @@ puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $mean
 # at the slow corner, which widens the read window and covers the macros'
 # address hold. We aim at the upper part, 0.4 to 0.5 ns, because the lead
 # shrinks to less than half at the fast corner, where hold into the SRAMs
-# binds. Placement estimates read these leads within about 0.02 ns of
-# sign-off's extraction. A macro gate whose SRAM is late moves one level up
-# its branch, towards the root, and one that is too early gets a buffer in
-# front. Buffers left without loads go.
+# binds. Placement estimates read these leads within about 0.02 ns of the
+# routed extraction (release 2.0 left capture bank 1 at 0.514 ns after
+# routing), so the tree aims 0.02 ns inside the window at each end, and the
+# finish stage holds the routed leads to the window itself. A macro gate
+# whose SRAM is late moves one level up its branch, towards the root, and
+# one that is too early gets a buffer in front. Buffers left without loads
+# go.
 proc move_up {gate} {
     set input [$gate findITerm CLK]
     set old [$input getNet]
@@ -146,8 +149,8 @@ proc move_up {gate} {
     }
 }
 
-set lead_min 0.4
-set lead_max 0.5
+set lead_min 0.42
+set lead_max 0.48
 for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk_core slow]
@@ -208,7 +211,7 @@ foreach gate $macro_gates {
     set ahead_fast [expr {[mean_clock_arrival clk_core fast] - [clock_arrival $pin fast]}]
     puts [format "cts: %s clocked %.3f ns (slow) and %.3f ns (fast) ahead of the registers" [$gate getName] $ahead_slow $ahead_fast]
     if {$ahead_slow < $lead_min || $ahead_slow > $lead_max} {
-        error "cts: the SRAM behind [$gate getName] is outside its clock window"
+        error "cts: the SRAM behind [$gate getName] is outside the tree's aim"
     }
 }
 

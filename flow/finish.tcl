@@ -28,11 +28,16 @@ proc clock_arrival {pin corner} {
     return [expr {($early + $late) / 2}]
 }
 set clock_lines {}
+set leads {}
 foreach corner {slow fast} {
     set mean [mean_clock_arrival clk_core $corner]
     foreach pin [get_pins *.u_macro/A_CLK] {
+        set lead [expr {$mean - [clock_arrival $pin $corner]}]
         lappend clock_lines [format "%s %s SRAM clock %.3f ns ahead of the mean %.3f ns" \
-            $corner [get_full_name $pin] [expr {$mean - [clock_arrival $pin $corner]}] $mean]
+            $corner [get_full_name $pin] $lead $mean]
+        if {$corner eq "slow"} {
+            lappend leads $lead
+        }
     }
     foreach stage {west east} {
         set arrivals [lmap pin [get_pins u_command_pipe.${stage}_*/CLK] {clock_arrival $pin $corner}]
@@ -44,6 +49,13 @@ set out [open $reports.clock.rpt w]
 puts $out [join $clock_lines \n]
 close $out
 puts [join $clock_lines \n]
+
+# The SRAM clock window of the tree stage, 0.4 to 0.5 ns at the slow corner
+set lead_min [tcl::mathfunc::min {*}$leads]
+set lead_max [tcl::mathfunc::max {*}$leads]
+if {$lead_min < 0.4 || $lead_max > 0.5} {
+    error [format "finish: SRAM clock leads %.3f to %.3f ns, outside 0.4 to 0.5 ns" $lead_min $lead_max]
+}
 
 # spare cells
 # Each must still be locked where placement put it, with every input and
@@ -86,6 +98,8 @@ write_figures 6_finish [dict create \
     parasitics extracted \
     spare_cells $spares \
     spare_area_um2 [format %.0f $spare_area] \
+    sram_lead_min_ns [format %.3f $lead_min] \
+    sram_lead_max_ns [format %.3f $lead_max] \
     drc_violations $violations \
     antenna_violations $antennas \
     wiring_faults $opens]

@@ -29,14 +29,16 @@ proc find_macro {wrapper} {
 }
 
 # outline
-# The outline was frozen with the RTL. It came from the scan-swapped cells and
-# the six macros at 53% utilization and an aspect of 1.6 (see the
-# specification's floorplan section), and stays fixed so that no later
-# netlist moves the block under the chip's floorplan.
+# Release 3.0's outline, sized from release 2.0's netlist as the
+# specification's floorplan section derives it: cells after the scan swap,
+# the spare cells and the six macros at 53% utilization, 370 rows high for
+# an aspect of 1.6, and wide enough in whole sites for the area. It is
+# frozen with the pin table, so that no later netlist moves the block under
+# the chip's floorplan.
 set site_width 0.48
 set row_height 3.78
-set core_width 2356.32
-set core_height 1474.20
+set core_width 2230.56
+set core_height 1398.60
 
 # A margin of whole sites and rows between die and core leaves room for the
 # pins' wires.
@@ -49,7 +51,8 @@ initialize_floorplan -site CoreSite \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # utilization of the outline
-# Standard cells are counted as they will be after the scan swap, so the
+# Standard cells are counted as they will be after the scan swap, and the
+# spare cells that placement adds are counted from their group, so the
 # figure holds for the design that is placed.
 set cell_area 0.0
 set macro_area 0.0
@@ -67,9 +70,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+source flow/spare_group.tcl
+set spare_area 0.0
+foreach {name master x y} $layout {
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set spare_area [expr {$spare_area * $spare_rows * $spare_columns}]
+
+puts [format "floorplan: cells %.0f um2 after scan, spare cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $spare_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
 
 # routing tracks on the cells' grid, and the kit's own above Metal5
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

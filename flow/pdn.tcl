@@ -16,9 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # TopMetal1 stripes are the block's supply pins, which the chip joins from
 # TopMetal2 above. Metal5 carries signals too, so its stripes stay narrow.
+# VDD and VSS alternate 30 um apart. The offset centres the 74 stripes that
+# fit the core, so the outer ones stand 20.28 um from its west and east
+# edges.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.28
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
