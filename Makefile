@@ -91,7 +91,9 @@ $(NETLIST): $(BUILD)/synth.stamp
 
 # frozen pin table
 # Release 3.0's pins are release 2.0's, moved for the smaller outline by the
-# rule in flow/pin_table.py. The south stretch ends at capture bank 1's halo.
+# rule in flow/pin_table.py. The stretches are the band between the SRAM
+# rows' halos (west, east), the gap between the capture banks' halos
+# (south) and the edge east of the north row's halo (north).
 PIN_SOURCE_COMMIT := 0a0f653
 .PHONY: pin-table
 
@@ -99,7 +101,8 @@ pin-table:
 	@mkdir -p $(BUILD)
 	git show $(PIN_SOURCE_COMMIT):flow/brx_pins.csv > $(BUILD)/pins_source.csv
 	python3 flow/pin_table.py --table $(BUILD)/pins_source.csv --old-die 2376.48 1496.88 --new-die 2250.72 1421.28 \
-		--south-end 1814.00 --how "from release 2.0's table (commit $(PIN_SOURCE_COMMIT)) for release 3.0's outline: 'make pin-table'" \
+		--stretch west 357.80 1063.48 --stretch east 357.80 1063.48 --stretch south 893.36 1814.00 \
+		--stretch north 810.48 2240.64 --how "from release 2.0's table (commit $(PIN_SOURCE_COMMIT)) for release 3.0's outline: 'make pin-table'" \
 		--out flow/brx_pins.csv
 
 # layout through placement

@@ -27,8 +27,8 @@ and the long side west to east:
 
 The macros take 659,570 um2 (three 1024x32 at 416.64 x 336.46 um, three
 1024x16 at 236.80 x 336.46 um). With the planned cell area the core is
-(680,000 + 659,570) / 0.53 = 2.53 mm2, about 2,012 um wide and 1,258 um
-high, which is 333 rows. The die adds 10.08 um (21 sites) at the west and
+(680,000 + 659,570) / 0.53 = 2.53 mm2, about 1,258 um high, which is 333
+rows, and 2,008 um wide. The die adds 10.08 um (21 sites) at the west and
 east and 11.34 um (3 rows) at the south and north, as room for the pins'
 wires.
 
@@ -54,7 +54,7 @@ North  R0, pins     ``u_permutation_table``, ``u_extrinsic_bank0``,
 
 The band between the rows is the core height less two macro heights,
 1,258 - 2 x 336.46 = 585 um in the example. The south pin gap is the core
-width less the three wide macros and one channel, 2,012 - 1,290 = 722 um,
+width less the three wide macros and one channel, 2,008 - 1,290 = 718 um,
 so the capture banks and the input unit sit around the sample pins.
 
 Each macro keeps a hard placement blockage 10 um wide all round (its halo),
@@ -90,7 +90,7 @@ West   ``cmd_in_data``, ``cmd_in_valid``             the band
 East   ``cmd_out_data``, ``cmd_out_valid``           the band
 South  ``s_axis_*``, ``rst_core_n``, ``scan_en``,    the gap between the capture banks
        ``test_mode``, ``scan_in``
-South  ``clk_core``                                  centre of that gap
+South  ``clk_core``                                  in that gap (x 1,416.48)
 North  ``m_axis_*``, ``scan_out``                    east of ``u_extrinsic_bank1``
 =====  ============================================  ====================================
 
@@ -116,8 +116,10 @@ die of 2,250.72 x 1,421.28 um, at 53.0% (the specification's floorplan
 section has the arithmetic). The macro rows, halos, channels and command
 pipe regions are placed by the same script, which finds every position from
 the core's edges, so only the outline and the pin table changed. The west
-macros keep their places and the east and north parts of the die shrink,
-where release 2.0's placement had left room (*Placement of release 3.0* in
+south-west macros keep their places, capture bank 1 moves west with the
+east edge and the north row moves 75.6 um south with the north edge. The
+width comes out of the east end, where release 2.0's placement had left
+room, and the height out of the whole band (*Placement of release 3.0* in
 ``runs/`` has the pictures and figures).
 
 Track grid
@@ -152,20 +154,20 @@ Both SRAM supplies, VDD! and VDDARRAY!, are on VDD. The power stage checks
 that every supply pin is on its net and that every grid shape connects.
 
 A rough budget shows the rails are not the risk: with about 75 mW/mm2 in the
-cells, a rail carries some 0.24 uA per um, and a 60 um span fed from both
-ends drops well under 1 mV. The drop that sign-off reports will come from
+cells, a rail shared by two rows carries some 0.47 uA per um, and a 60 um
+span fed from both ends drops about 0.07 mV. The drop that sign-off reports will come from
 the vias and the macros' own supply.
 
 Clock plan
 ----------
 
 This is the plan that the later stages build; placement here runs with an
-ideal clock. ``clk_core`` enters at the centre of the south pin gap, between
-the capture banks, and the tree grows from there into the band. Unit clock
+ideal clock. ``clk_core`` enters in the south pin gap, between the capture
+banks, and the tree grows from there into the band. Unit clock
 gates in the RTL and the gates that synthesis infers sit under the tree, and
 the command pipe's flops hang on ungated branches. The SRAM clock pins are to
-be clocked 0.3 to 0.5 ns ahead of the registers around them, which widens
-the read window and covers the macros' address hold. Port budgets count from
+be clocked 0.4 to 0.5 ns ahead of the registers around them, which widens
+the read window and adds to the hold margin at the macros' inputs. Port budgets count from
 the mean clock arrival at the registers, so the constraints are read again
 once the tree exists.
 
@@ -271,8 +273,8 @@ Spare cells
 
 ``flow/spare_cells.tcl`` adds 64 groups of spare cells during placement,
 once the logic is legalized and mirrored and the scan chains are stitched.
-Each group starts on its point of an 8 x 8 grid over the standard-cell area
-in rows of about 36 um. Every input is tied low from ``sg13g2_tielo`` cells
+Each group starts on its point of an 8 x 8 grid over the standard-cell area,
+its cells laid out in lines of about 36 um. Every input is tied low from ``sg13g2_tielo`` cells
 of eight loads each, the kit's fanout limit, and one ``sg13g2_tiehi`` is
 added without loads. All other cells are then locked, so that detailed
 placement moves only the spares into free sites near their points, and are
@@ -304,7 +306,7 @@ Clock tree
 ----------
 
 The tree is built by ``flow/cts.tcl`` on the placed design. Its root is the
-``clk_core`` pin at the centre of the south pin gap, and it drives a
+``clk_core`` pin in the south pin gap, and it drives a
 ``sg13g2_buf_16``. The tree builder places that buffer amid its first
 branches, which in release 2.0's placement was 490 um from the pin, so the
 stage moves it to the pin before the SRAM clocks are set. The chip's clock
@@ -332,21 +334,28 @@ ungated leaves in their regions at the west and east edges.
 SRAM clocks early
 ~~~~~~~~~~~~~~~~~
 
-The SRAM clock pins are clocked 0.3 to 0.5 ns ahead of the mean register
-arrival at the slow corner. That gives the read path the same amount more,
-and it covers the macros' address hold, which is 0.85 ns at the slow
-corner. We aim at 0.4 to 0.5 ns, the upper part of that window, because
-the lead shrinks to less than half at the fast corner, where hold into the
-SRAMs binds. Each SRAM's gate is moved up its branch towards the root, one
-tree level (about 0.1 to 0.15 ns) at a time, until the macro pin is inside
-the tree's aim. A gate that ends up too early gets a ``sg13g2_buf_1`` in front
-of it. Buffers that fed only the moved gate are removed. The placement
-estimates of the lead agree with the routed extraction within about
-0.02 ns, and release 2.0, which aimed at the whole window, left
-``u_capture_bank1`` at 0.514 ns after routing. The tree stage therefore
-aims at 0.42 to 0.48 ns and stops with an error when a macro is outside
-that aim, and the finish stage stops when a routed lead at the slow corner
-is outside 0.4 to 0.5 ns.
+The SRAM clock pins are clocked 0.4 to 0.5 ns ahead of the mean register
+arrival at the slow corner, the upper part of the 0.3 to 0.5 ns first
+planned. That gives the read path the same amount more and adds to the
+hold margin at the macros' inputs, whose hold times are 0.85 ns (address)
+and 0.91 ns (data and mask) at the slow corner. We stay in the upper part
+because the lead shrinks to less than half at the fast corner, where hold
+into the SRAMs binds.
+
+A gate can only move in coarse steps: one level up its branch towards the
+root (about 0.1 to 0.15 ns), or a ``sg13g2_buf_1`` in front of it (0.12 to
+0.17 ns). Each step is wider than the room between the window's edges and
+the placement estimate's error, so the tree stage does not chase a narrow
+aim. In each pass it predicts where each step would put the lead (a move
+up gains the arrival difference between the gate's clock pin and its
+driver's input) and takes a step only if it brings the lead nearer
+0.45 ns, the window's middle. A gate stays once no step does, so the
+passes end without swinging. Buffers that fed only a moved gate are
+removed. The stage stops with an error when a lead is outside 0.4 to
+0.5 ns, and the finish stage does the same with the routed leads, since
+placement estimates read the lead up to about 0.02 ns off the routed
+extraction. Release 2.0 moved gates only until each lead was inside the
+window, and left ``u_capture_bank1`` at 0.514 ns after routing.
 
 Take ``u_capture_bank0`` as an example. After the tree is built its clock
 pin arrives with the registers, so its gate moves up until the pin is

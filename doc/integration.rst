@@ -267,8 +267,9 @@ against the mean at both corners. Any skew between the chip's registers and
 the block's mean arrival is outside the block's budgets and must come from
 the chip's part of each path.
 
-The six SRAM clock pins are clocked ahead of the mean arrival, which widens
-the read window and covers the macros' address hold. This lead lies wholly
+The six SRAM clock pins are clocked 0.4 to 0.5 ns ahead of the mean
+arrival at the slow corner, which widens the read window and adds to the
+hold margin at the macros' inputs. This lead lies wholly
 inside the block and needs nothing from the chip.
 
 Port budgets

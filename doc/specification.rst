@@ -326,9 +326,10 @@ Scan is full: every flop is a scan flop, in eight chains of about equal
 length, stitched by location after global placement, from the south edge to
 the north edge. No chain ends on the synchronizer's first stage.
 
-The SRAM clock pins are clocked 0.3 to 0.5 ns ahead of the registers around
-them. This widens the read window and covers the macros' address hold time
-(0.85 ns at the slow corner).
+The SRAM clock pins are clocked 0.4 to 0.5 ns ahead of the registers around
+them, within the 0.3 to 0.5 ns first planned. This widens the read window and
+adds to the hold margin at the macros' inputs (address hold 0.85 ns and data
+hold 0.91 ns at the slow corner).
 
 Timing budgets
 --------------
@@ -412,7 +413,7 @@ The macros sit in two rows flush with the core's south and north edges, pins
 facing the central band. The south row (MX, pins up) holds, west to east, the
 feedback bank, capture bank 0, a gap for the south pins and the clock, and
 capture bank 1. The north row (R0, pins down) holds the permutation table and
-the two extrinsic banks, with extrinsic bank 1 near the centre. This leaves a
+the two extrinsic banks, which end 800 um from the west edge. This leaves a
 band of 1,398.60 - 2 x 336.46 = 725.7 um with no macro across the whole
 width, where the 73 through-bus wires cross on Metal3 clear of the macros'
 Metal1 to Metal4 obstructions. Macros are 40 um apart, keep 10 um halos, and
@@ -423,11 +424,14 @@ it has not changed. The sample pins and capture banks feed the input unit,
 the detector and the estimator in the south half. The demapper reads the
 feedback bank at the south-west. The SISO, the permutation table and the
 extrinsic banks form the a priori path and the SISO loop in the north-west.
-The west macros therefore keep their places, and the outline loses 125.76 um
-at the east and 75.6 um of height, which the release 2.0 placement left
-empty (the north-east corner and the space above capture bank 1). The south
-pin gap between the capture banks becomes 940.64 um and the north stretch
-east of the north row 1,430.16 um.
+The south-west macros therefore keep their places, capture bank 1 moves
+125.76 um west with the east edge, and the north row moves 75.6 um south
+with the north edge, so the band loses 75.6 um of height at every x (801.3
+to 725.7 um). The width comes out of the east end, where release 2.0's
+placement had left the north-east corner and the space above capture bank 1
+mostly empty. The height comes out of the whole band, the SISO's north-west
+part included. The south pin gap between the capture banks becomes
+940.64 um and the north stretch east of the north row 1,430.16 um.
 
 The pins keep their edges, layers, sizes and order. West and east pins
 keep their distance from the middle of the band, which moves 37.8 um south

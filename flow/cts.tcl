@@ -120,24 +120,25 @@ set mean [mean_clock_arrival clk_core slow]
 puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $mean]
 
 # SRAM clocks early
-# The SRAM clock pins run 0.3 to 0.5 ns ahead of the mean register arrival
-# at the slow corner, which widens the read window and covers the macros'
-# address hold. We aim at the upper part, 0.4 to 0.5 ns, because the lead
-# shrinks to less than half at the fast corner, where hold into the SRAMs
-# binds. Placement estimates read these leads within about 0.02 ns of the
-# routed extraction (release 2.0 left capture bank 1 at 0.514 ns after
-# routing), so the tree aims 0.02 ns inside the window at each end, and the
-# finish stage holds the routed leads to the window itself. A macro gate
-# whose SRAM is late moves one level up its branch, towards the root, and
-# one that is too early gets a buffer in front. Buffers left without loads
-# go.
+# The SRAM clock pins run 0.4 to 0.5 ns ahead of the mean register arrival
+# at the slow corner. The lead adds to the read window and to the hold
+# margin at the macros' inputs, and we stay in the upper part of the plan's
+# 0.3 to 0.5 ns because the lead shrinks to less than half at the fast
+# corner, where hold into the SRAMs binds. A gate can move only in coarse
+# steps: one level up its branch (0.1 to 0.4 ns, more near the root) or a
+# sg13g2_buf_1 in front (0.12 ns or more). A gate outside the window steps
+# towards it. Inside the window a gate steps only if the step brings its
+# lead nearer 0.45 ns, the window's middle, and stays once no step does.
+# The prediction for a move up is the arrival difference between the
+# gate's clock pin and its driver's input. Placement estimates read the
+# lead within about 0.02 ns of the routed extraction, which the middle
+# leaves room for (release 2.0 aimed at the whole window and left
+# capture bank 1 at 0.514 ns after routing), and the finish stage holds
+# the routed leads to the window. Buffers left without loads go.
 proc move_up {gate} {
     set input [$gate findITerm CLK]
     set old [$input getNet]
     set driver [net_driver $old]
-    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-        error "cts: [$gate getName] already hangs on the clock root"
-    }
     $input disconnect
     $input connect [[$driver findITerm A] getNet]
     while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
@@ -149,18 +150,34 @@ proc move_up {gate} {
     }
 }
 
-set lead_min 0.42
-set lead_max 0.48
-for {set pass 1} {$pass <= 8} {incr pass} {
+# The step up that a gate would take, or "" at the root.
+proc step_up {gate} {
+    set driver [net_driver [[$gate findITerm CLK] getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    return [expr {[clock_arrival [get_pins [$gate getName]/CLK] slow] - [clock_arrival [get_pins [$driver getName]/A] slow]}]
+}
+
+set lead_min 0.4
+set lead_max 0.5
+set lead_aim 0.45
+set delay_step 0.12
+for {set pass 1} {$pass <= 12} {incr pass} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk_core slow]
     set moves 0
     foreach gate $macro_gates {
         set lead [expr {$mean - [clock_arrival [sram_clock_pin $gate] slow]}]
-        if {$lead < $lead_min} {
+        set miss [expr {abs($lead - $lead_aim)}]
+        set up [step_up $gate]
+        puts [format "cts: pass %d, %s lead %.3f ns, step up %s" $pass [$gate getName] $lead \
+            [expr {$up eq "" ? "none" : [format "%.3f ns" $up]}]]
+        set inside [expr {$lead >= $lead_min && $lead <= $lead_max}]
+        if {$lead < $lead_aim && $up ne "" && (!$inside || abs($lead + $up - $lead_aim) < $miss)} {
             move_up $gate
             incr moves
-        } elseif {$lead > $lead_max} {
+        } elseif {$lead > $lead_aim && (!$inside || abs($lead - $delay_step - $lead_aim) < $miss)} {
             insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$gate getName]/CLK] \
                 -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay
             incr moves
@@ -211,7 +228,7 @@ foreach gate $macro_gates {
     set ahead_fast [expr {[mean_clock_arrival clk_core fast] - [clock_arrival $pin fast]}]
     puts [format "cts: %s clocked %.3f ns (slow) and %.3f ns (fast) ahead of the registers" [$gate getName] $ahead_slow $ahead_fast]
     if {$ahead_slow < $lead_min || $ahead_slow > $lead_max} {
-        error "cts: the SRAM behind [$gate getName] is outside the tree's aim"
+        error "cts: the SRAM behind [$gate getName] is outside its clock window"
     }
 }
 

@@ -89,6 +89,31 @@ def derive(rows, old_die, new_die, south_end):
     return derived
 
 
+# the floorplan's track pitch across each pin layer
+TRACKS = {"Metal2": 0.48, "Metal3": 0.42}
+
+
+def placement_faults(rows, stretches):
+    """Pins outside their edge's stretch, off the track grid or closer than two tracks."""
+    faults = []
+    along = {}
+    for name, layer, edge, x, y, width, height in rows:
+        position = y if edge in ("west", "east") else x
+        low, high = stretches[edge]
+        if not low <= position <= high:
+            faults.append(f"{name} at {position:.3f} um lies outside the {edge} stretch {low:.2f} to {high:.2f}")
+        pitch = TRACKS[layer]
+        if abs(position / pitch - round(position / pitch)) > 1e-6:
+            faults.append(f"{name} at {position:.3f} um is off the {layer} tracks")
+        along.setdefault(edge, []).append((position, name, pitch))
+    for edge, pins in along.items():
+        pins.sort()
+        for (first, first_name, pitch), (second, second_name, _) in zip(pins, pins[1:]):
+            if second - first < 2 * pitch - 1e-6:
+                faults.append(f"{first_name} and {second_name} stand {second - first:.3f} um apart on the {edge} edge")
+    return faults
+
+
 def edge_order(rows):
     order = {}
     for name, layer, edge, x, y, width, height in rows:
@@ -103,7 +128,8 @@ def main():
     source.add_argument("--table", help="earlier pin table to derive from")
     parser.add_argument("--old-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die of the earlier table")
     parser.add_argument("--new-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die to derive for")
-    parser.add_argument("--south-end", type=float, help="east end of the new south pin stretch")
+    parser.add_argument("--stretch", nargs=3, action="append", metavar=("EDGE", "LOW", "HIGH"),
+                        help="span of an edge that its pins may use, in um along the edge")
     parser.add_argument("--how", required=True, help="the header's account of where the table comes from")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -111,16 +137,16 @@ def main():
     if args.def_file:
         rows = read_pins(args.def_file)
     else:
-        if not (args.old_die and args.new_die and args.south_end):
-            sys.exit("pin_table: --table needs --old-die, --new-die and --south-end")
+        stretches = {edge: (float(low), float(high)) for edge, low, high in args.stretch or []}
+        if not (args.old_die and args.new_die) or sorted(stretches) != ["east", "north", "south", "west"]:
+            sys.exit("pin_table: --table needs --old-die, --new-die and a --stretch for each edge")
         old = read_table(args.table)
-        rows = derive(old, args.old_die, args.new_die, args.south_end)
+        rows = derive(old, args.old_die, args.new_die, stretches["south"][1])
+        faults = placement_faults(rows, stretches)
         if edge_order(rows) != edge_order(old):
-            sys.exit("pin_table: the derived table changes the order of the pins along an edge")
-        for name, layer, edge, x, y, width, height in rows:
-            outside = x < 0 or y < 0 or x > args.new_die[0] or y > args.new_die[1]
-            if outside or (edge == "south" and x > args.south_end):
-                sys.exit(f"pin_table: {name} at ({x}, {y}) lies outside its stretch")
+            faults.append("the derived table changes the order of the pins along an edge")
+        if faults:
+            sys.exit("pin_table: " + "\npin_table: ".join(faults))
     with open(args.out, "w") as table:
         for line in textwrap.wrap(HEADER.format(how=args.how), 74):
             table.write(f"# {line}\n")
