@@ -20,7 +20,10 @@ step index from the schedule) on the same terms, from the requirements and
 the changed documents, before the RTL. Findings 26 to 28 came from a review
 of release 2.0's channel estimator design (register group gates, one
 divider for the slope, SNR and gain divisions) on the same terms, before
-its RTL was taken into the design.
+its RTL was taken into the design. Findings 29 to 43 came from a review of
+release 3.0's outline, pins, grid, spare grid and SRAM clock plan on the
+same terms, from the requirements, the changed sections and the kit's
+views, before the layout of commit 90a85a7 was taken as the release's.
 
 .. list-table::
    :header-rows: 1
@@ -342,4 +345,133 @@ its RTL was taken into the design.
      - The specification's clock gating paragraph names them, behind the
        unit gate with ``scan_en`` as test enable.
      - scan shift check; clock gating check
+     - fixed in the document
+   * - 29
+     - The tree stage moves an SRAM's gate in steps of 0.1 to 0.4 ns, wider
+       than its 0.42 to 0.48 ns aim. A lead of 0.30 ns goes to 0.407, then
+       0.514, then back below 0.4 with a buffer, and the stage stops.
+     - medium
+     - A gate outside 0.4 to 0.5 ns steps towards the window, and a gate
+       inside steps only if the predicted lead comes nearer 0.45 ns, so the
+       passes end without swinging. The finish stage holds the routed
+       leads to 0.4 to 0.5 ns.
+     - tree stage log (``cts: pass``), finish figures ``sram_lead_*``
+     - fixed in the script; routed leads 0.429 to 0.478 ns (commit 90a85a7)
+   * - 30
+     - The documents said the west macros keep their places and the height
+       came out of empty room. The north row moves 75.6 um south, and the
+       band loses 75.6 um at every x, the SISO's part included. The free
+       core figure (1.83 of 2.68 mm2) was release 2.0's.
+     - medium
+     - The specification and implementation say which macros move and where
+       the height comes from, and give release 3.0's free core from the
+       placed run.
+     - units picture and placement record of release 3.0
+     - fixed in the documents
+   * - 31
+     - The integration notes gave release 2.0's spare columns (x 190 to
+       2,180 um). In release 3.0 they stand at about 180 to 2,060 um, and
+       column 1 (x 453 um) lies over the channel between the feedback bank
+       and capture bank 0.
+     - medium
+     - Column positions restated from the placed run. Column 1's groups stand
+       in the band (y 398 um and up), above the channel, because the grid
+       spreads each column's rows between the blockages.
+     - finish stage's spare check; placed DEF
+     - fixed in the document; no group lies in a channel
+   * - 32
+     - ``flow/pin_table.py`` checked only the die, the south stretch's end
+       and the order. Probe tables with a west pin at y 332.22 um, a north
+       pin over extrinsic bank 1 and two south pins on one spot were
+       accepted.
+     - medium
+     - The script takes each edge's stretch and stops on a pin outside it,
+       off the track grid or closer than two tracks to its neighbour.
+     - ``make pin-table``; the same probe tables now fail
+     - fixed in the script (commit 90a85a7)
+   * - 33
+     - The integration notes still said the LEF's outline and pins equal
+       release 1.1's and had no list of what changes for the chip in
+       release 3.0.
+     - medium
+     - A table of changes from 2.0 to 3.0 (outline, pins, stripes, views,
+       power, spare cells) and a corrected views section.
+     - ``make lef-compare``
+     - fixed in the document
+   * - 34
+     - The block's share of the static drop (0.03%) was a measurement of
+       another layout, taken as the share with no margin.
+     - medium
+     - The block's share is 0.1% and the chip's 2.4%, and release 3.0's
+       drop is measured against it.
+     - sign-off ``ir`` on release 3.0
+     - fixed in the document
+   * - 35
+     - The clock tree example gave leads of 0.41 to 0.45 ns and a mean of
+       1.71 ns, which contradict the new aim and release 2.0's mean of
+       1.886 ns.
+     - low
+     - The example is restated from release 3.0's tree stage and finish.
+     - finish stage's clock report
+     - fixed in the document
+   * - 36
+     - ``clk_core`` (x 1,416.48 um) is no longer at the centre of the south
+       gap (1,353.68 um), though three places said so.
+     - low
+     - The documents say the clock is in the gap. The pin keeps its x, like
+       the other south pins, so the chip's clock wiring need not move.
+     - pin table
+     - fixed in the documents
+   * - 37
+     - "Extrinsic bank 1 near the centre" was wrong: its centre is at
+       x 682 um, the die's at 1,125 um.
+     - low
+     - The specification gives where the north row ends.
+     - floorplan check
+     - fixed in the document
+   * - 38
+     - The documents said the SRAM clock lead covers the address hold.
+       The hold times are 0.85 ns (address) and 0.91 ns (data) at the slow
+       corner against a lead of 0.5 ns at most.
+     - low
+     - The lead is said to add to the hold margin, and both hold times are given.
+     - sign-off ``slack`` and ``macros``
+     - fixed in the documents
+   * - 39
+     - The rail budget gave 0.24 uA per um, but a rail shared by two rows
+       carries 0.47 uA per um.
+     - low
+     - Corrected, with its drop (about 0.07 mV).
+     - sign-off ``ir``
+     - fixed in the document
+   * - 40
+     - The core-size example gave 2,012 um and a gap of 722 um where its
+       own rule gives 2,008 um and 718 um.
+     - low
+     - Corrected.
+     - none needed
+     - fixed in the document
+   * - 41
+     - The spare mix covers ECO 1's edit (about 890 gates) only by count:
+       by type it is short of 33 a22oi, 32 inv, 11 nor2 and 5 o21ai cells,
+       which other spare types must stand in for.
+     - low
+     - None. The mix was sized for a metal-only change of that size with
+       substitution, and ECO 1 itself went into the RTL. The integration
+       notes say the mix is sized by count.
+     - none
+     - open, listed
+   * - 42
+     - In the integration notes a "Power" heading had no text, so the drop
+       and power figures fell under "Spare cells".
+     - low
+     - Headings restored.
+     - document build
+     - fixed in the document
+   * - 43
+     - The implementation's "rows of about 36 um" for a spare group read as
+       the grid's rows, which are 88 to 175 um apart.
+     - low
+     - It now says the group's cells are laid in lines of about 36 um.
+     - none needed
      - fixed in the document

@@ -404,88 +404,6 @@ functional mode both ``scan_en`` and ``test_mode`` must be 0.
 Power
 -----
 
-Spare cells
------------
-
-The block carries 64 groups of spare cells for metal-only changes. They
-stand on an 8 x 8 grid over the standard-cell area: eight columns spread
-evenly between the two command pipe regions, and in each column eight rows
-spread over the span that the SRAM rows and their halos leave free. Columns
-0 to 2 (x about 190, 470 and 760 um) therefore hold their groups in the
-band between the SRAM rows, columns 3 to 6 (x about 1,040 to 1,900 um) run
-from the south edge to the north edge, and column 7 (x about 2,180 um) runs
-from the band to the north edge. A group's cells lie within about
-40 x 20 um of each other, and within 53 x 83 um at most.
-
-.. list-table:: One group
-   :header-rows: 1
-   :widths: 30 10 60
-
-   * - Cell
-     - Count
-     - Instance names
-   * - ``sg13g2_inv_1``
-     - 2
-     - ``spare_R_C_inv_0``, ``spare_R_C_inv_1``
-   * - ``sg13g2_nand2_1``
-     - 2
-     - ``spare_R_C_nand2_0``, ``spare_R_C_nand2_1``
-   * - ``sg13g2_a22oi_1``
-     - 2
-     - ``spare_R_C_a22oi_0``, ``spare_R_C_a22oi_1``
-   * - ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
-       ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_nand3_1``,
-       ``sg13g2_mux2_1``, ``sg13g2_a221oi_1``
-     - 1 each
-     - ``spare_R_C_nor2_0`` and so on
-   * - ``sg13g2_sdfrbpq_1``
-     - 2
-     - ``spare_R_C_flop_0``, ``spare_R_C_flop_1``
-   * - ``sg13g2_tielo``
-     - 6
-     - ``spare_R_C_tielo_0`` to ``spare_R_C_tielo_5``, driving the nets
-       ``spare_R_C_low_0`` to ``spare_R_C_low_5``
-   * - ``sg13g2_tiehi``
-     - 1
-     - ``spare_R_C_tiehi_0``, output open
-
-R is the row (0 at the south edge) and C the column (0 at the west edge).
-In all there are 896 spare gates, 128 spare flops and 448 tie cells
-(1,472 cells, 20,554 um2, 0.6% of the core) in release 2.0's layout
-(run of commit 6ee62bc). The group's mix follows the cells that
-functional changes have needed so far, with two ``sg13g2_a22oi_1`` because
-that cell was used most.
-
-Every input of a spare cell is tied low, and each ``sg13g2_tielo`` drives
-eight inputs at most, the kit's fanout limit. The spare flops are held in
-reset (``RESET_B`` low) with their clock, data and scan pins low, so
-nothing in a group toggles. Spare outputs are open. The spare flops are on
-no scan chain and on no clock tree, and the scan and gating figures leave
-them out. Every spare cell is locked in place and marked dont-touch, so
-repair, the clock tree and later legalization leave it alone.
-
-An ECO finds the spares by name, for example ``get_cells spare_*_flop_*``
-for all spare flops, ``get_cells spare_3_4_*`` for one group, or
-``[$block findInst spare_3_4_nand2_0]`` in the database. The nearest group
-to a point is found from the instances' locations. To use a spare cell, an
-ECO:
-
-#. clears the dont-touch mark of the spare cell and of the tie nets that
-   it leaves, since the database refuses to disconnect a pin of a
-   dont-touch cell;
-#. disconnects each input that it needs from its ``spare_R_C_low_N`` net
-   and connects it to the new signal, and connects the output;
-#. ties an input that must be high to ``spare_R_C_tiehi_0``, for example
-   one input of the AND pair of a ``sg13g2_a21oi_1`` that is to act as a
-   NOR;
-#. for a spare flop, connects ``CLK`` to a leaf of the clock tree with room
-   (eight sinks at most), ``RESET_B`` to the reset net, and appends it to a
-   scan chain through ``SCD`` and ``SCE``;
-#. renames the cell (``eco_`` instead of ``spare_``), so that the stage
-   checks and the cell counts take it as logic, and marks it dont-touch
-   again unless repair may size it;
-#. routes only the nets that it changed.
-
 Static drop
 ~~~~~~~~~~~
 
@@ -569,6 +487,93 @@ activity reads 17.57 mW of standard cells at full load, and 38.3% and 9.3%
 for the ratios. Both meet the targets. The chip's power budget can take the
 lower figure, and the figures above are an upper bound.
 
+Spare cells
+-----------
+
+The block carries 64 groups of spare cells for metal-only changes. They
+stand on an 8 x 8 grid over the standard-cell area: eight columns spread
+evenly between the two command pipe regions, and in each column eight rows
+spread over the span that the SRAM rows and their halos leave free. In
+release 3.0, columns 0 to 2 (x about 180, 450 and 720 um) therefore hold
+their groups in the band between the SRAM rows, columns 3 to 5 (x about
+990, 1,255 and 1,525 um) run from the south edge to the north edge, and
+columns 6 and 7 (x about 1,795 and 2,060 um) run from the band, above
+capture bank 1, to the north edge. No group stands in a channel between
+macros. A group's cells lie within about 40 x 20 um of each other, and
+within 103 x 60 um at most (run of commit 31c7158).
+
+.. list-table:: One group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Instance names
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``spare_R_C_inv_0``, ``spare_R_C_inv_1``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``spare_R_C_nand2_0``, ``spare_R_C_nand2_1``
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - ``spare_R_C_a22oi_0``, ``spare_R_C_a22oi_1``
+   * - ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_nand3_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_a221oi_1``
+     - 1 each
+     - ``spare_R_C_nor2_0`` and so on
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``spare_R_C_flop_0``, ``spare_R_C_flop_1``
+   * - ``sg13g2_tielo``
+     - 6
+     - ``spare_R_C_tielo_0`` to ``spare_R_C_tielo_5``, driving the nets
+       ``spare_R_C_low_0`` to ``spare_R_C_low_5``
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``spare_R_C_tiehi_0``, output open
+
+R is the row (0 at the south edge) and C the column (0 at the west edge).
+In all there are 896 spare gates, 128 spare flops and 448 tie cells
+(1,472 cells, 20,554 um2, 0.7% of the core), as in release 2.0. The
+group's mix follows the cells that functional changes have needed so far,
+with two ``sg13g2_a22oi_1`` because that cell was used most. It is sized by
+count: the 896 gates cover an edit of ECO 1's size (about 890 gates), but
+by type ECO 1 would have needed more ``sg13g2_a22oi_1``, ``sg13g2_inv_1``,
+``sg13g2_nor2_1`` and ``sg13g2_o21ai_1`` cells than the groups hold, and
+other spare types would have to stand in for them.
+
+Every input of a spare cell is tied low, and each ``sg13g2_tielo`` drives
+eight inputs at most, the kit's fanout limit. The spare flops are held in
+reset (``RESET_B`` low) with their clock, data and scan pins low, so
+nothing in a group toggles. Spare outputs are open. The spare flops are on
+no scan chain and on no clock tree, and the scan and gating figures leave
+them out. Every spare cell is locked in place and marked dont-touch, so
+repair, the clock tree and later legalization leave it alone.
+
+An ECO finds the spares by name, for example ``get_cells spare_*_flop_*``
+for all spare flops, ``get_cells spare_3_4_*`` for one group, or
+``[$block findInst spare_3_4_nand2_0]`` in the database. The nearest group
+to a point is found from the instances' locations. To use a spare cell, an
+ECO:
+
+#. clears the dont-touch mark of the spare cell and of the tie nets that
+   it leaves, since the database refuses to disconnect a pin of a
+   dont-touch cell;
+#. disconnects each input that it needs from its ``spare_R_C_low_N`` net
+   and connects it to the new signal, and connects the output;
+#. ties an input that must be high to ``spare_R_C_tiehi_0``, for example
+   one input of the AND pair of a ``sg13g2_a21oi_1`` that is to act as a
+   NOR;
+#. for a spare flop, connects ``CLK`` to a leaf of the clock tree with room
+   (eight sinks at most), ``RESET_B`` to the reset net, and appends it to a
+   scan chain through ``SCD`` and ``SCE``;
+#. renames the cell (``eco_`` instead of ``spare_``), so that the stage
+   checks and the cell counts take it as logic, and marks it dont-touch
+   again unless repair may size it;
+#. routes only the nets that it changed.
+
 Antennas
 --------
 
@@ -613,11 +618,10 @@ Hand-off views
        ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
 
 These are the views of the layout that ``make`` builds from ``rtl/``,
-which is release 2.0's, and ``views/`` holds its LEF and Liberty. The
-LEF's outline and pin shapes equal release 1.1's (``make lef-compare``
-holds them to the LEF of commit c6c5eb0, and failed on a copy with one pin
-moved by a track). Its antenna figures differ, since the nets inside the
-block are new.
+and ``views/`` holds release 3.0's LEF and Liberty. ``make lef-compare``
+holds the built LEF to the frozen outline and pin table, and each edge's
+pin order and layers to release 2.0's LEF (commit 0a0f653). It failed on
+a copy with one pin moved by a track and on one with two pins swapped.
 
 Each Liberty view is written in a session of its own corner, because with
 both corners loaded the timing model takes the slow clock-to-output into

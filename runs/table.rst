@@ -37,7 +37,11 @@ on. whole-9 failed only sign-off's record check (figures against release
 (``views.rst``); route-7 moves the clock root to the pin, and whole-10 is
 the run that recorded release 2.0's figures. whole-11 and the release row
 are release 2.0's run from a clean checkout of commit 0a0f653, whose layout
-equals that of whole-10.
+equals that of whole-10. From place-7 on the rows are release 3.0, release
+2.0's netlist on the outline sized at 53% (``placement_3_0.rst``,
+``release_3.0.rst``). whole-12 failed only the rebuilt check (views not yet
+committed) and the record check (outline against release 2.0's); whole-13
+is the run that recorded release 3.0's figures, on the same layout.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -98,6 +102,10 @@ eco-12    14492db   ECO         1.864      0.000     0.135     0         0      
 whole-10  9e3abaf   sign-off    1.978                0.130               0      0       1,735,585
 whole-11  0a0f653   sign-off    1.978                0.130               0      0       1,735,585
 release   0a0f653   sign-off    1.978                0.130               0      0       1,735,585
+place-7   31c7158   placement   1.377      0.000     -0.489                             1,686,081
+route-8   31c7158   finish      1.913      0.000     0.048     0         0      2       1,726,632
+eco-13    31c7158   ECO         1.913      0.000     0.130     0         0      2       1,735,695
+whole-12  31c7158   sign-off    2.009                0.129               0      2       1,735,695
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,
