@@ -29,10 +29,16 @@ set figures [dict create \
 # clock tree present
 # Before the tree is built a clock gate or the clock port drives hundreds of
 # register clock pins on one net, and every latency is zero.
+# The spare flops' clock pins are tied low and have no arrival, so they
+# stay out of every figure.
 set clock_pin_of [dict create]
 set sinks [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $cell]} {
+        continue
+    }
+    dict set clock_pin_of $cell $pin
     dict incr sinks [get_full_name [get_nets -of_objects $pin]]
 }
 lassign [lsort -stride 2 -index 1 -integer -decreasing $sinks] widest_net widest
@@ -41,10 +47,16 @@ if {$widest > $::env(TREE_MAX_FANOUT)} {
     error "clock tree: none built, $widest_net drives $widest register clock pins"
 }
 
+# A pin that the clock does not reach reads an infinite arrival, which
+# would turn every mean into a meaningless figure.
 proc arrivals {pins} {
     set values {}
     foreach pin $pins {
-        lappend values [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "clock tree: no clock arrival at [get_full_name $pin] ($arrival)"
+        }
+        lappend values $arrival
     }
     return $values
 }
