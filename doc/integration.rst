@@ -676,6 +676,85 @@ netlist, SPEF and these files alone, in both modes at both corners, and
 holds the worst slack of each interface group to the one that the block's
 own constraints give, within 1 ps.
 
+Undetected errors
+-----------------
+
+The last 16 bits of the K-bit block are a CRC-16 over the others (x^16 +
+x^12 + x^5 + 1, initial value 0), so K includes the CRC. The decoder tests
+the block at the end of every code-2 half and stops at the first pass or
+at the iteration limit N (1 to 15, 4 after reset), and the status word
+gives the result and the iterations run (*Interface of the brx block*,
+*Status word and output order*). A pass means that one of up to N decoded
+words divides by the generator, not that it is the word sent.
+
+The generator is x + 1 times a primitive polynomial of degree 15 (period
+32,767). It detects every error pattern of odd weight, every pair of
+errors in a block of up to 960 bits and every burst of 16 bits or fewer.
+The lightest patterns that pass have four errors, and one weight-4 pattern
+in 32,500 passes at K = 960. A block whose errors fall at random, as after
+a failed turbo decoding, passes one test with a probability of 2^-16 (1.5
+x 10^-5). A burst that never decodes is tested N times, nearly always on a
+new word, so it passes wrongly with a probability of up to N x 2^-16 (6.1
+x 10^-5 at N = 4). A burst that decodes at iteration n has also had n - 1
+tests of a wrong word. Wrong passes are thus about 2^-16 times the
+iterations run less the passes, a figure the system can count from its
+status words. The table gives computed estimates at the full-load rate
+(5,173 bursts a second, *Specification of the brx burst receiver*,
+*Throughput*), N = 4 and two iterations for a burst that passes. Several
+thousand wrong blocks a day can thus leave with outcome 1, and the rate
+hardly falls with the block error rate.
+
+============  ==============  ==============  ==============  =========
+Block errors  Failed bursts   Wrong passes/s  Wrong passes/s  One wrong
+              per second      from failures   from decodes    pass every
+============  ==============  ==============  ==============  =========
+10%           517             0.032           0.071           9.7 s
+1%            52              0.0032          0.078           12 s
+============  ==============  ==============  ==============  =========
+
+The bin study of commit c54d334 (*Detector bin choice at threshold*)
+decoded 6,000 bursts in two arms at limit 8. Of the 12,000 decodes 1,777
+failed and three passed with wrong bits (16-APSK, one at K = 960 and 6.8
+dB with frequency and rate both midway, two at K = 800 and the centre). In
+the bin study of release 1.1's release run (commit c6c5eb0) a burst of
+that K = 960 cell passed with 166 bit errors. That run's log is not kept,
+so the figure is not checked again here. The run has the same bursts and
+noise, so it may be the same burst. The expected counts below are
+computed, the middle row with the tests per decode of a model run at
+commit fc6859b (800 bursts from the generator of *Doppler-rate reach of
+the estimator*, decoded on the nearest bin, eight different words in 126
+of 128 failed blocks, and no wrong pass in 2,888 tests of a wrong word).
+
+==================================================  ======  ========  ============
+Basis                                               Tests   Expected  P(3 or more)
+==================================================  ======  ========  ============
+Failed decodes only (1,777 x 8)                     14,216  0.22      0.14%
+Failed decodes and earlier tests of decoded bursts  41,376  0.63      2.6%
+Ceiling, eight wrong tests in each of 12,000        96,000  1.46      18%
+Observed at commit c54d334                                  3
+==================================================  ======  ========  ============
+
+Three is more than random errors give on the failed decodes alone, and
+within the ceiling. The passes are not independent, since both arms give
+the same decisions on the same hypothesis (the two K = 800 passes may be
+one burst) and the positions of a row share bursts and noise. The study
+cannot show that wrong words pass more often than 2^-16, and the system
+should plan with the computed rate.
+
+Because the CRC starts from 0, the all-zero block passes, and the decoder
+decides 0 on a zero LLR. With both thresholds at their reset value of 0
+the model decodes a slot of zero samples as a pass after one iteration,
+with every bit 0 and an SNR estimate of 0, so the thresholds must be set
+before traffic. The system can guard against wrong passes as follows:
+
+- A check of its own inside the K bits, such as a 32-bit CRC or the
+  higher layer's authentication. Each further check bit halves the rate.
+- Less trust in a pass that took many iterations. A wrong word passes any
+  test alike, while a burst that needs the limit is close to failing.
+- Less trust in a pass with a low SNR estimate (status bits [31:24]). The
+  estimate is a pilot coherence ratio, so its threshold must come from the
+  system's own tests.
+
 Known limits
 ------------
 
