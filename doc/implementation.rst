@@ -357,10 +357,11 @@ placement estimates read the lead up to about 0.02 ns off the routed
 extraction. Release 2.0 moved gates only until each lead was inside the
 window, and left ``u_capture_bank1`` at 0.514 ns after routing.
 
-Take ``u_capture_bank0`` as an example. After the tree is built its clock
-pin arrives with the registers, so its gate moves up until the pin is
-0.45 ns ahead of the 1.71 ns mean. Sign-off reads 0.448 ns at the slow
-corner and 0.195 ns at the fast one. The paths into the SRAM lose the same
+Take ``u_capture_bank0`` in release 3.0 (run of commit 31c7158) as an
+example. After the tree is built its clock pin arrives with the registers,
+so its gate moves up until the pin is 0.453 ns ahead of the 2.040 ns mean
+that the tree stage estimates. Routed, the finish stage reads 0.463 ns at
+the slow corner and 0.198 ns at the fast one. The paths into the SRAM lose the same
 time of setup, which their 5 ns of slack easily covers.
 
 A gate moved up its branch is one more load on the buffer it now hangs
@@ -391,16 +392,21 @@ the fast corner. Detailed placement follows. The stage prints the lead of
 every SRAM clock and the spread of the command pipe's two stages against
 the mean.
 
-=========================  ======================================
-Item                       Present netlist (slow corner, estimated)
-=========================  ======================================
-Clock buffers              about 1,700, depth 8 to 10
-Latency                    1.60 to 1.74 ns, mean 1.71 ns
-Tree skew                  0.13 ns
-SRAM clock lead            0.41 to 0.45 ns
-Command pipe stages        within 0.07 ns of the mean
-Hold buffers               about 50
-=========================  ======================================
+The figures of release 3.0's run (commit 31c7158), slow corner, are:
+
+=========================  ======================  ==========================
+Item                       Tree stage, estimated   Routed
+=========================  ======================  ==========================
+Clock buffers              1,881                   1,881 (146 ``buf_16``,
+                                                   800 ``buf_8``, 815
+                                                   ``buf_4``, 120 ``buf_2``)
+Mean register arrival      2.040 ns                1.898 ns (sign-off)
+Skew over all registers    not reported            0.252 ns (sign-off)
+SRAM clock lead            0.424 to 0.453 ns       0.429 to 0.478 ns
+Command pipe stages        -0.036 to +0.059 ns     -0.143 to -0.031 ns
+                           from the mean           from the mean
+Hold buffers               138                     1,394 (after the ECO stage)
+=========================  ======================  ==========================
 
 The ``scan_en`` net keeps the buffer tree that placement gave it, which
 holds every net to a fanout of eight.

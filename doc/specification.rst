@@ -473,7 +473,11 @@ gives the figures, from commit 6a09c71.
    Placed cells by unit in release 3.0 (run of commit 31c7158), from ``make units-picture``.
 
 The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
-stripes, which are the block's power pins. Over each SRAM, Metal5 stripes
+stripes, which are the block's power pins. The TopMetal1 stripes are 4 um
+wide, VDD and VSS alternate every 30 um, and the 74 of them that fit the
+core are centred in it. The pitch is release 2.0's, whose drop was 0.04% of
+the supply. The smaller core draws the same current over 10% less area, so
+the pitch stays. Over each SRAM, Metal5 stripes
 cross its Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to
 the chip. Signals route on Metal1 to Metal5. Static drop is at most 2.5% on
 each rail.
@@ -498,7 +502,9 @@ showed the detector picking late timing offsets on 16-APSK near threshold
 window choice to the score above. Release 1.1 (commit c6c5eb0) delivered
 that change as an ECO on release 1.0's routed database. Release 2.0 has it
 in ``rtl/``, with the model and the test cases in ECO 1's form, and is laid
-out again from its own synthesis on release 1.1's outline and pins.
+out again from its own synthesis on release 1.1's outline and pins. Release
+3.0 takes release 2.0's RTL, model and test cases unchanged, and its
+netlist, onto the smaller outline and the pins derived for it.
 
 Units
 -----
