@@ -46,6 +46,64 @@ The die is 3,198,903 um2, 10% less than the 3,557,305 um2 of releases 1.0
 to 2.0 (2,376.48 x 1,496.88 um), which release 2.0's smaller netlist filled
 to only 47.0% at the floorplan.
 
+Changes for the chip in release 3.0
+-----------------------------------
+
+Release 3.0 is release 2.0's netlist on a smaller outline, so the chip
+takes it as a new abstract. Its function at the ports, the model and the
+test cases are release 2.0's, and the testbench's twelve runs pass on both.
+Every signal pin keeps its edge, its layer, its size and its place in the
+order along its edge (``make lef-compare`` holds the order and layers to
+release 2.0's LEF), so the chip's wiring to the block keeps its topology
+and only its end points move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - Die
+     - 2,376.48 x 1,496.88 um (3,557,305 um2)
+     - 2,250.72 x 1,421.28 um (3,198,903 um2), core 2,230.56 x 1,398.60 um
+   * - Signal pins
+     - release 1.0's table
+     - west and east pins 37.80 um further south, east pins on
+       x = 2,250.36 um, north pins on y = 1,420.92 um at the same x,
+       ``scan_in[7:6]`` 125.76 um further west, other south pins unchanged
+       (*Signal pins*)
+   * - Supply stripes (TopMetal1)
+     - 40 VSS from x = 25.08 um and 39 VDD from x = 55.08 um, 60 um pitch
+     - 37 VSS from x = 30.36 um and 37 VDD from x = 60.36 um, 60 um pitch,
+       running to y = 1,410.16 um; the three short channel stripes moved
+       with the macros (*Supply pins*)
+   * - Port timing (Liberty views)
+     - insertion delay 1.330 to 1.949 ns (slow), 0.592 to 0.834 ns (fast)
+     - 1.372 to 1.957 ns (slow), 0.600 to 0.853 ns (fast); new tables for
+       every arc, so the chip's timing must load the new views
+   * - Hand-off constraints
+     - reference arrival of release 2.0's layout
+     - new numbers from release 3.0's layout (``make views``)
+   * - Power, typical corner, full load (sign-off's method)
+     - 25.19 mW, 21.81 mW of it in standard cells
+     - 25.21 mW, 21.82 mW of it in standard cells (*Power figures*)
+   * - Static drop, block's share
+     - 0.03% (measured on an earlier layout)
+     - 0.1% of the 2.5%, with 0.036% measured (*Static drop*)
+   * - Antenna figures in the LEF
+     - those of release 2.0's nets
+     - new metal areas on most pins, since every net was routed again
+   * - Spare cells
+     - 64 groups, columns at x about 190 to 2,180 um
+     - the same 64 groups, columns at x about 180 to 2,060 um
+       (*Spare cells*)
+
+What stays: the function and every port's timing budget, the pins' edges,
+layers, sizes and order, the supply nets and layers, the 9,533 flops in
+chains of 1,191 or 1,192, the 130 clock gates, and the spare cells' names
+and contents.
+
 Changes for the chip in release 2.0
 -----------------------------------
 
@@ -221,7 +279,7 @@ The clock tree starts at the ``clk_core`` pin and is built inside the block
 from buffers only. It drives every register, the clock gates (130 since
 release 2.0) and the six SRAM clock pins. The chip sees it as an insertion delay from the pin.
 
-.. list-table:: Clock figures of release 2.0 (run of commit 9e3abaf)
+.. list-table:: Clock figures of release 3.0 (run of commit 5b978e1, whole-13)
    :header-rows: 1
    :widths: 34 18 18 30
 
@@ -230,32 +288,32 @@ release 2.0) and the six SRAM clock pins. The chip sees it as an insertion delay
      - Fast corner (1.32 V, -40 C)
      - Source
    * - Mean clock arrival at the registers
-     - 1.886 ns
-     - 0.811 ns
+     - 1.898 ns
+     - 0.817 ns
      - sign-off
    * - Insertion delay, shortest to longest register
-     - 1.330 to 1.949 ns
-     - 0.592 to 0.834 ns
-     - Liberty views (views check)
+     - 1.372 to 1.957 ns
+     - 0.600 to 0.853 ns
+     - Liberty views (clock tree path at zero slew)
    * - Clock skew over all registers
-     - 0.234 ns
+     - 0.252 ns
      - not recorded
      - sign-off
    * - Port skew (port registers against the mean)
-     - 0.129 ns
-     - not recorded
+     - 0.141 ns
+     - 0.059 ns
      - sign-off
    * - SRAM clock lead against the mean
-     - 0.447 to 0.514 ns
-     - 0.191 to 0.205 ns
+     - 0.429 to 0.478 ns
+     - 0.172 to 0.198 ns
      - finish stage's clock report
 
-Release 1.1 read a mean arrival of 1.583 ns, a skew of 0.371 ns and a port
-skew of 0.256 ns at the slow corner. The tree of release 2.0 drives 130
-clock gates, and its root buffer stands at the ``clk_core`` pin, so the
-chip's clock driver sees one buffer input. The lead of ``u_capture_bank1``
-comes out 14 ps above the 0.5 ns that the tree stage aims at, once routed,
-which setup and hold at sign-off absorb.
+Release 2.0 read a mean arrival of 1.886 ns, a skew of 0.234 ns and a port
+skew of 0.129 ns at the slow corner, and its lead of ``u_capture_bank1``
+came out at 0.514 ns once routed. The tree drives 130 clock gates, and its
+root buffer stands at the ``clk_core`` pin, so the chip's clock driver sees
+one buffer input. Every routed SRAM lead now lies inside the tree stage's
+window of 0.4 to 0.5 ns, which the finish stage holds.
 
 The port budgets count from the mean clock arrival at the block's
 registers. They assume that the chip clocks the registers at the far end of
@@ -420,27 +478,29 @@ shared between the two levels.
      - Share per rail
      - Source
    * - Block, from its TopMetal1 stripes to every cell and SRAM
-     - 0.03%
-     - measured, *Sign-off run 6*
+     - 0.1%
+     - release 3.0 measures 0.036% (VDD) and 0.034% (VSS), run whole-13
    * - Chip, from its supply to the block's TopMetal1 stripes
-     - at most 2.47%
+     - at most 2.4%
      - the rest of the 2.5%
 
 Sign-off measured the block's drop at the power of the full-load window,
 typical corner, with every TopMetal1 stripe held at the supply over its
 whole length. The drop along a stripe between two of the chip's TopMetal2
-crossings is therefore on the chip's side and belongs in its 2.47%.
+crossings is therefore on the chip's side and belongs in its 2.4%. The
+block's share of 0.1% keeps about three times its measured drop in hand,
+so that a later layout of the block need not move the chip's budget.
 
 Power figures
 ~~~~~~~~~~~~~
 
 The figures below come from the workload run's activity on the final
-netlist of release 2.0 (run of commit 9e3abaf), with parasitics extracted
+netlist of release 3.0 (run of commit 5b978e1), with parasitics extracted
 from its layout, at the typical corner (1.2 V, 25 C). They are sign-off's
 power analysis, run once a window (``make power-signoff``), beside release
-1.1's (ECO 1's layout, release 1.1's run). The SRAM figures rest on the
-kit's typical macro model and are estimates. The ratios use standard-cell
-power, as the specification states its targets.
+2.0's. The SRAM figures rest on the kit's typical macro model and are
+estimates. The ratios use standard-cell power, as the specification states
+its targets.
 
 .. list-table::
    :header-rows: 1
@@ -451,41 +511,41 @@ power, as the specification states its targets.
      - SRAMs
      - Total
      - Ratio to full load (cells)
-     - Release 1.1 (cells, ratio)
+     - Release 2.0 (cells, ratio)
    * - full load
-     - 21.81 mW
+     - 21.82 mW
      - 3.38 mW
-     - 25.19 mW
+     - 25.21 mW
      - reference
-     - 33.56 mW
+     - 21.81 mW
    * - quarter load
-     - 8.14 mW
+     - 8.11 mW
      - 0.44 mW
-     - 8.58 mW
-     - 37.3% (target 40%)
-     - 11.41 mW, 34.0%
+     - 8.55 mW
+     - 37.2% (target 40%)
+     - 8.14 mW, 37.3%
    * - idle
-     - 2.00 mW
+     - 1.97 mW
      - 0.03 mW
-     - 2.02 mW
-     - 9.1% (target 15%)
-     - 2.03 mW, 6.0%
+     - 2.00 mW
+     - 9.0% (target 15%)
+     - 2.00 mW, 9.1%
    * - idle, no slots
-     - 1.87 mW
+     - 1.84 mW
      - 0.00 mW
-     - 1.87 mW
-     - 8.6%
-     - 1.89 mW, 5.6%
+     - 1.84 mW
+     - 8.4%
+     - 1.87 mW, 8.6%
 
-The row gates of release 2.0 stop the SISO's buffer flops in 31 of every 32
-cycles of a half, which takes most of the saving at full load. Quarter load
-and idle save less, since they spend less time decoding, so both ratios
-rise while every figure falls. Sign-off's power engine counts each flop's
-clock-pin energy about 1.7 times, because it adds the flop's unconditioned
-power table to its conditioned ones. The layout tool's analysis of the same
-activity reads 17.57 mW of standard cells at full load, and 38.3% and 9.3%
-for the ratios. Both meet the targets. The chip's power budget can take the
-lower figure, and the figures above are an upper bound.
+The netlist is release 2.0's, so the figures move only with the layout
+(wires, clock tree and repair buffers): the smaller die has 2.914 m of
+signal wire against 2.966 m. Sign-off's
+power engine counts each flop's clock-pin energy about 1.7 times, because
+it adds the flop's unconditioned power table to its conditioned ones. The
+layout tool's analysis of the same activity reads 17.58 mW of standard
+cells at full load, and 38.1% and 9.1% for the ratios. Both meet the
+targets. The chip's power budget can take the lower figure, and the
+figures above are an upper bound.
 
 Spare cells
 -----------

@@ -356,6 +356,28 @@ quarter-load one, so most of the saving falls at full load. The idle floor
 (clock tree, unit gates, through-bus) hardly moved. The quarter-load ratio
 keeps 2.7 points to its limit by sign-off's method and 1.7 by the own one.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's netlist on the smaller outline (run of commit
+5b978e1, the layout of the release). By sign-off's method and by the own
+check (cells only, typical corner):
+
+==============  ==============  ==============  ==============
+Window          sign-off (mW)   own check (mW)  2.0, sign-off
+==============  ==============  ==============  ==============
+full load       21.823          17.582          21.810
+quarter load    8.114 (37.2%)   6.697 (38.1%)   8.143 (37.3%)
+idle            1.968 (9.0%)    1.604 (9.1%)    1.995 (9.1%)
+idle, no slots  1.841 (8.4%)    1.507 (8.6%)    1.865 (8.6%)
+==============  ==============  ==============  ==============
+
+Every figure stays within 2% of release 2.0's, since only the wires, the
+clock tree and the repair buffers changed. The idle floor fell by 27 uW
+(1.4%). The quarter-load
+ratio keeps 2.8 points to its limit by sign-off's method and 1.9 by the
+own one.
+
 Not checked
 -----------
 

@@ -346,3 +346,21 @@ copy with ``cmd_in_data[0]`` moved up one track:
 
    FAIL pin cmd_in_data[0] shapes [('Metal3', ('0.000', '857.120', '0.720', '857.320'))], reference [('Metal3', ('0.000', '856.700', '0.720', '856.900'))]
    lef_compare: size 2376.48 x 1496.88, 248 pins, 328 shapes; 1 differences
+
+Release 3.0: new outline and pins
+---------------------------------
+
+Release 3.0's views come from the layout on the smaller outline (run of
+commit 31c7158, equal to the release's). The views check passed all 134
+items, with differences of at most 4.3 ps with driven inputs and 2.4 ps
+with ideal ones. The insertion delay reads 1.372 to 1.957 ns at the slow
+corner and 0.600 to 0.853 ns at the fast one (release 2.0: 1.330 to 1.949
+and 0.592 to 0.834 ns).
+
+The pins now differ from release 2.0's by design, so ``make lef-compare``
+holds the built LEF to the frozen outline and to the pin table (layer,
+centre and size of each of the 246 signal pins), and each edge's pin
+order, pin layers and every pin's direction to release 2.0's LEF. It
+passed on the release's LEF and failed on a copy with one pin moved a
+track and on one with two pins swapped in both the LEF and the table
+(*Placement of release 3.0*).
