@@ -42,6 +42,8 @@ equals that of whole-10. From place-7 on the rows are release 3.0, release
 ``release_3.0.rst``). whole-12 failed only the rebuilt check (views not yet
 committed) and the record check (outline against release 2.0's); whole-13
 is the run that recorded release 3.0's figures, on the same layout.
+whole-14 and the release row are release 3.0's run from a clean checkout
+of commit 0782c59, whose layout equals that of whole-12.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -106,6 +108,9 @@ place-7   31c7158   placement   1.377      0.000     -0.489                     
 route-8   31c7158   finish      1.913      0.000     0.048     0         0      2       1,726,632
 eco-13    31c7158   ECO         1.913      0.000     0.130     0         0      2       1,735,695
 whole-12  31c7158   sign-off    2.009                0.129               0      2       1,735,695
+whole-13  5b978e1   sign-off    2.009                0.129               0      2       1,735,695
+whole-14  0782c59   sign-off    2.009                0.129               0      2       1,735,695
+release   0782c59   sign-off    2.009                0.129               0      2       1,735,695
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,
