@@ -447,7 +447,7 @@ and east edges. The timing-driven placer places the rest at a target
 density of 0.65, and it lines the units up along the data flow from the
 south pins northwards. In release 3.0 (run of commit 31c7158) the input
 unit and capture control sit on the south pins between the capture banks,
-with the channel estimator north of them, the correlator lanes between the
+with the channel estimator north of them, the correlator lanes over the
 pin gap's east part and capture bank 1, and the demapper over the east end
 of the feedback bank and the west part of capture bank 0. The SISO fills
 the north half of the band under the permutation table and the extrinsic
