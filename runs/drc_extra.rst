@@ -47,13 +47,25 @@ release run of commit 0a0f653), spare cells included, passed too:
    KLayout DRC run for maximum ruleSet completed in 6557.37 seconds
    PASS  drc          3 of 3 items passed, 8022 s
 
-===============  ===============  ===============  ===============
-Run              frozen pins      ECO 1            release 2.0
-===============  ===============  ===============  ===============
-maximal set      0 markers        0 markers        0 markers
-main deck        0 markers        0 markers        0 markers
-time, one core   148 min          155 min          134 min
-===============  ===============  ===============  ===============
+Release 3.0
+-----------
+
+Release 3.0's GDS (the layout of commit 31c7158, the same DEF as the
+release run of commit 0782c59), on the smaller outline, passed as well:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 6259.27 seconds
+   PASS  drc          3 of 3 items passed, 7760 s
+
+===============  ===============  ===============  ===============  ===============
+Run              frozen pins      ECO 1            release 2.0      release 3.0
+===============  ===============  ===============  ===============  ===============
+maximal set      0 markers        0 markers        0 markers        0 markers
+main deck        0 markers        0 markers        0 markers        0 markers
+time, one core   148 min          155 min          134 min          129 min
+===============  ===============  ===============  ===============  ===============
 
 Not checked
 -----------

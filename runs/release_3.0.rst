@@ -260,9 +260,9 @@ that ground.
      - the kit's extra rules were not run: this is a release of over 10,000
        cells
      - Only the kit's main deck was run on the release GDS.
-     - A separate run with the extra rules on one core, on the same layout
-       (*The kit's extra DRC rules*, section *Release 3.0*). It is not part
-       of ``make signoff``.
+     - A separate run with the extra rules on one core, on the same layout,
+       found 0 markers in 129 minutes (*The kit's extra DRC rules*, section
+       *Release 3.0*). It is not part of ``make signoff``.
    * - drc
      - density was not checked
      - Metal density was not checked, and the block adds no metal fill.
@@ -349,8 +349,9 @@ release 3.0's table.
 Not run
 -------
 
-The kit's extra DRC rules are not part of the release runs; they ran
-apart on one core on the same layout (*The kit's extra DRC rules*). The
+The kit's extra DRC rules are not part of the release runs. They ran
+apart on one core on the same layout and found 0 markers in the maximal
+rule set, in 129 minutes (*The kit's extra DRC rules*). The
 ECO flow was not exercised on release 3.0's database, and the spare cells
 were not used in a trial metal-only ECO. The bin study ran on its 16 x 2
 grid at offset 0, and the netlist four-state run covers 5,006 cycles of

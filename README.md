@@ -117,8 +117,9 @@ limits stand, each listed where it belongs in the documents:
 - The router leaves two wiring rings on Metal1, which DRC and LVS pass.
 - Six mutant survivors of the sign-off check change nothing at the ports;
   unit tests kill each ([verification](doc/verification.rst)).
-- The kit's extra DRC rules are not part of sign-off at this size; they
-  run apart on one core ([extra rules](runs/drc_extra.rst)).
+- The kit's extra DRC rules are not part of sign-off at this size; run
+  apart on one core, they found nothing on release 3.0's layout in 129
+  minutes ([extra rules](runs/drc_extra.rst)).
 - The spare cells were not used in a trial metal-only ECO, and the ECO flow
   was not exercised on release 3.0's database.
 
