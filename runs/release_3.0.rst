@@ -312,13 +312,20 @@ placed netlist only.
      - 0
      - 16
      - 1,792 s (limit 1,800 s)
+   * - release 3.0, signed off, a copy of the job with a budget of
+       7,200 s on six threads
+     - no answer within the budget
+     - 0
+     - 14
+     - 7,194 s (limit 7,200 s)
 
 A run without an answer is not a pass. The undecided points of both
 signed-off netlists lie in the channel estimator's derotation phase
 (``phase_index`` and ``slope`` in release 2.0's, ``slope`` alone in release
 3.0's), registers that the ``rtl`` note also leaves to random cycles. The
 runs on signed-off netlists used the proof's committed job on four threads,
-outside ``make``. The routed netlist is therefore held to the RTL by
+outside ``make``, and a fourfold budget on six threads left 14 of the
+``slope`` bits undecided, so more time alone does not settle them. The routed netlist is therefore held to the RTL by
 sign-off's two checks alone: ``equiv`` against the synthesized netlist,
 and ``rtl`` with 212 points on random cycles. The proof's own messages are
 kept in ``tools/eqcheck/release_3.0.txt``.
