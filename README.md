@@ -97,7 +97,7 @@ limits stand, each listed where it belongs in the documents:
   (37.2%) and 1.9 by the own check (38.1%).
 - The project's own equivalence proof passes on the placed netlist, as CI
   runs it, but gave no answer on the signed-off netlist within its
-  30-minute budget. Sign-off's `rtl` check leaves 212 of 29,478 compare
+  30-minute budget, nor within two hours. Sign-off's `rtl` check leaves 212 of 29,478 compare
   points (correlator lane terms, estimator and demapper registers) to
   20,000 random cycles ([release record](runs/release_3.0.rst)).
 - A 16-bit CRC with early stop lets about one wrong block in 2^16 tests
