@@ -153,6 +153,10 @@ power:
 # run one after another, since each run takes several cores at times.
 POWER_SIGNOFF_DIR := $(CHECK_DIR)/power_signoff
 
+# release 3.1's power budget from the specification (Power), held by
+# sign-off's method: cells in mW per window, ratios in percent
+POWER_BUDGET := full 21.82 quarter 7.30 idle 1.48 quarter_ratio 37.2 idle_ratio 9.0
+
 .PHONY: power-signoff
 
 power-signoff:
@@ -172,8 +176,38 @@ power-signoff:
 		grep -qE '^PASS +power' $(POWER_SIGNOFF_DIR)/$$window/signoff.log \
 			|| { tail -5 $(POWER_SIGNOFF_DIR)/$$window/signoff.log; exit 1; }; \
 	done
-	@tclsh checks/power_ratios.tcl -signoff $(POWER_SIGNOFF_DIR) "quarter 40 idle 15 quiet -" > $(POWER_SIGNOFF_DIR)/ratios.log; \
+	@tclsh checks/power_ratios.tcl -signoff $(POWER_SIGNOFF_DIR) "quarter 40 idle 15 quiet -" "$(POWER_BUDGET)" > $(POWER_SIGNOFF_DIR)/ratios.log; \
 	status=$$?; cat $(POWER_SIGNOFF_DIR)/ratios.log; exit $$status
+
+# power by kind and unit
+# Each instance of the layout gets a kind from the clock network and its
+# name, and a unit. Both methods' instance tables of every window must list
+# exactly these instances and add up to the total that their run reported.
+# The tables come from the last power and power-signoff runs, which this
+# target does not redo.
+BREAKDOWN_DIR := $(CHECK_DIR)/power_breakdown
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@test -f $(CHECK_DEF) || { echo "power-breakdown: no layout $(CHECK_DEF)"; exit 1; }
+	@for window in $(POWER_WINDOWS); do \
+		for table in $(POWER_DIR)/$$window.instances.tsv $(POWER_SIGNOFF_DIR)/$$window/run/power/instances.tsv; do \
+			test -f $$table || { echo "power-breakdown: no $$table"; exit 1; }; \
+		done; \
+	done
+	@mkdir -p $(BREAKDOWN_DIR)
+	@rm -f $(BREAKDOWN_DIR)/kinds.tsv $(BREAKDOWN_DIR)/breakdown.*
+	$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_TYP) $(SRAM_LIB_TYP)" KINDS_TABLE=$(BREAKDOWN_DIR)/kinds.tsv \
+		KINDS_CLOCK_PORT=clk_core KINDS_SPARE='spare_*' \
+		$(call CHECK_LAYOUT,$(BREAKDOWN_DIR)/kinds.log,checks/power_kinds.tcl) || { tail -5 $(BREAKDOWN_DIR)/kinds.log; exit 1; }
+	@grep '^FIGURE' $(BREAKDOWN_DIR)/kinds.log
+	python3 checks/power_breakdown.py $(BREAKDOWN_DIR)/kinds.tsv --windows "$(POWER_WINDOWS)" \
+		--own '$(POWER_DIR)/{window}.instances.tsv' --own-figures '$(POWER_DIR)/{window}.figures' \
+		--signoff '$(POWER_SIGNOFF_DIR)/{window}/run/power/instances.tsv' \
+		--signoff-figures '$(POWER_SIGNOFF_DIR)/{window}.figures' \
+		--csv $(BREAKDOWN_DIR)/breakdown.csv --rst $(BREAKDOWN_DIR)/breakdown.rst > $(BREAKDOWN_DIR)/breakdown.txt; \
+	status=$$?; cat $(BREAKDOWN_DIR)/breakdown.txt; exit $$status
 
 # clock gating share
 # The command pipe's flops (72 data and one valid bit, two stages) stay out

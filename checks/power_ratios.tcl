@@ -84,7 +84,16 @@ set from_signoff [expr {[lindex $argv 0] eq "-signoff"}]
 if {$from_signoff} {
     set argv [lrange $argv 1 end]
 }
-lassign $argv directory targets
+lassign $argv directory targets budget
+
+# The release's budget: a window's cell power in mW, or a ratio in percent
+# under the key WINDOW_ratio.
+foreach {key limit} $budget {
+    if {![regexp {^(full|quarter|idle|quiet)(_ratio)?$} $key] || ![string is double -strict $limit]} {
+        puts "power: budget entry '$key $limit' is not a window or ratio and a number"
+        exit 1
+    }
+}
 set failures {}
 foreach {window limit} [concat full - $targets] {
     set path $directory/$window.figures
@@ -103,6 +112,9 @@ foreach {window limit} [concat full - $targets] {
         puts "power: no standard-cell power in $path"
         exit 1
     }
+    if {[dict exists $budget $window] && $cells($window) > [dict get $budget $window]} {
+        lappend failures "$window at $cells($window) mW, above the budget of [dict get $budget $window] mW"
+    }
     if {$window eq "full"} {
         continue
     }
@@ -110,6 +122,9 @@ foreach {window limit} [concat full - $targets] {
     puts "FIGURE ${window}_ratio_pct [format %.1f $ratio]"
     if {$limit ne "-" && $ratio > $limit} {
         lappend failures "$window at [format %.1f $ratio]% of full load, above $limit%"
+    }
+    if {[dict exists $budget ${window}_ratio] && [format %.1f $ratio] > [dict get $budget ${window}_ratio]} {
+        lappend failures "$window at [format %.1f $ratio]% of full load, above the budget of [dict get $budget ${window}_ratio]%"
     }
 }
 if {[llength $failures] > 0} {

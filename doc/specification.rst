@@ -393,6 +393,28 @@ full search on four lanes is about half the work of a decoded burst, and
 would put idle near 30% and quarter load near 50%. At least 90% of the flops
 outside the command pipe must sit behind a clock gate.
 
+Release 3.1 is a drop-in replacement for release 3.0 at lower partial-load
+power, because the payload's solar budget is spent mostly in empty and QPSK
+slots. Its budget is met by sign-off's power method (standard cells, typical
+corner) and held by ``make power-signoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Window
+     - Budget
+     - Release 3.0
+   * - full load
+     - at most 21.82 mW
+     - 21.82 mW
+   * - quarter load
+     - at most 7.30 mW and 37.2%
+     - 8.11 mW, 37.2%
+   * - idle
+     - at most 1.48 mW and 9.0%
+     - 1.97 mW, 9.0%
+
 Floorplan
 ---------
 
