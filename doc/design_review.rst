@@ -24,6 +24,9 @@ its RTL was taken into the design. Findings 29 to 43 came from a review of
 release 3.0's outline, pins, grid, spare grid and SRAM clock plan on the
 same terms, from the requirements, the changed sections and the kit's
 views, before the layout of commit 90a85a7 was taken as the release's.
+Findings 44 to 50 came from a review of release 3.1's power plan (the run
+record ``runs/power_3_1.rst`` and its trial layouts) on the same terms,
+before its RTL and clock-tree changes were taken into the design.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +91,7 @@ views, before the layout of commit 90a85a7 was taken as the release's.
        synthesis.
      - first synthesis cell count; ``workload`` burst_cycles against the
        goal
-     - done (first synthesis run); burst_cycles 19,329 (commit edf3daf) meets the three-lane bound, the locked four-lane goal stays open
+     - done (first synthesis run); the locked limits hold ``bench_burst_cycles`` to 20,000 cycles for three lanes, and sign-off's ``goals`` check passes on 19,329 (commit edf3daf and every release since)
    * - 6
      - Tail steps went through the permutation table and extrinsic banks,
        reading unwritten entries (unknown in a four-state run) or code 1's
@@ -473,5 +476,73 @@ views, before the layout of commit 90a85a7 was taken as the release's.
        the grid's rows, which are 88 to 175 um apart.
      - low
      - It now says the group's cells are laid in lines of about 36 um.
+     - none needed
+     - fixed in the document
+   * - 44
+     - The tree without 16-drive buffers raised the always-on tree from
+       0.752 mW (60 buffers, trial A) to 0.840 mW (93 buffers, trial F),
+       and trial F missed the idle and quarter-load budgets by sign-off's
+       method (1.654 and 7.602 mW against 1.48 and 7.30).
+     - high
+     - Both tree variants are measured side by side on the final design
+       and the cheaper one is kept; gate groups, through-bus spacing and
+       the lane and ring-scaling gates were added to the plan for the rest.
+     - ``make power`` and ``make power-signoff`` on the release layout
+     - fixed in the plan and the flow
+   * - 45
+     - The SRAM clock-lead scheme did not hold: the tree stage swung the
+       feedback bank between 0.394 and 0.500 ns and stopped, and routing
+       moved leads by up to 0.06 ns from the tree stage's estimates
+       (capture bank 0 0.453 to 0.509 ns in trial A), so trials A to E had
+       leads outside the 0.4 to 0.5 ns window.
+     - high
+     - The tree stage sizes its delay buffer, and the ECO stage holds the
+       routed leads to the window in both directions (a short lead moves up
+       its branch, then the buffer in front and the buffer to the SRAM are
+       sized together). The plan describes it and gives figures of layouts
+       that keep the window.
+     - ECO figures ``sram_lead_min_ns``/``sram_lead_max_ns``; trial I
+       (leads 0.394 and 0.503 ns mended to 0.440 to 0.472 ns)
+     - fixed in the flow; the lead-short path ran once (trial I)
+   * - 46
+     - Fast-corner hold at the SRAM inputs fell from 0.153 to 0.279 ns
+       (release 3.0) to 0.065 to 0.143 ns, and the feedback bank became the
+       block's worst hold path (sign-off 0.062 ns); the implementation
+       notes still said the SRAM inputs need 0.1 ns.
+     - low
+     - Figures stated in the run record and the implementation notes; the
+       hold check of sign-off covers every macro pin.
+     - sign-off ``slack`` (hold, fast corner)
+     - fixed in the documents
+   * - 47
+     - Trial D's costs were given against release 3.0, not trial A, so part
+       of the wrapper gate's and hold margins' effect was charged to it.
+     - low
+     - Corrected (against trial A: gated tree +0.085 and +0.285 mW at
+       quarter and full load); rejecting trial D stands on its full load.
+     - none needed
+     - fixed in the document
+   * - 48
+     - The ring-term gate clocks 236 flops, not 252, and the ring scaling
+       registers (50 flops) kept an enable multiplexer with the 16-APSK
+       condition. The cell count and the hold-buffer count did not match
+       the breakdown.
+     - low
+     - The ring scaling registers got a gate of their own; counts
+       corrected.
+     - ``make power`` (gated flops at quarter load); ``unit-tests``
+     - fixed in the RTL and the document
+   * - 49
+     - ``make power-breakdown`` stopped on a ``max_cap`` repair buffer of
+       the 3.1 layouts.
+     - low
+     - ``max_cap`` buffers count as repair buffers.
+     - ``make power-breakdown`` on the release layout
+     - fixed in the script
+   * - 50
+     - Trial E's row had no figures and measure 5 referred to hold figures
+       that the record did not give.
+     - low
+     - Figures added.
      - none needed
      - fixed in the document
