@@ -301,13 +301,22 @@ module burst_detector #(
         end
     end
 
-    always @(posedge detector_clk) begin
-        if (load_strobe) begin
-            for (lane = 0; lane < LANES; lane = lane + 1) begin
-                if (load_lane == lane[2:0]) begin
-                    lane_freq[lane] <= detect_freq;
-                    lane_rate[lane] <= detect_rate;
-                end
+    // Hypotheses change once a load, so their registers have a gate of
+    // their own.
+    wire hypothesis_clk;
+
+    clock_gate u_hypothesis_gate (
+        .clk         (detector_clk),
+        .enable      (load_strobe),
+        .test_enable (scan_en),
+        .gated_clk   (hypothesis_clk)
+    );
+
+    always @(posedge hypothesis_clk) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (load_lane == lane[2:0]) begin
+                lane_freq[lane] <= detect_freq;
+                lane_rate[lane] <= detect_rate;
             end
         end
     end

@@ -181,12 +181,37 @@ module correlator_lane (
     wire [19:0] negated_re = -sum_re[19:0];
     wire [19:0] negated_im = -sum_im[19:0];
 
-    always @(posedge lane_clk) begin
-        if (segment_done) begin
-            absolute_re <= sum_re[20] ? negated_re : sum_re[19:0];
-            absolute_im <= sum_im[20] ? negated_im : sum_im[19:0];
-            absolute_segment <= sum_segment;
-        end
+    // The segment registers below load once a segment, so each stage has a
+    // gate of its own below the lane's.
+    wire absolute_clk;
+    wire magnitude_clk;
+    wire metric_clk;
+
+    clock_gate u_absolute_gate (
+        .clk         (lane_clk),
+        .enable      (segment_done),
+        .test_enable (scan_en),
+        .gated_clk   (absolute_clk)
+    );
+
+    clock_gate u_magnitude_gate (
+        .clk         (lane_clk),
+        .enable      (absolute_valid),
+        .test_enable (scan_en),
+        .gated_clk   (magnitude_clk)
+    );
+
+    clock_gate u_metric_gate (
+        .clk         (lane_clk),
+        .enable      (magnitude_valid),
+        .test_enable (scan_en),
+        .gated_clk   (metric_clk)
+    );
+
+    always @(posedge absolute_clk) begin
+        absolute_re <= sum_re[20] ? negated_re : sum_re[19:0];
+        absolute_im <= sum_im[20] ? negated_im : sum_im[19:0];
+        absolute_segment <= sum_segment;
     end
 
     // both orders are added beside the comparison, to keep it off the adder
@@ -194,20 +219,16 @@ module correlator_lane (
     wire [19:0] re_major = absolute_re + (absolute_im >> 1);
     wire [19:0] im_major = absolute_im + (absolute_re >> 1);
 
-    always @(posedge lane_clk) begin
-        if (absolute_valid) begin
-            segment_magnitude <= re_larger ? re_major : im_major;
-            magnitude_segment <= absolute_segment;
-        end
+    always @(posedge magnitude_clk) begin
+        segment_magnitude <= re_larger ? re_major : im_major;
+        magnitude_segment <= absolute_segment;
     end
 
     // non-coherent sum over the four segments
     wire [21:0] metric_base = (magnitude_segment == 2'd0) ? 22'd0 : metric;
 
-    always @(posedge lane_clk) begin
-        if (magnitude_valid) begin
-            metric <= metric_base + {2'd0, segment_magnitude};
-        end
+    always @(posedge metric_clk) begin
+        metric <= metric_base + {2'd0, segment_magnitude};
     end
 
 endmodule

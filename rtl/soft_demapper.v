@@ -67,9 +67,19 @@ module soft_demapper (
 
   always @(posedge gated_clk) begin
     feedback_address <= apriori_address;
-    if (read_arrive) begin
-      apriori_word <= feedback_read_data;
-    end
+  end
+
+  wire apriori_clk;
+
+  clock_gate u_apriori_gate (
+      .clk(gated_clk),
+      .enable(read_arrive),
+      .test_enable(scan_en),
+      .gated_clk(apriori_clk)
+  );
+
+  always @(posedge apriori_clk) begin
+    apriori_word <= feedback_read_data;
   end
 
   // valid pipeline; the metric unit takes a symbol in two passes
@@ -119,13 +129,25 @@ module soft_demapper (
   reg        [11:0] qpsk_3;
   reg        [11:0] qpsk_4;
 
+  // The ring scaling loads only for 16-APSK symbols, so in QPSK slots its
+  // clock stays off too.
+  wire scale_clk;
+
+  clock_gate u_scale_gate (
+      .clk(gated_clk),
+      .enable(symbol_valid & cfg_modulation),
+      .test_enable(scan_en),
+      .gated_clk(scale_clk)
+  );
+
+  always @(posedge scale_clk) begin
+    scaled_real <= scaled_real_next;
+    scaled_imag <= scaled_imag_next;
+    inner_real <= inner_real_product[18:11];
+    inner_imag <= inner_imag_product[18:11];
+  end
+
   always @(posedge gated_clk) begin
-    if (symbol_valid & cfg_modulation) begin
-      scaled_real <= scaled_real_next;
-      scaled_imag <= scaled_imag_next;
-      inner_real <= inner_real_product[18:11];
-      inner_imag <= inner_imag_product[18:11];
-    end
     qpsk_1 <= {limit_qpsk(qpsk_imag_sum[9:2]), limit_qpsk(qpsk_real_sum[9:2])};
     qpsk_2 <= qpsk_1;
     qpsk_3 <= qpsk_2;
@@ -189,16 +211,25 @@ module soft_demapper (
   reg [7:0]  prior_low;
   reg [7:0]  prior_high;
 
-  always @(posedge gated_clk) begin
-    if (valid[0] & cfg_modulation) begin
-      alpha <= alpha_next;
-      beta <= beta_next;
-      real_magnitude <= real_magnitude_next;
-      imag_magnitude <= imag_magnitude_next;
-      shape_prior <= {shape_prior_3, shape_prior_2, shape_prior_1, shape_prior_0};
-      prior_low <= prior_2;
-      prior_high <= prior_3;
-    end
+  // The ring terms load only for 16-APSK symbols, so in QPSK slots their
+  // clock stays off.
+  wire apsk_clk;
+
+  clock_gate u_apsk_gate (
+      .clk(gated_clk),
+      .enable(valid[0] & cfg_modulation),
+      .test_enable(scan_en),
+      .gated_clk(apsk_clk)
+  );
+
+  always @(posedge apsk_clk) begin
+    alpha <= alpha_next;
+    beta <= beta_next;
+    real_magnitude <= real_magnitude_next;
+    imag_magnitude <= imag_magnitude_next;
+    shape_prior <= {shape_prior_3, shape_prior_2, shape_prior_1, shape_prior_0};
+    prior_low <= prior_2;
+    prior_high <= prior_3;
   end
 
   // metric unit: first pass bits 0 and 2, second pass bits 1 and 3

@@ -3,6 +3,8 @@
 // Single-port 1024x16 SRAM with its clock gated by the request and a read
 // data register at the macro pins. A read requested in cycle c is in
 // read_data from the edge ending cycle c+1 until the next read completes.
+// The read data register has a gate of its own, open in the request cycle
+// and the one after, so that nothing here is clocked while the memory rests.
 module sram_1024x16 (
     input  wire        clk,
     input  wire        scan_en,
@@ -15,6 +17,7 @@ module sram_1024x16 (
 );
 
     wire        macro_clk;
+    wire        data_clk;
     wire [15:0] macro_data;
     reg         read_pending;
 
@@ -23,6 +26,13 @@ module sram_1024x16 (
         .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (macro_clk)
+    );
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (enable | read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
     );
 
     // A_DLY tied high as the macro datasheet asks; BIST port unused
@@ -46,11 +56,11 @@ module sram_1024x16 (
         .A_BIST_BM   (16'd0)
     );
 
-    always @(posedge clk) begin
+    always @(posedge data_clk) begin
         read_pending <= enable & ~write;
     end
 
-    always @(posedge clk) begin
+    always @(posedge data_clk) begin
         if (read_pending) begin
             read_data <= macro_data;
         end

@@ -191,7 +191,21 @@ module turbo_control (
     assign launch = state == LAUNCH;
     assign writes_drained = ~write_valid & ~feedback_pending & ~pair_hold;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The sequencer's clock stops while it waits for a slot, the detector or
+    // the SISO, since nothing here changes until that event.
+    wire sequencer_wait;
+    wire sequencer_clk;
+
+    assign sequencer_wait = (state == IDLE & ~slot_pending) | (state == DETECT & ~detect_done) | (state == HALF & ~siso_done);
+
+    clock_gate u_sequencer_gate (
+        .clk         (clk),
+        .enable      (~sequencer_wait),
+        .test_enable (scan_en),
+        .gated_clk   (sequencer_clk)
+    );
+
+    always @(posedge sequencer_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             code2 <= 1'b0;

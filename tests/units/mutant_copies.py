@@ -56,7 +56,7 @@ def lane_gate(lane):
 # name, target, the site as the block's mutant list gives it, replacements
 COPIES = [
     ("datapath_gate", "unit-turbo",
-     "rtl/turbo_control.v:311 'state == ESTIMATE_START' inverted in datapath_enable",
+     "rtl/turbo_control.v:325 'state == ESTIMATE_START' inverted in datapath_enable",
      [("turbo_control.v", "assign datapath_enable = state == ESTIMATE_START |",
        "assign datapath_enable = state != ESTIMATE_START |")]),
     ("lane0_gate", "unit-detector",
@@ -64,10 +64,10 @@ COPIES = [
     ("lane1_gate", "unit-detector",
      "rtl/correlator_lane.v:86 lane_enable stuck at 1 in gen_lane[1]", lane_gate(1)),
     ("sram16_read_enable", "unit-sram",
-     "rtl/sram_1024x16.v:50 'enable & ~write' stuck at 1 in read_pending",
+     "rtl/sram_1024x16.v:60 'enable & ~write' stuck at 1 in read_pending",
      [("sram_1024x16.v", "read_pending <= enable & ~write;", "read_pending <= 1'b1;")]),
     ("sram32_read_load", "unit-sram",
-     "rtl/sram_1024x32.v:54 read_pending stuck at 1 as the condition of 'if (read_pending)'",
+     "rtl/sram_1024x32.v:64 read_pending stuck at 1 as the condition of 'if (read_pending)'",
      [("sram_1024x32.v", "if (read_pending) begin", "if (1'b1) begin")]),
     ("sram16_macro_gate", "unit-sram",
      "rtl/clock_gate.v:11 u_macro_gate.enable stuck at 1 in sram_1024x16",
