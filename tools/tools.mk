@@ -35,3 +35,17 @@ endef
 define run_equiv
 	tools/eqcheck/run.sh $(1) $(2) $(3) $(RTL_FILES)
 endef
+
+# equivalence of the final netlist with the RTL, by way of the placed netlist
+# A direct proof of the routed netlist ran out of its budget on the
+# derotation slope, so the placed netlist is proved against the RTL and the
+# final netlist against the placed one, register by register. Only a report
+# in which every compare point is proved passes.
+# $(1): work folder, $(2): placed netlist, $(3): final netlist,
+# $(4): synthesis hints folder
+define run_equiv_final
+	tools/eqcheck/run.sh $(1)/place $(2) $(4) $(RTL_FILES)
+	python3 tools/eqcheck/check_report.py $(1)/place/report.json
+	tools/eqcheck/run_netlists.sh $(1)/final $(2) $(3)
+	python3 tools/eqcheck/check_report.py $(1)/final/report.json
+endef
