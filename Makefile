@@ -38,7 +38,7 @@ export TOP LANES THREADS RTL_FILES SDC_FUNC SDC_SHIFT LIB_SLOW SRAM_LIB_SLOW LIB
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route finish eco gds views flow-ci equiv-ci early check-floorplan picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route finish eco gds views flow-ci equiv-ci equiv-final early check-floorplan picture clean-flow FORCE
 
 all: place
 
@@ -251,6 +251,9 @@ check-floorplan: $(BUILD)/3_place.odb
 equiv-ci: $(BUILD)/3_place.odb
 	$(call run_equiv,$(BUILD)/equiv,$(BUILD)/3_place.v,$(SYNTH_DIR)/hints)
 
+equiv-final: $(BUILD)/final/$(TOP).def $(BUILD)/3_place.odb
+	$(call run_equiv_final,$(BUILD)/equiv_final,$(BUILD)/3_place.v,$(BUILD)/final/$(TOP).v,$(SYNTH_DIR)/hints)
+
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def
 
@@ -446,7 +449,7 @@ ci:
 
 signoff: gds views picture
 	signoff run signoff/$(TOP).toml
-	$(MAKE) --no-print-directory -j 3 checks power-signoff bin-study
+	$(MAKE) --no-print-directory -j 3 checks power-signoff bin-study equiv-final
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-checks
 

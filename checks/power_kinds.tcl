@@ -173,7 +173,7 @@ set buffer_kinds {
     {^reset_sync_delay}                                          hold
     {^(input|output)[0-9]+$}                                     port_buffer
     {^(scan_en|test_mode)_buffer}                                port_buffer
-    {rebuffer|^(fanout|split|wire|max_length|load_slew)[0-9]+$}  repair
+    {rebuffer|^(fanout|split|wire|max_length|max_cap|load_slew)[0-9]+$}  repair
 }
 
 # everything off the clock network

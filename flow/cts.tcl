@@ -124,16 +124,15 @@ puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $mean
 # at the slow corner. The lead adds to the read window and to the hold
 # margin at the macros' inputs, and we stay in the upper part of the plan's
 # 0.3 to 0.5 ns because the lead shrinks to less than half at the fast
-# corner, where hold into the SRAMs binds. A gate can move only in coarse
-# steps: one level up its branch (0.1 to 0.4 ns, more near the root) or a
-# sg13g2_buf_1 in front (0.12 ns or more). A gate outside the window steps
-# towards it. Inside the window a gate steps only if the step brings its
-# lead nearer 0.45 ns, the window's middle, and stays once no step does.
-# The prediction for a move up is the arrival difference between the
-# gate's clock pin and its driver's input. Placement estimates read the
-# lead within about 0.02 ns of the routed extraction, which the middle
-# leaves room for (release 2.0 aimed at the whole window and left
-# capture bank 1 at 0.514 ns after routing), and the finish stage holds
+# corner, where hold into the SRAMs binds. A gate moves in coarse steps:
+# one level up its branch (0.1 to 0.4 ns, more near the root) or a buffer in
+# front, sized from sg13g2_buf_1 to sg13g2_buf_8 for the lead nearest
+# 0.45 ns (about 0.07 to 0.12 ns). A gate outside the window steps towards
+# it. Inside the window a gate steps only if the step brings its lead nearer
+# 0.45 ns, the window's middle, and stays once no step does. The prediction
+# for a move up is the arrival difference between the gate's clock pin and
+# its driver's input. Routing moved single leads by up to 0.06 ns from
+# these placement estimates in release 3.1's trials, so the ECO stage holds
 # the routed leads to the window. Buffers left without loads go.
 proc move_up {gate} {
     set input [$gate findITerm CLK]
@@ -162,7 +161,7 @@ proc step_up {gate} {
 set lead_min 0.4
 set lead_max 0.5
 set lead_aim 0.45
-set delay_step 0.12
+set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 for {set pass 1} {$pass <= 12} {incr pass} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk_core slow]
@@ -177,10 +176,27 @@ for {set pass 1} {$pass <= 12} {incr pass} {
         if {$lead < $lead_aim && $up ne "" && (!$inside || abs($lead + $up - $lead_aim) < $miss)} {
             move_up $gate
             incr moves
-        } elseif {$lead > $lead_aim && (!$inside || abs($lead - $delay_step - $lead_aim) < $miss)} {
+        } elseif {$lead > $lead_aim} {
             insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$gate getName]/CLK] \
                 -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay
-            incr moves
+            set delay [net_driver [[$gate findITerm CLK] getNet]]
+            set best_cell ""
+            set best_miss [expr {$inside ? $miss : 1e9}]
+            foreach cell $delay_cells {
+                replace_cell [$delay getName] $cell
+                estimate_parasitics -placement
+                set trial_miss [expr {abs([mean_clock_arrival clk_core slow] - [clock_arrival [sram_clock_pin $gate] slow] - $lead_aim)}]
+                if {$trial_miss < $best_miss} {
+                    set best_cell $cell
+                    set best_miss $trial_miss
+                }
+            }
+            if {$best_cell eq ""} {
+                move_up $gate
+            } else {
+                replace_cell [$delay getName] $best_cell
+                incr moves
+            }
         }
     }
     if {!$moves} {
@@ -271,12 +287,15 @@ if {[llength $sync_delay] != [llength $clear_nets]} {
 set_dont_touch $sync_delay
 
 # repair
-# Setup at the slow corner, hold at both with 0.1 ns in hand, which the
-# SRAM inputs need at the fast corner.
+# Setup at the slow corner and hold at both. Routing took release 3.0's
+# fast-corner hold from this stage's 0.1 ns to 0.048 ns, so 0.05 ns is kept
+# in hand and the ECO stage repairs the rest on the extracted layout. Logic
+# keeps its form and pin order, with 2 ns of setup in hand, so that the
+# signed-off netlist stays provable against the RTL.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 

@@ -12,6 +12,41 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # the repair buffers of the through-bus and the scan enable tree.
 global_placement -timing_driven -density 0.65
 
+# clock gates at the root
+# The tree that never stops reaches the command pipe at both edges, so it
+# runs from the clock pin north to the middle of the through-bus band and
+# along the band. Every gate that the clock pin feeds directly goes where
+# that trunk meets the band, so that the always-on tree serves one cluster
+# of gates, and each gate's own tree, which stops with it, carries the clock
+# to its loads. The band's middle is the command-pipe flops' mean height.
+# Later repair would draw the gates back to their loads, so they keep their
+# legal places.
+set clock_pin [$block findBTerm clk_core]
+set pin_box [$clock_pin getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+set band_y 0
+set stage_flops 0
+foreach inst [$block getInsts] {
+    if {[string match u_command_pipe.* [$inst getName]]} {
+        set band_y [expr {$band_y + [[$inst getBBox] yCenter]}]
+        incr stage_flops
+    }
+}
+set band_y [expr {$band_y / $stage_flops}]
+
+set root_gates {}
+foreach iterm [[$clock_pin getNet] getITerms] {
+    set gate [$iterm getInst]
+    set master [$gate getMaster]
+    if {[$master getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    $gate setLocation [expr {$trunk_x - [$master getWidth] / 2}] [expr {$band_y - [$master getHeight] / 2}]
+    lappend root_gates $gate
+}
+puts [format "place: %d gates at the root, at y = %.1f um" [llength $root_gates] [expr {$band_y / double($dbu)}]]
+
 # scan chains
 set chain_lengths [stitch_scan_chains]
 
@@ -26,6 +61,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+foreach gate $root_gates {
+    $gate setPlacementStatus FIRM
+}
 
 # spare cells
 # They are placed once the logic is legal and take free sites around their

@@ -11,6 +11,34 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# through-bus spacing
+# The 73 through-bus wires cross the band side by side and move with every
+# command word, so their repeaters and drivers spend most of their power on
+# coupling to each other. The wires from each first-stage flop through its
+# repeaters to the second-stage flop keep twice the layers' spacing.
+create_ndr -name bus_spacing -spacing {Metal2:Metal5 *2}
+set bus_nets 0
+foreach flop [get_cells u_command_pipe.west_*] {
+    set net [get_nets -of_objects [get_pins [get_full_name $flop]/Q]]
+    while {1} {
+        assign_ndr -ndr bus_spacing -net [get_full_name $net]
+        incr bus_nets
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        set next ""
+        foreach load $loads {
+            set cell [get_cells -of_objects $load]
+            if {[string match sg13g2_buf* [get_property $cell ref_name]] || [string match sg13g2_inv* [get_property $cell ref_name]]} {
+                set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+}
+puts "route: $bus_nets through-bus nets at twice the spacing"
+
 set reports $::env(BUILD)/5_route
 if {[catch {global_route -congestion_report_file $reports.congestion.rpt -congestion_iterations 50 -verbose} message]} {
     write_db $::env(BUILD)/5_route_failed.odb
@@ -18,16 +46,17 @@ if {[catch {global_route -congestion_report_file $reports.congestion.rpt -conges
 }
 
 # repair on global routes
-# Only a setup miss or a hold margin under 0.05 ns is repaired here, and
-# hold is then given 0.1 ns in hand.
+# Only a setup or hold miss is repaired here. Hold is then given 0.05 ns in
+# hand, about what detailed routing took off it in release 3.1's trials, and
+# the ECO stage repairs the rest on the extracted layout.
 estimate_parasitics -global_routing
 puts [format "route: on global routes setup %.3f ns (slow), hold %.3f ns (fast)" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0.05} {
+if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    repair_timing -hold -hold_margin 0.05
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
