@@ -267,15 +267,16 @@ views-check:
 
 # outline and pins against the frozen table and the last release
 # The built LEF must have the frozen outline and every signal pin where the
-# pin table puts it, and each edge must keep release 2.0's pin order and
-# layers, which the chip's wiring follows. Antenna figures may differ. The
-# reference is read from that release's commit.
-LEF_REFERENCE_COMMIT := 0a0f653
+# pin table puts it. Release 3.1 replaces release 3.0 in the chip's
+# floorplan, so every pin shape, the supply stripes included, must also be
+# release 3.0's, as must each edge's pin order and layers. Antenna figures
+# may differ. The reference is read from that release's commit.
+LEF_REFERENCE_COMMIT := 0782c59
 LEF_CHECK_DIR := $(CHECK_DIR)/lef
 
 lef-compare:
 	@mkdir -p $(LEF_CHECK_DIR)
 	git show $(LEF_REFERENCE_COMMIT):views/$(TOP).lef > $(LEF_CHECK_DIR)/reference.lef
-	python3 checks/lef_compare.py $(VIEWS)/$(TOP).lef --table flow/brx_pins.csv --size 2250.72 1421.28 \
+	python3 checks/lef_compare.py $(VIEWS)/$(TOP).lef --table flow/brx_pins.csv --size 2250.72 1421.28 --same-shapes \
 		--reference $(LEF_CHECK_DIR)/reference.lef
 

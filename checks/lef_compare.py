@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """A block's LEF against its frozen pin table, and the order and layers of its
-pins along each edge against an earlier release's LEF."""
+pins along each edge against an earlier release's LEF, or with --same-shapes
+every pin shape, supply stripes included, as in that LEF."""
 import argparse
 import re
 import sys
@@ -104,6 +105,8 @@ def main():
     parser.add_argument("--table", required=True, help="frozen pin table")
     parser.add_argument("--size", nargs=2, required=True, help="frozen outline, width and height in um")
     parser.add_argument("--reference", required=True, help="LEF of the release whose pin order and layers hold")
+    parser.add_argument("--same-shapes", action="store_true",
+                        help="every pin of the reference, with the same shapes and no other pin (a drop-in abstract)")
     args = parser.parse_args()
 
     size, pins = read_lef(args.lef)
@@ -149,10 +152,26 @@ def main():
         if pins[name]["direction"] != reference_pins[name]["direction"]:
             faults.append(f"pin {name} direction {pins[name]['direction']}, reference {reference_pins[name]['direction']}")
 
+    # a drop-in replacement keeps every pin shape of the reference
+    if args.same_shapes:
+        if size != reference_size:
+            faults.append(f"size {size[0]} x {size[1]}, reference {reference_size[0]} x {reference_size[1]}")
+        for name in sorted(set(reference_pins) - set(pins)):
+            faults.append(f"pin {name} of the reference is missing")
+        for name in sorted(set(pins) - set(reference_pins)):
+            faults.append(f"pin {name} is not in the reference")
+        for name in sorted(set(pins) & set(reference_pins)):
+            ours, theirs = sorted(pins[name]["shapes"]), sorted(reference_pins[name]["shapes"])
+            if ours != theirs:
+                changed = next((a, b) for a, b in zip(ours + [None] * len(theirs), theirs + [None] * len(ours)) if a != b)
+                faults.append(f"pin {name}: {len(ours)} shapes, reference {len(theirs)}, first difference {changed[0]} against {changed[1]}")
+
     for fault in faults:
         print(f"FAIL {fault}")
     counts = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(order.items()))
-    print(f"lef_compare: size {size[0]} x {size[1]}, {len(signals)} signal pins ({counts}); {len(faults)} differences")
+    shapes = sum(len(data["shapes"]) for data in pins.values())
+    print(f"lef_compare: size {size[0]} x {size[1]}, {len(signals)} signal pins ({counts}), {len(pins)} pins with"
+          f" {shapes} shapes{' compared with the reference' if args.same_shapes else ''}; {len(faults)} differences")
     sys.exit(1 if faults else 0)
 
 
