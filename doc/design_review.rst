@@ -484,9 +484,10 @@ before its RTL and clock-tree changes were taken into the design.
        and trial F missed the idle and quarter-load budgets by sign-off's
        method (1.654 and 7.602 mW against 1.48 and 7.30).
      - high
-     - Both tree variants are measured side by side on the final design
-       and the cheaper one is kept; gate groups, through-bus spacing and
-       the lane and ring-scaling gates were added to the plan for the rest.
+     - Both tree variants were measured side by side on the final design
+       (J1, J2) and the 16-drive buffer stays; root gates at the clock
+       trunk, through-bus spacing and the lane and ring-scaling gates were
+       added to the plan for the rest.
      - ``make power`` and ``make power-signoff`` on the release layout
      - fixed in the plan and the flow
    * - 45

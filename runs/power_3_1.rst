@@ -108,7 +108,7 @@ lead check turned into a message, and their SRAM leads left the 0.4 to
 0.5 ns window after routing (A 0.419 to 0.515 ns, E 0.439 to 0.539 ns);
 from F on, the ECO stage holds the window.
 
-.. list-table:: Trials, own check at the typical corner (mW)
+.. list-table:: Trials, own check at the typical corner (mW); setup after the ECO stage
    :header-rows: 1
 
    * - Trial
@@ -160,13 +160,13 @@ from F on, the ECO stage holds the window.
      - 6.304
      - 1.305
      - 0.823, 91 buffers, 16.2 mm
-     - 1.881
+     - 1.786
    * - G
      - E, root gates in groups, leads held by the ECO stage
      - 16.963
      - 6.187
      - 1.183
-     - 0.699, 79 buffers
+     - 0.699, 79 buffers, 15.1 mm
      - 1.833
    * - H
      - G, through-bus at twice the spacing, global-route repair on misses
@@ -174,35 +174,45 @@ from F on, the ECO stage holds the window.
      - 16.812
      - 6.052
      - 1.181
-     -
-     - 1.855
+     - 79 buffers, 15.1 mm
+     - 1.870
    * - J1
      - H, lane segment gates and ring scaling gate
-     - @J1_FULL@
-     - @J1_QUARTER@
-     - @J1_IDLE@
-     - @J1_TREE@
+     - 16.069
+     - 5.926
+     - 1.280
+     - 0.794, 96 buffers, 14.6 mm
      - 1.872
    * - J2
      - J1, tree with 16-drive buffers
-     - @J2_FULL@
-     - @J2_QUARTER@
-     - @J2_IDLE@
-     - @J2_TREE@
+     - 16.024
+     - 5.933
+     - 1.250
+     - 0.766, 91 buffers, 13.1 mm
      - 1.844
+   * - K
+     - J2, root gates where the clock trunk meets the band (as D)
+     - 16.128
+     - 5.825
+     - 1.078
+     - 0.589, 68 buffers, 7.5 mm
+     - 1.901
 
 Trial D moved always-on wire into 25 gated trunks that toggle whenever
 their units run. Against trial A its gated tree rose by 0.085 mW at quarter
-load and 0.285 mW at full load, and full load ended above trial A's, which
-the budget does not allow, for 0.11 mW less in idle. Trial B kept the trunks
-short, but the tree builder's H-tree spans the band's length either way and
-saved little. Grouping instead (trial G) keeps each gate within 300 um of
-where placement put it, next to its loads, while one leaf of the always-on
-tree serves a group of up to eight gates: 26 gates form 9 groups, and the
-always-on tree lost 12 buffers against trial E.
+load and 0.285 mW at full load, full load ended above trial A's, and idle
+fell by 0.11 mW. Trial B kept the trunks short, but the tree builder's
+H-tree spans the band's length either way and saved little. Grouping the
+gates near their loads (trial G) saved less than moving them to the root
+once the other measures were in: with the lane and ring gates taking
+0.9 mW off full load (J2 against H), the root cluster (trial K) costs
+0.1 mW at full load against J2 and saves 0.17 mW in idle and 0.11 mW at
+quarter load. Its always-on tree has 68 buffers on 7.5 mm of wire.
 
 The through-bus spacing (trial H) cut quarter and full load by 0.135 and
 0.151 mW, with the idle window unchanged, since the bus is static there.
+The tree with and without 16-drive buffers (J2 and J1) differ by less than
+the spread between runs, and the 16-drive buffer stays.
 
 Plan
 ----
@@ -237,10 +247,10 @@ Plan
        hypothesis
      - one gate and three a lane
    * - 5
-     - root gates within 300 um grouped at their centre, eight at most,
-       and kept there
-     - each root gate took a leaf of the always-on tree
-     - gated trunks of up to 300 um
+     - root gates where the clock trunk meets the middle of the band, kept
+       there
+     - the always-on tree reached 44 gates all over the die
+     - gated trunks to every unit, about 0.1 mW at full load
    * - 6
      - the 73 through-bus wires at twice the spacing
      - 0.579 mW in their repeaters whenever the bus moves
@@ -260,14 +270,15 @@ Plan
      - equivalence of the signed-off netlist
      - none measured in setup (1.8 ns in hand)
    * - 10
-     - tree buffers with or without the 16-drive cell, whichever costs
-       less on the final design (trials J1 and J2)
+     - tree buffers with the 16-drive cell, as before (trials J1 and J2)
      - 10 of 60 always-on buffers took 0.354 of 0.752 mW in trial A
-     - decided by measurement
+     - none
 
-Gates stay within 300 um of where placement put them, so their enables keep
-release 3.0's timing: the ten new gates have at least 4.6 ns of setup at the
-slow corner and 0.36 ns of hold at the fast one (trial F). The wrapper gate
+The root gates' enables come from their units to the cluster, up to about
+1,400 um away. In trial D the worst had 2.16 ns of setup at the slow corner
+(``s_axis_tvalid`` into the sample input's gate, through the port budget)
+and 0.56 ns of hold at the fast one; the nested new gates keep at least
+4.6 ns and 0.36 ns (trial F). The wrapper gate
 clocks the read data register at the registers' latency, so its paths from
 the macro keep 2 ns of setup and hold. The command pipe stays on the bare
 clock, within 0.05 ns of the mean arrival, and gated flops only grow in
