@@ -8,19 +8,19 @@ brx,bench_quarter_end_ns,2.14584e+06
 brx,bench_quarter_start_ns,1.37268e+06
 brx,bench_quiet_end_ns,2.62906e+06
 brx,bench_quiet_start_ns,2.53242e+06
-brx,cell_area_um2,1.07613e+06
+brx,cell_area_um2,1.05705e+06
 brx,core_area_um2,3.11966e+06
 brx,die_area_um2,3.1989e+06
 brx,excepted_endpoints,6
 brx,exceptions,6
-brx,hold_slack_ns,0.129215
+brx,hold_slack_ns,0.063532
 brx,max_delays_ns,5
 brx,period_ns,10
-brx,power_mw,25.207
-brx,setup_slack_ns,2.0094
-brx,synth_cells,47424
-brx,timed_endpoints,41727
-brx,wire_length_um,2.91384e+06
+brx,power_mw,23.3048
+brx,setup_slack_ns,1.98839
+brx,synth_cells,46550
+brx,timed_endpoints,41747
+brx,wire_length_um,2.8936e+06
 brx_eco1,bench_burst_cycles,19329
 brx_eco1,bench_full_end_ns,792795
 brx_eco1,bench_full_start_ns,212925
