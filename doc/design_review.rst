@@ -26,7 +26,10 @@ same terms, from the requirements, the changed sections and the kit's
 views, before the layout of commit 90a85a7 was taken as the release's.
 Findings 44 to 50 came from a review of release 3.1's power plan (the run
 record ``runs/power_3_1.rst`` and its trial layouts) on the same terms,
-before its RTL and clock-tree changes were taken into the design.
+before its RTL and clock-tree changes were taken into the design. Findings
+51 to 55 came from a second review on the same terms, of the changed plan
+(root gates at the clock trunk, lane and ring gates, through-bus spacing,
+the ECO stage's lead repair) and of the layout of commit 9c6711e.
 
 .. list-table::
    :header-rows: 1
@@ -546,4 +549,51 @@ before its RTL and clock-tree changes were taken into the design.
      - low
      - Figures added.
      - none needed
+     - fixed in the document
+   * - 51
+     - The plan gave the lane and ring gates 0.9 mW off full load, which is
+       trial J2 against G and holds the bus spacing too; against H it is
+       0.79 mW, and idle rose by 0.07 mW with the larger always-on tree.
+     - low
+     - Corrected in the run record, with the idle cost.
+     - own power check of trials G, H, J1 and J2
+     - fixed in the document
+   * - 52
+     - The plan put the command pipe within 0.05 ns of the mean arrival;
+       the release layout's west stage sits +0.059 to +0.067 ns from it
+       (sign-off's bar for port registers is 0.5 ns with macros).
+     - low
+     - The release's figures are given.
+     - sign-off ``clocks`` (port skew 0.124 ns)
+     - fixed in the document
+   * - 53
+     - The enable figures came from trials D and F. On the release layout
+       the worst root-gate enable is ``s_axis_tvalid`` into the capture
+       control's gate (2.657 ns setup, slow), the worst hold 0.489 ns
+       (``siso_done`` into the sequencer gate, fast), and two lane segment
+       gates have 0.319 and 0.335 ns of hold, below the 0.36 ns stated.
+     - low
+     - The release's figures are given; all slacks are positive.
+     - sign-off ``slack`` (clock-gating checks)
+     - fixed in the document
+   * - 54
+     - The tree stage left two SRAM leads at 0.487 and 0.498 ns, routing
+       took them to 0.505 and 0.512 ns, and only the ECO stage mended them,
+       but no report after the ECO gave the leads of each macro at both
+       corners or the command pipe's spread.
+     - low
+     - The ECO stage writes ``7_eco.clock.rpt`` as the finish stage does;
+       the plan says the ECO repair is the normal path for the leads.
+     - ``7_eco.clock.rpt`` of the release run
+     - fixed in the flow (same layout, DEF for DEF)
+   * - 55
+     - The Liberty views moved against release 3.0 at several ports (input
+       hold of ``cmd_in_valid`` +0.612 ns and ``cmd_in_data`` +0.526 ns,
+       clock-to-output of ``m_axis_tdata`` +0.348 ns, slow corner), all
+       within the port budgets, while the specification calls the release a
+       drop-in replacement.
+     - low
+     - The integration notes list the moved arcs by port group, so that a
+       chip timed with release 3.0's views is timed again.
+     - sign-off ``rebuilt``; views check
      - fixed in the document

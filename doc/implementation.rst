@@ -319,17 +319,30 @@ sinks at most, which is the kit's fanout limit, and the skew bound of
 0.15 ns keeps the port registers near the mean arrival that the port
 budgets count from.
 
-The 130 clock gates of release 2.0 stay where synthesis put them, each
-with its subtree: the unit gates, the gates that synthesis inferred inside
-the units, the six gates in the SRAM wrappers, which drive one macro clock
-pin each, and the 74 gates in the RTL behind the SISO's and the
-estimator's unit gates (64 buffer rows of 70 or 75 flops, ten register
-groups).
+Release 3.1 has 150 clock gates. Synthesis infers the gates of register
+enables inside the units, and the RTL instantiates the unit gates, the
+lanes' gates, the gates of the SISO's buffer rows and the estimator's
+register groups, two gates in each SRAM wrapper (one for the macro, one for
+the read data register) and the gates of groups that load only now and
+then (the sequencer, the demapper's 16-APSK registers, the detector's
+hypotheses and each lane's segment stages). The 26 gates that the clock pin
+feeds directly are moved by the placement stage to where the clock trunk,
+which runs north from the pin, meets the middle of the through-bus band
+(x 1,416.5 um, y 776.0 um in the release run), and are kept there. The always-on tree then
+reaches one cluster of gates and the command pipe's two stages at the west
+and east edges, and every gate's own tree, which stops with it, carries the
+clock the rest of the way to its unit. Nested gates stay with their loads.
+In release 3.0 the gates stood by their loads all over the die, and the
+always-on tree needed 87 buffers on 21.8 mm of wire to reach them; it took
+1.05 mW in every window, more than half of the idle power. The trials
+behind this choice are in ``runs/power_3_1.rst``.
+
 The tree builder leaves a gated net of ten sinks or fewer unbuffered, and
 sign-off counts such a net as a clock without a tree, so each of these
-(eight in the present netlist, the SRAM gates among them) gets one
-``sg13g2_buf_2`` after its gate. The command pipe's 146 flops are on
-ungated leaves in their regions at the west and east edges.
+(the SRAM gates among them) gets one ``sg13g2_buf_2`` after its gate. The
+command pipe's 146 flops are on ungated leaves in their regions at the west
+and east edges. Their branches carry the tree's full insertion delay,
+since sign-off holds port registers within 300 ps of the mean arrival.
 
 SRAM clocks early
 ~~~~~~~~~~~~~~~~~
@@ -343,19 +356,26 @@ because the lead shrinks to less than half at the fast corner, where hold
 into the SRAMs binds.
 
 A gate can only move in coarse steps: one level up its branch towards the
-root (about 0.1 to 0.15 ns), or a ``sg13g2_buf_1`` in front of it (0.12 to
-0.17 ns). Each step is wider than the room between the window's edges and
-the placement estimate's error, so the tree stage does not chase a narrow
-aim. In each pass it predicts where each step would put the lead (a move
-up gains the arrival difference between the gate's clock pin and its
-driver's input) and takes a step only if it brings the lead nearer
-0.45 ns, the window's middle. A gate stays once no step does, so the
-passes end without swinging. Buffers that fed only a moved gate are
-removed. The stage stops with an error when a lead is outside 0.4 to
-0.5 ns, and the finish stage does the same with the routed leads, since
-placement estimates read the lead up to about 0.02 ns off the routed
-extraction. Release 2.0 moved gates only until each lead was inside the
-window, and left ``u_capture_bank1`` at 0.514 ns after routing.
+root (about 0.1 to 0.3 ns), or a buffer in front of it, which the stage
+sizes from ``sg13g2_buf_1`` to ``sg13g2_buf_8`` for the lead nearest
+0.45 ns (a step of about 0.07 to 0.12 ns). In each pass the stage predicts
+where each step would put the lead (a move up gains the arrival difference
+between the gate's clock pin and its driver's input) and takes a step only
+if it brings the lead nearer 0.45 ns, the window's middle. A gate stays once
+no step does, so the passes end without swinging. Buffers that fed only a
+moved gate are removed. The stage stops with an error when a lead is outside
+0.4 to 0.5 ns.
+
+Routing moved single leads by up to 0.06 ns either way from these estimates
+in release 3.1's trials, so the ECO stage holds the routed leads to the
+window on the extracted layout. A gate whose lead is short first moves up
+one level (or loses the buffer in front of it). Then the buffer in front
+(none or one of four sizes) and the size of the buffer that carries the
+gated clock to the SRAM are chosen together for the lead nearest 0.45 ns;
+the second gives steps of a few tens of picoseconds. The ECO stage stops
+with an error if a routed lead is still outside the window. In a trial it
+took capture bank 1 from 0.503 to 0.470 ns and extrinsic bank 1 from 0.394
+to 0.460 ns.
 
 Take ``u_capture_bank0`` in release 3.0 (run of commit 31c7158) as an
 example. After the tree is built its clock pin arrives with the registers,
@@ -387,26 +407,38 @@ Once the tree stands, ``::clock_tree_built`` is set and the functional
 constraints are read again, so that the port budgets count from the mean
 register arrival. Repair then runs on both corners at once (slow and fast
 Liberty of the cells and of the SRAMs): ``repair_design``, setup with
-0.1 ns in hand, and hold with 0.1 ns in hand, which the SRAM inputs need at
-the fast corner. Detailed placement follows. The stage prints the lead of
+0.1 ns in hand, and hold with 0.05 ns in hand, about what routing takes off
+the placement estimate (release 3.0 went from 0.1 to 0.048 ns). Setup
+repair keeps the logic's form and pin order (``-skip_pin_swap``), with
+2 ns of setup in hand, so that the final netlist stays provable against the
+RTL. Detailed placement follows. The stage prints the lead of
 every SRAM clock and the spread of the command pipe's two stages against
 the mean.
 
-The figures of release 3.0's run (commit 31c7158), slow corner, are:
+The figures of release 3.1's candidate run (commit 9c6711e), slow corner,
+beside release 3.0's routed figures, are:
 
-=========================  ======================  ==========================
-Item                       Tree stage, estimated   Routed
-=========================  ======================  ==========================
-Clock buffers              1,881                   1,881 (146 ``buf_16``,
-                                                   800 ``buf_8``, 815
-                                                   ``buf_4``, 120 ``buf_2``)
-Mean register arrival      2.040 ns                1.898 ns (sign-off)
-Skew over all registers    not reported            0.252 ns (sign-off)
-SRAM clock lead            0.424 to 0.453 ns       0.429 to 0.478 ns
-Command pipe stages        -0.036 to +0.059 ns     -0.143 to -0.031 ns
-                           from the mean           from the mean
-Hold buffers               138                     1,394 (after the ECO stage)
-=========================  ======================  ==========================
+=========================  =================  ======================  ======================
+Item                       Tree stage, 3.1    Routed, 3.1             Routed, 3.0
+=========================  =================  ======================  ======================
+Clock buffers              1,939              1,939 (161 ``buf_16``,  1,881
+                                              853 ``buf_8``, 769
+                                              ``buf_4``, 156
+                                              ``buf_2``)
+Always-on tree             68 buffers         7.5 mm of wire          87 buffers, 21.8 mm
+Mean register arrival      2.004 ns           1.926 ns (sign-off)     1.898 ns
+Skew over all registers    not reported       0.316 ns (sign-off)     0.252 ns
+SRAM clock lead            0.404 to 0.498 ns  0.415 to 0.482 ns       0.429 to 0.478 ns
+                                              (after the ECO stage)
+Command pipe stages        -0.040 to +0.036   -0.019 to +0.070 ns     -0.143 to -0.031 ns
+                           ns from the mean   from the mean           from the mean
+Hold buffers               not reported       260 (after the ECO      1,394
+                                              stage)
+=========================  =================  ======================  ======================
+
+Routing left capture bank 0 and extrinsic bank 1 at 0.505 and 0.512 ns,
+and the ECO stage brought both to 0.441 ns by giving the buffer to the SRAM
+the size ``sg13g2_buf_4``.
 
 The ``scan_en`` net keeps the buffer tree that placement gave it, which
 holds every net to a fanout of eight.
@@ -422,8 +454,15 @@ about 1,700 gcell edges and the global router clears them in about six
 extra rounds. The stage stops with an error if any overflow remains, and
 also if setup misses by more than 0.3 ns or hold by more than 0.1 ns on the
 global routes, so that detailed routing only starts on a design that nearly
-meets timing. Repair on the global routes runs only when setup misses or
-hold has less than 0.05 ns in hand.
+meets timing. Repair on the global routes runs only when setup or hold
+misses, and then gives hold 0.05 ns in hand.
+
+The 73 through-bus wires, from each first-stage flop through its repeaters
+to the second-stage flop (219 nets), route with a non-default rule of twice
+the layers' spacing. They cross the band side by side and move with every
+command word, so coupling to each other took most of their repeaters'
+0.58 mW at quarter and full load. The wider spacing saved 0.14 mW at
+quarter load in a trial, and the band has room for it.
 
 Antennas are repaired with ``sg13g2_antennanp`` diodes at a 30% margin.
 Fill follows before detailed routing, with plain fill cells only
@@ -448,9 +487,14 @@ plan as built (``6_finish.clock.rpt``), and writes the finished database,
 DEF and netlist (fill cells left out of the netlist).
 
 ``flow/eco.tcl`` works on that routed database. It extracts parasitics and,
-when setup misses or hold has less than 0.1 ns in hand at the fast corner,
-it removes the fill, opens an incremental global route, repairs the design
-rules, setup and hold (0.1 ns in hand), and legalizes. Every net whose pins
+when setup misses, hold has less than 0.01 ns in hand at the fast corner or
+an SRAM lead is outside its window, it removes the fill, opens an
+incremental global route, mends the leads (*SRAM clocks early*), repairs the
+design rules, setup and hold (0.01 ns in hand), and legalizes. The hold aim
+was 0.1 ns up to release 3.0, where it took 1,241 hold buffers, but on that
+layout the router's timer and sign-off read 0.130 and 0.129 ns, so the
+margin bought no correlation. Fast-corner hold into the SRAMs, which had
+most of the margin, is now the block's tightest hold path. Every net whose pins
 changed or moved has its wires destroyed, the incremental global route is
 closed, and the detailed router routes only those. Fill is put back. On the
 layout of sign-off run 6 it found +0.104 ns of hold and had nothing to

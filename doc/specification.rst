@@ -318,9 +318,19 @@ gates from some register enables. It keeps every register with its enable
 multiplexer, so storage that is written a row at a time gets explicit gates
 in the RTL instead: each row of the SISO's two window buffers has its own
 ``clock_gate`` behind the unit's gate, and so has each group of the channel
-estimator's registers that is written in a few cycles of a burst. The command pipe's 146 flops are
-never gated.
+estimator's registers that is written in a few cycles of a burst. The same
+holds for groups that load only now and then: each SRAM wrapper's read data
+register (open for the request and the cycle after), turbo control's
+sequencer (closed while it waits for a slot, the detector or the SISO), the
+demapper's 16-APSK registers, the detector's lane hypotheses and each lane's
+segment stages. The command pipe's 146 flops are never gated.
 Every gate's test enable is ``scan_en``.
+
+The gates that ``clk_core`` feeds directly sit together where the clock
+trunk from the pin meets the middle of the through-bus band, so the part of
+the tree that never stops is short: it reaches that cluster and the command
+pipe's two stages at the west and east edges. Each gate's own buffers carry
+its clock the rest of the way.
 
 Scan is full: every flop is a scan flop, in eight chains of about equal
 length, stitched by location after global placement, from the south edge to

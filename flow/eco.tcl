@@ -176,6 +176,26 @@ set opens [wiring_faults]
 read_extraction 7_eco
 write_timing_reports 7_eco
 
+# clock plan as signed off
+# The same lines as the finish stage's report, after the ECO's changes.
+set clock_lines {}
+foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk_core $corner]
+    foreach pin [get_pins *.u_macro/A_CLK] {
+        lappend clock_lines [format "%s %s SRAM clock %.3f ns ahead of the mean %.3f ns" \
+            $corner [get_full_name $pin] [expr {$mean - [clock_arrival $pin $corner]}] $mean]
+    }
+    foreach stage {west east} {
+        set arrivals [lmap pin [get_pins u_command_pipe.${stage}_*/CLK] {clock_arrival $pin $corner}]
+        lappend clock_lines [format "%s command pipe %s stage %.3f to %.3f ns against the mean" $corner $stage \
+            [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+    }
+}
+set out [open $reports.clock.rpt w]
+puts $out [join $clock_lines \n]
+close $out
+puts [join $clock_lines \n]
+
 # spare cells
 # Each must still be locked where placement put it, with every input and
 # each sg13g2_tielo output on its group's tie nets and no other output

@@ -204,10 +204,12 @@ load and 0.285 mW at full load, full load ended above trial A's, and idle
 fell by 0.11 mW. Trial B kept the trunks short, but the tree builder's
 H-tree spans the band's length either way and saved little. Grouping the
 gates near their loads (trial G) saved less than moving them to the root
-once the other measures were in: with the lane and ring gates taking
-0.9 mW off full load (J2 against H), the root cluster (trial K) costs
-0.1 mW at full load against J2 and saves 0.17 mW in idle and 0.11 mW at
-quarter load. Its always-on tree has 68 buffers on 7.5 mm of wire.
+once the other measures were in. The lane and ring gates took 0.79 mW off
+full load (J2 against H) but added 0.07 mW in idle, since the deeper gated
+trees raised the mean arrival and the always-on branches to the command
+pipe grew with it. The root cluster (trial K) then costs 0.10 mW at full
+load against J2 and saves 0.17 mW in idle and 0.11 mW at quarter load. Its
+always-on tree has 68 buffers on 7.5 mm of wire.
 
 The through-bus spacing (trial H) cut quarter and full load by 0.135 and
 0.151 mW, with the idle window unchanged, since the bus is static there.
@@ -245,7 +247,8 @@ Plan
        (absolute values, magnitude, metric) behind gates
      - flops clocked on every lane step that load once a segment or a
        hypothesis
-     - one gate and three a lane
+     - one gate and three a lane; 0.07 mW more idle power in the
+       always-on tree (J2 against H)
    * - 5
      - root gates where the clock trunk meets the middle of the band, kept
        there
@@ -264,7 +267,8 @@ Plan
      - SRAM leads: sized delay buffer at the tree stage, routed leads held
        to 0.4 to 0.5 ns by the ECO stage
      - coarse steps and up to 0.06 ns of drift in routing
-     - none measured
+     - none measured; in the release run the ECO stage mended two of the
+       six leads (0.505 and 0.512 ns to 0.441 ns), which is the normal path
    * - 9
      - repairs keep logic and pin order (``-skip_pin_swap``)
      - equivalence of the signed-off netlist
@@ -275,16 +279,19 @@ Plan
      - none
 
 The root gates' enables come from their units to the cluster, up to about
-1,400 um away. In trial D the worst had 2.16 ns of setup at the slow corner
-(``s_axis_tvalid`` into the sample input's gate, through the port budget)
-and 0.56 ns of hold at the fast one; the nested new gates keep at least
-4.6 ns and 0.36 ns (trial F). The wrapper gate
-clocks the read data register at the registers' latency, so its paths from
-the macro keep 2 ns of setup and hold. The command pipe stays on the bare
-clock, within 0.05 ns of the mean arrival, and gated flops only grow in
-number. A reset in the middle of a read leaves ``read_pending`` set, which
-opens the wrapper gate once more, loads the word and clears it, as the enable
-multiplexer did before.
+1,400 um away. On the release layout (commit 9c6711e) all 26 gates sit
+within 50 um of the cluster's centre. The worst enable is ``s_axis_tvalid``
+into the capture control's gate, with 2.657 ns of setup at the slow corner
+through the port budget, and the worst hold 0.489 ns (``siso_done`` into the
+sequencer gate, fast corner). Of the nested new gates, two lane segment
+gates have the least hold, 0.319 and 0.335 ns, and at least 5.4 ns of
+setup. The wrapper gate clocks the read data register at the registers'
+latency, so the paths from the macros keep 2.07 ns of setup and 2.23 ns of
+hold. The command pipe stays on the bare clock, its stages 0.019 ns before
+to 0.070 ns after the mean arrival at the slow corner, and gated flops only
+grow in number. A reset in the middle of a read leaves ``read_pending``
+set, which opens the wrapper gate once more, loads the word and clears it,
+as the enable multiplexer did before.
 
 Registers with enable multiplexers that stay: the detector's best-candidate
 registers load on each gated edge by design, and synthesis counts 39 bits in
@@ -293,5 +300,6 @@ takes 0.017 mW in idle, so noise-only slots leave no case for operand
 isolation beyond the ring logic of the demapper, whose inputs now stay still
 in QPSK slots.
 
-The review of this plan found seven faults (design review, findings 44 to
-50), and the plan above carries their fixes.
+The first review of this plan found seven faults (design review, findings
+44 to 50) and the second, of the changed plan and the layout of commit
+9c6711e, five more (51 to 55). The plan above carries their fixes.
