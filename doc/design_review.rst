@@ -25,7 +25,7 @@ release 3.0's outline, pins, grid, spare grid and SRAM clock plan on the
 same terms, from the requirements, the changed sections and the kit's
 views, before the layout of commit 90a85a7 was taken as the release's.
 Findings 44 to 50 came from a review of release 3.1's power plan (the run
-record ``runs/power_3_1.rst`` and its trial layouts) on the same terms,
+record *Power plan of release 3.1* and its trial layouts) on the same terms,
 before its RTL and clock-tree changes were taken into the design. Findings
 51 to 55 came from a second review on the same terms, of the changed plan
 (root gates at the clock trunk, lane and ring gates, through-bus spacing,

@@ -245,6 +245,8 @@ placement and stitching   ``make place``            ``3_place.odb``, ``3_place.d
                                                     ``3_place.figures``
 floorplan check           ``make check-floorplan``
 equivalence               ``make equiv-ci``         ``equiv/``
+equivalence, final        ``make equiv-final``      ``equiv_final/place/``,
+                                                    ``equiv_final/final/``
 early sign-off            ``make early``            ``build/signoff/brx.early/``
 picture                   ``make picture``          ``brx.png``
 ========================  ========================  ======================================
@@ -335,7 +337,7 @@ clock the rest of the way to its unit. Nested gates stay with their loads.
 In release 3.0 the gates stood by their loads all over the die, and the
 always-on tree needed 87 buffers on 21.8 mm of wire to reach them; it took
 1.05 mW in every window, more than half of the idle power. The trials
-behind this choice are in ``runs/power_3_1.rst``.
+behind this choice are in *Power plan of release 3.1*.
 
 The tree builder leaves a gated net of ten sinks or fewer unbuffered, and
 sign-off counts such a net as a clock without a tree, so each of these

@@ -46,6 +46,198 @@ The die is 3,198,903 um2, 10% less than the 3,557,305 um2 of releases 1.0
 to 2.0 (2,376.48 x 1,496.88 um), which release 2.0's smaller netlist filled
 to only 47.0% at the floorplan.
 
+Changes for the chip in release 3.1
+-----------------------------------
+
+Release 3.1 replaces release 3.0 in the chip's floorplan. Its outline and
+every pin shape, the supply stripes included, are release 3.0's, which
+``make lef-compare`` holds against release 3.0's LEF, and the LEF differs
+only in its antenna figures. The function at the ports, the model and the
+test cases are release 3.0's. What changes is the power, the clock tree
+inside the block and, with it, the timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 3.0
+     - Release 3.1
+   * - Outline, signal pins, supply stripes
+     - frozen abstract
+     - the same, shape for shape
+   * - Power, typical corner, sign-off's method, cells (total)
+     - full 21.82 mW (25.21), quarter 8.11 mW (8.55), idle 1.97 mW (2.00)
+     - full 19.92 mW (23.30), quarter 7.10 mW (7.53), idle 1.41 mW (1.44)
+       (*Power figures*)
+   * - Clock insertion delay (Liberty views)
+     - 1.372 to 1.957 ns (slow), 0.600 to 0.853 ns (fast)
+     - 1.399 to 2.084 ns (slow), 0.615 to 0.878 ns (fast)
+   * - Mean register arrival (sign-off)
+     - 1.898 ns (slow)
+     - 1.926 ns (slow), 0.831 ns (fast) (*Clock*)
+   * - Port timing (Liberty views)
+     - release 3.0's arcs
+     - new arcs; the largest moves are the through-bus inputs' hold
+       (+0.47 ns slow, +0.18 ns fast) and setup (-0.54 ns slow), the
+       sample inputs' setup (+0.22 ns slow) and the latest
+       ``s_axis_tready`` output (+0.25 ns slow), all within the port
+       budgets (table below)
+   * - Hand-off constraints
+     - reference arrival of release 3.0's layout
+     - new numbers from release 3.1's layout (``make views``)
+   * - Static drop, block's share of 0.1%
+     - 0.036% VDD, 0.034% VSS
+     - 0.074% VDD, 0.036% VSS (*Static drop*)
+   * - Antenna figures in the LEF
+     - those of release 3.0's nets
+     - new metal areas, since every net was routed again
+   * - Spare cells
+     - 64 groups on the 8 x 8 grid
+     - the same groups, names and contents on the same grid points; 1,364
+       of the 1,472 cells moved within their groups (median 4 um, at most
+       91 um), since they take the free sites around their points after
+       the logic
+
+The chip's timing must load the new views and constraints. A chip timed
+with release 3.0's views is timed again with release 3.1's, since arcs at
+every port group moved:
+
+.. list-table:: Liberty views of releases 3.0 and 3.1 at the tables' first index (ns)
+   :header-rows: 1
+   :widths: 18 34 12 12 12 12
+
+   * - Group
+     - Figure
+     - 3.0 slow
+     - 3.1 slow
+     - 3.0 fast
+     - 3.1 fast
+   * - sample input
+     - setup, worst
+     - 0.533
+     - 0.754
+     - 0.159
+     - 0.265
+   * - sample input
+     - hold, worst
+     - 1.241
+     - 1.378
+     - 0.552
+     - 0.618
+   * - s_axis_tready
+     - clock-to-output, earliest early
+     - 2.746
+     - 2.798
+     - 1.127
+     - 1.171
+   * - s_axis_tready
+     - clock-to-output, latest late
+     - 4.099
+     - 4.349
+     - 1.686
+     - 1.771
+   * - decoded output
+     - clock-to-output, earliest early
+     - 2.663
+     - 2.822
+     - 1.116
+     - 1.161
+   * - decoded output
+     - clock-to-output, latest late
+     - 3.158
+     - 3.083
+     - 1.277
+     - 1.246
+   * - m_axis_tready
+     - setup, worst
+     - 0.427
+     - 0.404
+     - 0.070
+     - 0.081
+   * - m_axis_tready
+     - hold, worst
+     - 0.988
+     - 1.226
+     - 0.483
+     - 0.556
+   * - through-bus in
+     - setup, worst
+     - -0.561
+     - -1.103
+     - -0.285
+     - -0.476
+   * - through-bus in
+     - hold, worst
+     - 1.085
+     - 1.557
+     - 0.474
+     - 0.653
+   * - through-bus out
+     - clock-to-output, earliest early
+     - 2.408
+     - 2.332
+     - 1.045
+     - 0.990
+   * - through-bus out
+     - clock-to-output, latest late
+     - 2.596
+     - 2.707
+     - 1.110
+     - 1.111
+   * - scan in
+     - setup, worst
+     - -0.596
+     - -0.812
+     - -0.312
+     - -0.448
+   * - scan in
+     - hold, worst
+     - 1.204
+     - 1.377
+     - 0.548
+     - 0.629
+   * - scan out
+     - clock-to-output, earliest early
+     - 2.542
+     - 2.572
+     - 1.055
+     - 1.073
+   * - scan out
+     - clock-to-output, latest late
+     - 3.131
+     - 3.046
+     - 1.271
+     - 1.228
+   * - clock
+     - insertion delay, min
+     - 1.372
+     - 1.399
+     - 0.600
+     - 0.615
+   * - clock
+     - insertion delay, max
+     - 1.957
+     - 2.084
+     - 0.853
+     - 0.878
+   * - clock
+     - mean register arrival (header)
+     - 1.850
+     - 1.881
+     - 0.799
+     - 0.815
+
+Setup and hold are the worst over each group's pins, clock-to-output the
+earliest early and the latest late arc, all at the least slew and load.
+The views' headers give the mean register arrival as 1.881 ns slow and
+0.815 ns fast (release 3.0: 1.850 and 0.799 ns); these are the layout
+tool's figures, and sign-off's are in *Clock*.
+
+What stays: the function and every port's timing budget, the outline, every
+pin and stripe, the supply nets and layers, the 9,533 flops in chains of
+1,191 or 1,192, and the spare cells' names, contents and grid.
+
 Changes for the chip in release 3.0
 -----------------------------------
 
@@ -149,8 +341,8 @@ apart at least. ``flow/brx_pins.csv`` gives the layer, edge, centre and
 size of every signal pin. The floorplan places each port from it and stops
 on a port that the table lacks or a row without a port, the floorplan check
 holds every placed pin to it, and ``make lef-compare`` holds the built LEF
-to it. A new netlist or an ECO on release 3.0 therefore keeps the pins
-where the chip's floorplan has them. The spans below are read from the
+to it. A new netlist or an ECO on release 3.0's abstract therefore keeps
+the pins where the chip's floorplan has them, as release 3.1 does. The spans below are read from the
 table.
 
 .. list-table::
@@ -276,10 +468,13 @@ Clock
 -----
 
 The clock tree starts at the ``clk_core`` pin and is built inside the block
-from buffers only. It drives every register, the clock gates (130 since
-release 2.0) and the six SRAM clock pins. The chip sees it as an insertion delay from the pin.
+from buffers only. It drives every register, the 150 clock gates and the
+six SRAM clock pins. The chip sees it as an insertion delay from the pin.
+Since release 3.1 the 26 gates that the pin feeds directly stand together
+where the clock trunk meets the middle of the through-bus band, so the part
+of the tree that never stops is short (68 buffers).
 
-.. list-table:: Clock figures of release 3.0 (run of commit 5b978e1, whole-13)
+.. list-table:: Clock figures of release 3.1 (release run of commit cfc7f8a)
    :header-rows: 1
    :widths: 34 18 18 30
 
@@ -288,32 +483,30 @@ release 2.0) and the six SRAM clock pins. The chip sees it as an insertion delay
      - Fast corner (1.32 V, -40 C)
      - Source
    * - Mean clock arrival at the registers
-     - 1.898 ns
-     - 0.817 ns
+     - 1.926 ns (3.0: 1.898)
+     - 0.831 ns (3.0: 0.817)
      - sign-off
    * - Insertion delay, shortest to longest register
-     - 1.372 to 1.957 ns
-     - 0.600 to 0.853 ns
+     - 1.399 to 2.084 ns
+     - 0.615 to 0.878 ns
      - Liberty views (clock tree path at zero slew)
    * - Clock skew over all registers
-     - 0.252 ns
+     - 0.316 ns (3.0: 0.252)
      - not recorded
      - sign-off
    * - Port skew (port registers against the mean)
-     - 0.141 ns
-     - 0.059 ns
+     - 0.124 ns (3.0: 0.141)
+     - 0.043 ns (3.0: 0.059)
      - sign-off
    * - SRAM clock lead against the mean
-     - 0.429 to 0.478 ns
-     - 0.172 to 0.198 ns
-     - finish stage's clock report
+     - 0.415 to 0.482 ns
+     - 0.175 to 0.199 ns
+     - ECO stage's clock report
 
-Release 2.0 read a mean arrival of 1.886 ns, a skew of 0.234 ns and a port
-skew of 0.129 ns at the slow corner, and its lead of ``u_capture_bank1``
-came out at 0.514 ns once routed. The tree drives 130 clock gates, and its
-root buffer stands at the ``clk_core`` pin, so the chip's clock driver sees
-one buffer input. Every routed SRAM lead now lies inside the tree stage's
-window of 0.4 to 0.5 ns, which the finish stage holds.
+The root buffer stands at the ``clk_core`` pin, so the chip's clock driver
+sees one buffer input. Every routed SRAM lead lies inside the window of 0.4
+to 0.5 ns, which the ECO stage holds (in the release run it mended two
+leads that routing had taken to 0.505 and 0.512 ns).
 
 The port budgets count from the mean clock arrival at the block's
 registers. They assume that the chip clocks the registers at the far end of
@@ -479,7 +672,8 @@ shared between the two levels.
      - Source
    * - Block, from its TopMetal1 stripes to every cell and SRAM
      - 0.1%
-     - release 3.0 measures 0.036% (VDD) and 0.034% (VSS), run whole-13
+     - release 3.1 measures 0.074% (VDD) and 0.036% (VSS), release 3.0
+       0.036% and 0.034%
    * - Chip, from its supply to the block's TopMetal1 stripes
      - at most 2.4%
      - the rest of the 2.5%
@@ -488,19 +682,23 @@ Sign-off measured the block's drop at the power of the full-load window,
 typical corner, with every TopMetal1 stripe held at the supply over its
 whole length. The drop along a stripe between two of the chip's TopMetal2
 crossings is therefore on the chip's side and belongs in its 2.4%. The
-block's share of 0.1% keeps about three times its measured drop in hand,
-so that a later layout of the block need not move the chip's budget.
+block's share of 0.1% kept about three times release 3.0's drop in hand, so
+that a later layout of the block need not move the chip's budget. Release
+3.1's worst VDD drop, 0.88 mV, is at the west command-pipe stage, whose
+flops and leaf buffers switch in every cycle at the die's edge; it still
+leaves a quarter of the share.
 
 Power figures
 ~~~~~~~~~~~~~
 
 The figures below come from the workload run's activity on the final
-netlist of release 3.0 (run of commit 5b978e1), with parasitics extracted
-from its layout, at the typical corner (1.2 V, 25 C). They are sign-off's
-power analysis, run once a window (``make power-signoff``), beside release
-2.0's. The SRAM figures rest on the kit's typical macro model and are
-estimates. The ratios use standard-cell power, as the specification states
-its targets.
+netlist of release 3.1 (release run of commit cfc7f8a), with parasitics
+extracted from its layout, at the typical corner (1.2 V, 25 C). They are
+sign-off's power analysis, run once a window (``make power-signoff``),
+beside release 3.0's. The SRAM figures rest on the kit's typical macro
+model and are estimates. The ratios use standard-cell power, as the
+specification states its targets, and release 3.1's budget is the
+specification's (*Power*).
 
 .. list-table::
    :header-rows: 1
@@ -511,41 +709,43 @@ its targets.
      - SRAMs
      - Total
      - Ratio to full load (cells)
-     - Release 2.0 (cells, ratio)
+     - Release 3.0 (cells, ratio)
    * - full load
-     - 21.82 mW
+     - 19.92 mW
      - 3.38 mW
-     - 25.21 mW
+     - 23.30 mW
      - reference
-     - 21.81 mW
+     - 21.82 mW
    * - quarter load
-     - 8.11 mW
+     - 7.10 mW
      - 0.44 mW
-     - 8.55 mW
-     - 37.2% (target 40%)
-     - 8.14 mW, 37.3%
+     - 7.53 mW
+     - 35.6% (target 40%, budget 37.2%)
+     - 8.11 mW, 37.2%
    * - idle
-     - 1.97 mW
+     - 1.41 mW
      - 0.03 mW
-     - 2.00 mW
-     - 9.0% (target 15%)
-     - 2.00 mW, 9.1%
+     - 1.44 mW
+     - 7.1% (target 15%, budget 9.0%)
+     - 1.97 mW, 9.0%
    * - idle, no slots
-     - 1.84 mW
+     - 1.27 mW
      - 0.00 mW
-     - 1.84 mW
-     - 8.4%
-     - 1.87 mW, 8.6%
+     - 1.27 mW
+     - 6.4%
+     - 1.84 mW, 8.4%
 
-The netlist is release 2.0's, so the figures move only with the layout
-(wires, clock tree and repair buffers): the smaller die has 2.914 m of
-signal wire against 2.966 m. Sign-off's
-power engine counts each flop's clock-pin energy about 1.7 times, because
-it adds the flop's unconditioned power table to its conditioned ones. The
-layout tool's analysis of the same activity reads 17.58 mW of standard
-cells at full load, and 38.1% and 9.1% for the ratios. Both meet the
-targets. The chip's power budget can take the lower figure, and the
-figures above are an upper bound.
+Release 3.1 takes its savings from the clock: the tree that never stops
+fell from 1.05 to about 0.6 mW, registers that were clocked without loading
+now sit behind gates, the ECO stage adds about 260 hold buffers instead of
+1,241, and the through-bus wires route at twice the spacing. The breakdown
+by kind and unit is in *Power plan of release 3.1*. Sign-off's power engine
+counts each flop's clock-pin energy about 1.7 times, because it adds the
+flop's unconditioned power table to its conditioned ones. The layout tool's
+analysis of the same activity reads 16.13 mW of standard cells at full
+load, 5.83 mW at quarter load (36.1%) and 1.08 mW in idle (6.7%). The
+chip's power budget can take the lower figures, and those above are an
+upper bound.
 
 Spare cells
 -----------
@@ -554,13 +754,16 @@ The block carries 64 groups of spare cells for metal-only changes. They
 stand on an 8 x 8 grid over the standard-cell area: eight columns spread
 evenly between the two command pipe regions, and in each column eight rows
 spread over the span that the SRAM rows and their halos leave free. In
-release 3.0, columns 0 to 2 (x about 180, 450 and 720 um) therefore hold
+releases 3.0 and 3.1, columns 0 to 2 (x about 180, 450 and 720 um) therefore hold
 their groups in the band between the SRAM rows, columns 3 to 5 (x about
 990, 1,255 and 1,525 um) run from the south edge to the north edge, and
 columns 6 and 7 (x about 1,795 and 2,060 um) run from the band, above
 capture bank 1, to the north edge. No group stands in a channel between
 macros. A group's cells lie within about 40 x 20 um of each other, and
-within 103 x 60 um at most (run of commit 31c7158).
+within 103 x 60 um at most (run of commit 31c7158). In release 3.1 the
+cells take the free sites around the same grid points after the new
+netlist's logic, so most moved a few micrometres (median 4 um, at most
+91 um) against release 3.0.
 
 .. list-table:: One group
    :header-rows: 1
@@ -678,10 +881,12 @@ Hand-off views
        ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
 
 These are the views of the layout that ``make`` builds from ``rtl/``,
-and ``views/`` holds release 3.0's LEF and Liberty. ``make lef-compare``
-holds the built LEF to the frozen outline and pin table, and each edge's
-pin order and layers to release 2.0's LEF (commit 0a0f653). It failed on
-a copy with one pin moved by a track and on one with two pins swapped.
+and ``views/`` holds release 3.1's LEF and Liberty. ``make lef-compare``
+holds the built LEF to the frozen outline and pin table, and every pin
+shape, the supply stripes included, and each edge's pin order and layers
+to release 3.0's LEF (commit 0782c59). It failed on a copy with one pin
+moved by a track, on one with two pins swapped and on one with a VDD
+stripe moved by 0.48 um.
 
 Each Liberty view is written in a session of its own corner, because with
 both corners loaded the timing model takes the slow clock-to-output into

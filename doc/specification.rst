@@ -477,17 +477,19 @@ release 2.0's by this rule, and the integration notes give the positions.
 The command pipe's stages are the only cells held in regions, at the west
 and east edges. The timing-driven placer places the rest at a target
 density of 0.65, and it lines the units up along the data flow from the
-south pins northwards. In release 3.0 (run of commit 31c7158) the input
-unit and capture control sit on the south pins between the capture banks,
-with the channel estimator north of them, the correlator lanes over the
-pin gap's east part and capture bank 1, and the demapper over the east end
-of the feedback bank and the west part of capture bank 0. The SISO fills
-the north half of the band under the permutation table and the extrinsic
-banks and east of them, with turbo control along its southern edge. The
-output unit and the CRC check sit in the middle of the band, about 690 um
-south of the north pins. At this density the cells (1.03 mm2 after
-placement) spread over about 1.6 of the 2.33 mm2 of free core, and what is
-left lies mostly in the north-east corner.
+south pins northwards. In release 3.1 (release run of commit cfc7f8a) the
+channel estimator sits on the south pins between the capture banks, with
+the input unit and capture control north of it in the middle of the band.
+The detector and its three lanes fill the band's east part over capture
+bank 1, and the demapper lies over the feedback bank and capture bank 0.
+The SISO fills the north half of the band under the permutation table and
+the extrinsic banks and east of them, with turbo control along its
+southern edge. The output unit and the CRC check sit in the middle of the
+band, about 580 um south of the north pins, beside the cluster of root
+clock gates. Release 3.0's placement (run of commit 31c7158) had the input
+unit and capture control on the south pins and the estimator north of
+them; the placer chose this order anew with the new gates, and no region
+asks for either.
 
 Little of the wire runs between units (0.25 of 3.0 m after placement), and
 the worst placed paths lie inside the lanes and the demapper. Regions that
@@ -502,7 +504,7 @@ gives the figures, from commit 6a09c71.
 
 .. figure:: units.png
 
-   Placed cells by unit in release 3.0 (run of commit 31c7158), from ``make units-picture``.
+   Placed cells by unit in release 3.1 (release run of commit cfc7f8a), from ``make units-picture``.
 
 The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
 stripes, which are the block's power pins. The TopMetal1 stripes are 4 um

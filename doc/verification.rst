@@ -504,6 +504,22 @@ are checked against the model, so a fault shared by the model and the RTL is
 caught only where it changes the decoded bits of a passing burst. The LANES
 parameter is checked only at its default of three.
 
+Equivalence of the netlists
+---------------------------
+
+Sign-off's ``equiv`` and ``rtl`` checks compare the synthesized and final
+netlists with the RTL in their own ways. The project's own proof
+(``make equiv-ci`` in CI, ``make equiv-final`` in ``make signoff``) proves
+the placed netlist equal to the RTL with the synthesis hints, registers
+free and ``scan_en`` held at 0, and then the final netlist equal to the
+placed one register by register. The two steps together cover the clock
+tree, repair, routing and ECO changes, and each passes only with every
+compare point proved. A direct proof of the routed netlists of releases
+2.0 and 3.0 against the RTL ran out of its budget on the derotation phase's
+slope, because the router's repair had swapped the inputs of gates whose
+form the hints follow; since release 3.1 the repairs keep logic and pin
+order (*Implementation*, clock tree and routing).
+
 Mutants
 -------
 
@@ -531,6 +547,9 @@ are the SISO's ``alpha_access`` reset (25), turbo control's datapath gate
 (97), the lanes' gate enables (99, 106), and two new ones in the estimator:
 bit 17 of the magnitude sum (27) and the divider gate's enable (108). The
 symbol-path unit test gained a slot and a gate check for the two new ones.
+Release 3.1's run on commit cfc7f8a caught 28 of 30 and 16 of 20 with the
+same survivors, lane 0's gate enable now numbered 107; ``make unit-mutants``
+killed all of their copies on release 3.1's RTL.
 
 Most survivors change nothing at the block's ports, so each is answered by a
 unit test that looks inside its unit. ``make unit-mutants`` builds a copy of
@@ -572,7 +591,7 @@ above do not change.
        cycle after it
    * - datapath clock gate of turbo control: the ESTIMATE_START term
        inverted
-     - ``turbo_control.v`` line 311, ``datapath_enable``
+     - ``turbo_control.v`` line 325, ``datapath_enable``
      - open at the block's ports. The turbo-control unit test checks that
        the gate is closed in every loop state outside ESTIMATE_START to
        HALF_END, and fails on a copy in the first idle cycle. The mutant is

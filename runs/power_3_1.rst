@@ -303,3 +303,36 @@ in QPSK slots.
 The first review of this plan found seven faults (design review, findings
 44 to 50) and the second, of the changed plan and the layout of commit
 9c6711e, five more (51 to 55). The plan above carries their fixes.
+
+Result
+------
+
+``make power-breakdown`` on the release run's layout (commit cfc7f8a):
+
+.. table:: Release 3.1 by kind, sign-off / own (mW)
+
+   ================  =======  =============  =============  =============  =============
+   Kind              Cells    Full           Quarter        Idle           Quiet        
+   ================  =======  =============  =============  =============  =============
+   always-on tree    68       0.579 / 0.589  0.579 / 0.589  0.579 / 0.589  0.579 / 0.589
+   gated tree        1,874    2.910 / 2.968  0.758 / 0.773  0.037 / 0.038  0.001 / 0.001
+   root gates        26       0.080 / 0.081  0.050 / 0.051  0.040 / 0.041  0.039 / 0.040
+   nested gates      124      0.120 / 0.116  0.031 / 0.029  0.000 / 0.000  0.000 / 0.000
+   bare-clock flops  148      1.155 / 0.902  1.155 / 0.902  0.641 / 0.325  0.641 / 0.325
+   gated flops       9,385    10.19 / 6.554  2.748 / 1.692  0.075 / 0.045  0.006 / 0.006
+   combinational     33,887   3.177 / 3.186  0.808 / 0.808  0.015 / 0.015  0.004 / 0.004
+   repair buffers    7,592    1.489 / 1.509  0.751 / 0.762  0.021 / 0.021  0.001 / 0.001
+   hold buffers      261      0.067 / 0.068  0.065 / 0.066  0.000 / 0.000  0.000 / 0.000
+   port buffers      244      0.152 / 0.154  0.151 / 0.152  0.003 / 0.003  0.000 / 0.000
+   all cells         53,609   19.92 / 16.13  7.096 / 5.825  1.413 / 1.078  1.272 / 0.967
+   ================  =======  =============  =============  =============  =============
+
+By sign-off's method, against release 3.0: the always-on tree fell from
+1.048 to 0.579 mW in every window, and the bare-clock flops in idle from
+0.715 to 0.641 mW (the sequencer and the wrappers' ``read_pending`` left
+it; the command pipe's 146 flops stay at 0.632 mW). At quarter load the
+gated flops fell from 3.012 to 2.748 mW, the repair buffers from 0.870 to
+0.751 mW (0.480 mW of them the through-bus repeaters, 0.579 before) and the
+hold buffers from 0.134 to 0.065 mW. At full load the gated flops fell
+from 11.19 to 10.19 mW, mostly in the detector's lanes. The budget holds:
+idle 1.413 mW (7.1%), quarter load 7.096 mW (35.6%), full load 19.92 mW.

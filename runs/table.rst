@@ -43,7 +43,16 @@ equals that of whole-10. From place-7 on the rows are release 3.0, release
 committed) and the record check (outline against release 2.0's); whole-13
 is the run that recorded release 3.0's figures, on the same layout.
 whole-14 and the release row are release 3.0's run from a clean checkout
-of commit 0782c59, whose layout equals that of whole-12.
+of commit 0782c59, whose layout equals that of whole-12. The trial rows are
+release 3.1's trial layouts, copies of the project built from synthesis to
+the ECO stage (*Power plan of release 3.1*); trials A to E ran with the finish stage's
+SRAM-lead check turned into a message, and trial F's sign-off row is a
+whole run in its copy. From place-8 on the rows are release 3.1 in clean
+checkouts: whole-15 failed only the rebuilt check (views not yet committed)
+and the record check (full-load power against release 3.0's), whole-16 is
+the run that recorded release 3.1's figures on the same layout, and
+whole-17 and the release row are release 3.1's run from a clean checkout
+of commit cfc7f8a, whose layout equals that of whole-15.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -111,6 +120,25 @@ whole-12  31c7158   sign-off    2.009                0.129               0      
 whole-13  5b978e1   sign-off    2.009                0.129               0      2       1,735,695
 whole-14  0782c59   sign-off    2.009                0.129               0      2       1,735,695
 release   0782c59   sign-off    2.009                0.129               0      2       1,735,695
+trial-A   8282ba7*  ECO         1.856      0.000     0.069     0         0      1       1,734,736
+trial-B   8282ba7*  ECO         1.716      0.000     0.080     0         0      1       1,734,097
+trial-D   8282ba7*  ECO         1.726      0.000     0.062     0         0      2       1,736,818
+trial-E   8282ba7*  ECO         1.786      0.000     0.076     0         0      1       1,736,505
+trial-F   8282ba7*  ECO         1.822      0.000     0.065     0         0      1       1,730,174
+trial-F   8282ba7*  sign-off    1.916                0.062               0      1       1,730,174
+trial-G   8282ba7*  ECO         1.833      0.000     0.049     0         0      1       1,732,546
+trial-H   8282ba7*  ECO         1.870      0.000     0.056     0         0      3       1,728,924
+trial-I   8282ba7*  ECO         1.862      0.000     0.075     0         0      0       1,716,278
+trial-J1  ee1a64a*  ECO         1.872      0.000     0.069     0         0      0       1,714,510
+trial-J2  ee1a64a*  ECO         1.844      0.000     0.075     0         0      0       1,714,977
+trial-K   ee1a64a*  ECO         1.901      0.000     0.068     0         0      1       1,716,624
+place-8   9c6711e   placement   1.106      0.000     -0.486                             1,677,127
+route-9   9c6711e   finish      1.901      0.000     0.029     0         0      1       1,715,487
+eco-14    9c6711e   ECO         1.901      0.000     0.068     0         0      1       1,716,624
+whole-15  9c6711e   sign-off    1.988                0.064               0      1       1,716,624
+whole-16  9c6711e   sign-off    1.988                0.064               0      1       1,716,624
+whole-17  cfc7f8a   sign-off    1.988                0.064               0      1       1,716,624
+release   cfc7f8a   sign-off    1.988                0.064               0      1       1,716,624
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,
