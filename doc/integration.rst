@@ -1049,5 +1049,5 @@ Known limits
   model and is an estimate.
 - Sign-off leaves the kit's extra DRC rules out at this size, as a release
   does. They were run apart on release 1.1's layouts, with and without
-  ECO 1, and on those of releases 2.0 and 3.0, and found nothing (*The
-  kit's extra DRC rules*).
+  ECO 1, and on those of releases 2.0, 3.0 and 3.1, and found nothing
+  (*The kit's extra DRC rules*).

@@ -59,13 +59,26 @@ release run of commit 0782c59), on the smaller outline, passed as well:
    KLayout DRC run for maximum ruleSet completed in 6259.27 seconds
    PASS  drc          3 of 3 items passed, 7760 s
 
-===============  ===============  ===============  ===============  ===============
-Run              frozen pins      ECO 1            release 2.0      release 3.0
-===============  ===============  ===============  ===============  ===============
-maximal set      0 markers        0 markers        0 markers        0 markers
-main deck        0 markers        0 markers        0 markers        0 markers
-time, one core   148 min          155 min          134 min          129 min
-===============  ===============  ===============  ===============  ===============
+Release 3.1
+-----------
+
+Release 3.1's GDS (the layout of commit 9c6711e, the same DEF as the
+release run of commit cfc7f8a), with its root-gate cluster and the
+through-bus at twice the spacing, passed as well:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 5277.33 seconds
+   PASS  drc          3 of 3 items passed, 6394 s
+
+===============  ===============  ===============  ===============  ===============  ===============
+Run              frozen pins      ECO 1            release 2.0      release 3.0      release 3.1
+===============  ===============  ===============  ===============  ===============  ===============
+maximal set      0 markers        0 markers        0 markers        0 markers        0 markers
+main deck        0 markers        0 markers        0 markers        0 markers        0 markers
+time, one core   148 min          155 min          134 min          129 min          107 min
+===============  ===============  ===============  ===============  ===============  ===============
 
 Not checked
 -----------

@@ -353,10 +353,9 @@ failed, as they must.
        cells
      - Only the kit's main deck was run on the release GDS.
      - A separate run with the extra rules on one core, on the same layout
-       (the candidate run's GDS, whose DEF is the release run's), had not
-       finished when this record was written. Release 3.0's took 129
-       minutes (*The kit's extra DRC rules*). It is not part of ``make
-       signoff``.
+       (the candidate run's GDS, whose DEF is the release run's), found 0
+       markers in the maximal rule set and passed in 107 minutes (*The
+       kit's extra DRC rules*). It is not part of ``make signoff``.
    * - drc
      - density was not checked
      - Metal density was not checked, and the block adds no metal fill.
@@ -419,9 +418,9 @@ The trials and their costs are in *Power plan of release 3.1*.
 Not run
 -------
 
-The kit's extra DRC rules are not part of the release runs, and their run
-apart on one core, on the same layout, had not finished when this record
-was written. The ECO flow was not exercised on release 3.1's database,
+The kit's extra DRC rules are not part of the release runs; they ran
+apart on one core on the same layout and found 0 markers in 107 minutes
+(*The kit's extra DRC rules*). The ECO flow was not exercised on release 3.1's database,
 and the spare cells were not used in a trial metal-only ECO. The ECO
 stage's repair of a short SRAM lead ran once, in trial I, and the release
 run used only the repair of long leads. The bin study ran on its 16 x 2

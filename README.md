@@ -131,9 +131,8 @@ limits stand, each listed where it belongs in the documents:
 - Six mutant survivors of the sign-off check change nothing at the ports;
   unit tests kill each ([verification](doc/verification.rst)).
 - The kit's extra DRC rules are not part of sign-off at this size; run
-  apart on one core, they found nothing on release 3.0's layout in 129
-  minutes ([extra rules](runs/drc_extra.rst)). Their run on release 3.1's
-  layout had not finished when this release was recorded.
+  apart on one core, they found nothing on release 3.1's layout in 107
+  minutes ([extra rules](runs/drc_extra.rst)).
 - The spare cells were not used in a trial metal-only ECO, and the ECO flow
   was not exercised on release 3.1's database.
 - Fast-corner hold into the SRAMs (0.064 ns on the feedback bank) is now
