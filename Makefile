@@ -9,6 +9,11 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/brx_func.sdc
 SDC_SHIFT := constraints/brx_shift.sdc
 
+# functional period of synthesis and layout
+# One layout serves both grades, so it is closed at the 125 MHz grade's
+# period and signed off at both.
+CORE_PERIOD_NS ?= 8.0
+
 # process kit
 # Views come from the layout platform where it has them, so that layout and
 # sign-off read the same technology LEF, and from the PDK otherwise.
@@ -33,7 +38,7 @@ SRAM_LEF := $(foreach m,$(SRAM_MACROS),$(call kit_view,lef,$(m).lef,sg13g2_sram)
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-export TOP LANES THREADS RTL_FILES SDC_FUNC SDC_SHIFT LIB_SLOW SRAM_LIB_SLOW LIB_FAST SRAM_LIB_FAST TECH_LEF CELL_LEF SRAM_LEF \
+export TOP LANES THREADS CORE_PERIOD_NS RTL_FILES SDC_FUNC SDC_SHIFT LIB_SLOW SRAM_LIB_SLOW LIB_FAST SRAM_LIB_FAST TECH_LEF CELL_LEF SRAM_LEF \
 	CELL_GDS SRAM_GDS RCX_RULES PLATFORM_DIR BUILD NETLIST
 
 include tools/tools.mk
@@ -58,28 +63,28 @@ KIT_VIEWS := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 LATE_VIEWS := $(KIT_VIEWS) $(LIB_FAST) $(SRAM_LIB_FAST) $(RCX_RULES)
 
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),LANES=$(LANES) $(KIT_VIEWS) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC),LANES=$(LANES) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(KIT_VIEWS) $(SYNTH_VERSION))
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/spare_group.tcl flow/brx_pins.csv flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/spare_group.tcl flow/brx_pins.csv flow/scan.tcl $(LAYOUT_COMMON),CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(KIT_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/pdn.stamp: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON),CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(KIT_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb FORCE
-	$(call stamp,$(BUILD)/2_pdn.odb flow/place.tcl flow/spare_cells.tcl flow/spare_group.tcl flow/scan.tcl $(LAYOUT_COMMON),$(KIT_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/2_pdn.odb flow/place.tcl flow/spare_cells.tcl flow/spare_group.tcl flow/scan.tcl $(LAYOUT_COMMON),CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(KIT_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl $(LATE_COMMON),CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(LATE_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl $(LATE_COMMON),CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(LATE_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/finish.stamp: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/finish.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/5_route.odb flow/finish.tcl $(LATE_COMMON),CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(LATE_VIEWS) $(LAYOUT_VERSION))
 
 $(BUILD)/eco.stamp: $(BUILD)/6_finish.odb FORCE
-	$(call stamp,$(BUILD)/6_finish.odb flow/eco.tcl $(LATE_COMMON),$(LATE_VIEWS) $(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/6_finish.odb flow/eco.tcl $(LATE_COMMON),CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(LATE_VIEWS) $(LAYOUT_VERSION))
 
 # synthesis
 synth: $(NETLIST)
@@ -177,7 +182,11 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/merge_gds.py
 VIEWS := $(BUILD)/views
 VIEW_MODEL_SDC := $(BUILD)/view_model/$(TOP)_func.sdc
 export VIEWS VIEW_MODEL_SDC
-HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+# grades: each sign-off configuration and its functional period
+GRADES := brx brx_125
+GRADE_PERIOD_brx := 10.0
+GRADE_PERIOD_brx_125 := 8.0
+HANDOFF_SDC := $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/$(grade)_$(mode)_$(corner).sdc)))
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(HANDOFF_SDC) \
 	$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).lef \
 	$(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef
@@ -203,20 +212,21 @@ $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib: $(BUILD)/final/$(TOP).def $(V
 	$(call run_layout,views_$(VIEW_CORNER),flow/views.tcl)
 
 # hand-off constraints
-# One file a mode and corner, with the port delays resolved to numbers from
-# that corner's parasitics, so that the chip needs no sign-off helper.
+# One file a grade, mode and corner, with the period and the port delays
+# resolved to numbers from that corner's parasitics, so that the chip needs
+# no sign-off helper. $(1): grade, $(2): mode, $(3): corner
 CORNER_LIBS_slow := $(LIB_SLOW) $(SRAM_LIB_SLOW)
 CORNER_LIBS_fast := $(LIB_FAST) $(SRAM_LIB_FAST)
 
 define handoff_sdc_rule
-$(VIEWS)/$(TOP)_$(1)_$(2).sdc: constraints/$(TOP)_$(1).sdc $(VIEWS)/$(TOP)_$(2).spef $(VIEWS)/$(TOP).v flow/handoff_sdc.tcl
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=$$< HANDOFF_SDC=$$@ HANDOFF_LIBS="$(CORNER_LIBS_$(2))" \
-		HANDOFF_NETLIST=$(VIEWS)/$(TOP).v HANDOFF_SPEF=$(VIEWS)/$(TOP)_$(2).spef \
-		sta -no_splash -threads 2 -exit flow/handoff_sdc.tcl > $(VIEWS)/handoff_$(1)_$(2).log 2>&1 \
-		|| { tail -5 $(VIEWS)/handoff_$(1)_$(2).log; exit 1; }
-	@grep -E "^REFERENCE|^handoff_sdc" $(VIEWS)/handoff_$(1)_$(2).log
+$(VIEWS)/$(1)_$(2)_$(3).sdc: constraints/$(TOP)_$(2).sdc $(VIEWS)/$(TOP)_$(3).spef $(VIEWS)/$(TOP).v flow/handoff_sdc.tcl
+	CORE_PERIOD_NS=$(GRADE_PERIOD_$(1)) HANDOFF_GRADE=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SOURCE=$$< \
+		HANDOFF_SDC=$$@ HANDOFF_LIBS="$(CORNER_LIBS_$(3))" HANDOFF_NETLIST=$(VIEWS)/$(TOP).v HANDOFF_SPEF=$(VIEWS)/$(TOP)_$(3).spef \
+		sta -no_splash -threads 2 -exit flow/handoff_sdc.tcl > $(VIEWS)/handoff_$(1)_$(2)_$(3).log 2>&1 \
+		|| { tail -5 $(VIEWS)/handoff_$(1)_$(2)_$(3).log; exit 1; }
+	@grep -E "^REFERENCE|^handoff_sdc" $(VIEWS)/handoff_$(1)_$(2)_$(3).log
 endef
-$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_sdc_rule,$(grade),$(mode),$(corner))))))
 
 # Each session leaves its corner's parasitics; the slow one also writes the
 # abstract and the nominal parasitics.
@@ -241,6 +251,21 @@ views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.
 	@mkdir -p views
 	cp $^ views/
 
+# The 125 MHz grade's design file is design.json with the clock's period
+# and target set to 8.0 ns. 'make design-125' writes it for the repository,
+# and CI fails when the committed copy differs.
+.PHONY: design-125 design-125-check
+GRADE_DESIGN = python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	d["clocks"][0].update(period_ns=8.0, target_ns=8.0); sys.stdout.write(json.dumps(d, indent=2) + "\n")'
+
+design-125:
+	$(GRADE_DESIGN) > design_125.json
+
+design-125-check:
+	@mkdir -p build
+	$(GRADE_DESIGN) > build/design_125.json
+	cmp build/design_125.json design_125.json
+
 # checks for every landing
 flow-ci: place check-floorplan
 
@@ -255,7 +280,8 @@ equiv-final: $(BUILD)/final/$(TOP).def $(BUILD)/3_place.odb
 	$(call run_equiv_final,$(BUILD)/equiv_final,$(BUILD)/3_place.v,$(BUILD)/final/$(TOP).v,$(SYNTH_DIR)/hints)
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/3_place.def
+	signoff run signoff/brx.toml --early $(BUILD)/3_place.def
+	signoff run signoff/brx_125.toml --early $(BUILD)/3_place.def
 
 # layout picture for the README
 picture: $(BUILD)/$(TOP).png
@@ -427,12 +453,14 @@ unit-mutants:
 
 # continuous integration
 # Every step runs even after one fails; the summary line counts them.
-CI_STEPS := model-test unit-tests bench-fill signoff-ci flow-ci equiv-ci early
+CI_STEPS := model-test unit-tests bench-fill design-125-check signoff-ci flow-ci equiv-ci early
 
 .PHONY: ci signoff-ci
 
+# The 125 MHz grade runs the same RTL and bench at its own period.
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/brx_125.toml --only lock,design,bench --out build/signoff/ci_125
 
 ci:
 	@mkdir -p build
@@ -442,14 +470,17 @@ ci:
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
 # sign-off
-# The whole layout to GDS and views, the sign-off command, then the own
-# checks, sign-off's power windows and the bin study on the same layout,
+# The whole layout to GDS and views, the sign-off command at each grade,
+# one after the other, then the own checks and sign-off's power windows of
+# each grade, the bin study and the final equivalence on the same layout,
 # three at a time, and the same for an ECO on that layout if eco/ has one.
 .PHONY: signoff
 
 signoff: gds views picture
-	signoff run signoff/$(TOP).toml
-	$(MAKE) --no-print-directory -j 3 checks power-signoff bin-study equiv-final
+	signoff run signoff/brx.toml
+	signoff run signoff/brx_125.toml
+	$(MAKE) --no-print-directory -j 3 checks power-signoff bin-study equiv-final GRADE=brx
+	$(MAKE) --no-print-directory -j 2 checks power-signoff GRADE=brx_125
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-checks
 

@@ -9,12 +9,22 @@ include tools/checks_tools.mk
 CHECK_NETLIST ?= $(BUILD)/final/brx.v
 CHECK_DEF ?= $(BUILD)/final/brx.def
 CHECK_SPEF ?= $(BUILD)/views/brx.spef
-CHECK_DIR := build/checks
+
+# The grade under check, brx (100 MHz) or brx_125 (125 MHz), sets the
+# functional period of every simulation and timing session here, and the
+# sign-off configuration of the power windows. The layout's own period
+# (CORE_PERIOD_NS) is left alone, so that no stage is redone.
+GRADE ?= brx
+CHECK_PERIOD_NS := $(GRADE_PERIOD_$(GRADE))
+ifeq ($(CHECK_PERIOD_NS),)
+$(error unknown grade '$(GRADE)', expected one of $(GRADES))
+endif
+CHECK_DIR := build/checks/$(GRADE)
 
 LIB_TYP := $(call kit_view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
 SRAM_LIB_TYP := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_typ_1p20V_25C.lib,sg13g2_sram))
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF)
+CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CORE_PERIOD_NS=$(CHECK_PERIOD_NS)
 
 .PHONY: checks scan-shift reset-x power clock-gating clock-tree views-check lef-compare
 
@@ -57,7 +67,7 @@ reset-x:
 	@for run in $(XCHECK_RUNS); do \
 		rm -f $(XCHECK_DIR)/$$run.status; \
 		timeout 900 $(call CHECK_SIM,$(XCHECK_DIR)/$$run) --top reset_x_tb tests/reset_x_tb.sv \
-			$(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) +test=$$run +period_ns=10 \
+			$(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) +test=$$run +period_ns=$(CHECK_PERIOD_NS) \
 			> $(XCHECK_DIR)/$$run.log 2>&1; \
 		echo "$$run:"; grep -E '^FIGURE|^XCHECK|ERROR|rror:' $(XCHECK_DIR)/$$run.log | sed 's/^/    /'; \
 	done
@@ -83,7 +93,7 @@ reset-x-netlist:
 	@for run in $(XCHECK_NETLIST_RUNS); do \
 		rm -f $(XCHECK_DIR)/netlist_$$run.status; \
 		timeout 900 $(call CHECK_SIM,$(XCHECK_DIR)/netlist_$$run) --top reset_x_netlist_tb tests/reset_x_netlist_tb.sv \
-			$(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +test=$$run +cycles=$(XCHECK_NETLIST_CYCLES) +period_ns=10 \
+			$(CHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +test=$$run +cycles=$(XCHECK_NETLIST_CYCLES) +period_ns=$(CHECK_PERIOD_NS) \
 			> $(XCHECK_DIR)/netlist_$$run.log 2>&1; \
 		echo "$$run:"; grep -E '^FIGURE|^XCHECK|ERROR|rror:' $(XCHECK_DIR)/netlist_$$run.log | sed 's/^/    /'; \
 	done
@@ -103,11 +113,11 @@ POWER_SAIF = $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(window).saif)
 
 $(POWER_DIR)/inputs.stamp: FORCE
 	@test -f $(CHECK_NETLIST) || { echo "power: no netlist $(CHECK_NETLIST)"; exit 1; }
-	$(call stamp,$(CHECK_NETLIST) tb/brx_tb.sv tests/cases/workload.in.hex tests/cases/workload.out.hex,$(CHECK_NETLIST) $(CHECK_SIM_VERSION))
+	$(call stamp,$(CHECK_NETLIST) tb/brx_tb.sv tests/cases/workload.in.hex tests/cases/workload.out.hex,$(CHECK_NETLIST) $(CHECK_PERIOD_NS) $(CHECK_SIM_VERSION))
 
 $(POWER_DIR)/workload.log: $(POWER_DIR)/inputs.stamp
 	@rm -f $(POWER_DIR)/workload.status
-	timeout 1800 $(call CHECK_SIM,$(POWER_DIR)/workload) --top brx_tb $(POWER_BENCH) +test=workload +period_ns=10 \
+	timeout 1800 $(call CHECK_SIM,$(POWER_DIR)/workload) --top brx_tb $(POWER_BENCH) +test=workload +period_ns=$(CHECK_PERIOD_NS) \
 		> $@.new 2>&1 || true
 	@grep -E '^FIGURE|^BENCH|ERROR' $@.new
 	grep -qE '$(CHECK_SIM_FINISHED)' $(POWER_DIR)/workload.status
@@ -120,7 +130,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/workload.log checks/saif_pins.py
 	test -n "$$start" -a -n "$$end" || { echo "power: no $* window in the workload log"; exit 1; }; \
 	echo "power: $* window from $$start to $$end ps"; \
 	rm -f $(POWER_DIR)/$*.status; \
-	timeout 3600 $(call CHECK_SIM,$(POWER_DIR)/$*) --top brx_tb $(POWER_BENCH) +test=workload +period_ns=10 \
+	timeout 3600 $(call CHECK_SIM,$(POWER_DIR)/$*) --top brx_tb $(POWER_BENCH) +test=workload +period_ns=$(CHECK_PERIOD_NS) \
 		$(call CHECK_SIM_WINDOW,$(POWER_DIR)/$*.nets.saif,$$start,$$end) > $(POWER_DIR)/$*.log 2>&1; \
 	grep -qE "$(call CHECK_SIM_STOPPED,$$end)" $(POWER_DIR)/$*.status || { echo "power: the $* run did not reach $$end ps"; exit 1; }; \
 	! grep -E '^ERROR|BENCH FAIL' $(POWER_DIR)/$*.log || exit 1; \
@@ -153,22 +163,26 @@ power:
 # run one after another, since each run takes several cores at times.
 POWER_SIGNOFF_DIR := $(CHECK_DIR)/power_signoff
 
-# release 3.1's power budget from the specification (Power), held by
-# sign-off's method: cells in mW per window, ratios in percent
-POWER_BUDGET := full 21.82 quarter 7.30 idle 1.48 quarter_ratio 37.2 idle_ratio 9.0
+# Each grade's power budget from the specification (Power), held by
+# sign-off's method: cells in mW per window, ratios in percent. The
+# 100 MHz grade keeps release 3.1's budget; the 125 MHz grade has the
+# specification's ratios alone.
+POWER_BUDGET_brx := full 21.82 quarter 7.30 idle 1.48 quarter_ratio 37.2 idle_ratio 9.0
+POWER_BUDGET_brx_125 :=
+POWER_BUDGET := $(POWER_BUDGET_$(GRADE))
 
 .PHONY: power-signoff
 
 power-signoff:
 	@test -f $(BUILD)/final/$(TOP).def || { echo "power-signoff: no layout $(BUILD)/final/$(TOP).def"; exit 1; }
 	@for window in $(POWER_WINDOWS); do \
-		config=$(POWER_SIGNOFF_DIR)/$$window/brx.toml; \
+		config=$(POWER_SIGNOFF_DIR)/$$window/$(GRADE).toml; \
 		mkdir -p $(POWER_SIGNOFF_DIR)/$$window; \
 		rm -f $(POWER_SIGNOFF_DIR)/$$window.figures; \
 		sed -e "s/^from_ns = .*/from_ns = \"$${window}_start_ns\"/" -e "s/^to_ns = .*/to_ns = \"$${window}_end_ns\"/" \
-			signoff/brx.toml > $$config; \
+			signoff/$(GRADE).toml > $$config; \
 		grep -qx "from_ns = \"$${window}_start_ns\"" $$config && grep -qx "to_ns = \"$${window}_end_ns\"" $$config \
-			|| { echo "power-signoff: no [power] window in signoff/brx.toml"; exit 1; }; \
+			|| { echo "power-signoff: no [power] window in signoff/$(GRADE).toml"; exit 1; }; \
 		echo "power-signoff: $$window window"; \
 		signoff run $$config --only power --out $(POWER_SIGNOFF_DIR)/$$window/run \
 			> $(POWER_SIGNOFF_DIR)/$$window/signoff.log 2>&1; \
@@ -256,9 +270,9 @@ VIEW_LIB_FAST ?= $(VIEWS)/$(TOP)_fast.lib
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	python3 checks/views_check.py --netlist $(CHECK_NETLIST) --top $(TOP) \
+	CORE_PERIOD_NS=$(CHECK_PERIOD_NS) python3 checks/views_check.py --netlist $(CHECK_NETLIST) --top $(TOP) \
 		--sdc $(SDC_FUNC) --ideal-sdc $(VIEW_MODEL_SDC) --drive sg13g2_buf_4 \
-		--shift-sdc $(SDC_SHIFT) --handoff-netlist $(VIEWS)/$(TOP).v --handoff-sdc $(VIEWS)/$(TOP)_MODE_CORNER.sdc \
+		--shift-sdc $(SDC_SHIFT) --handoff-netlist $(VIEWS)/$(TOP).v --handoff-sdc $(VIEWS)/$(GRADE)_MODE_CORNER.sdc \
 		--handoff-tolerance-ps 1 \
 		--slow-libs "$(LIB_SLOW) $(SRAM_LIB_SLOW)" --fast-libs "$(LIB_FAST) $(SRAM_LIB_FAST)" \
 		--slow-view $(VIEW_LIB_SLOW) --fast-view $(VIEW_LIB_FAST) --spef $(VIEWS)/$(TOP)_CORNER.spef \

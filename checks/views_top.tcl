@@ -5,8 +5,8 @@ read_liberty $::env(VIEW_LIB)
 read_verilog tests/views_top.v
 link_design views_top
 
-# clock, as in the block's constraints
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
+# clock, as in the block's constraints at the grade under check
+create_clock -name clk_core -period $::env(CORE_PERIOD_NS) [get_ports clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set_propagated_clock [get_clocks clk_core]

@@ -1,7 +1,9 @@
 # brx functional mode
 
 # clk_core
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
+# Each grade's sign-off configuration and the flow set the period in
+# CORE_PERIOD_NS: 10.0 ns for the 100 MHz grade, 8.0 ns for the 125 MHz one.
+create_clock -name clk_core -period $::env(CORE_PERIOD_NS) [get_ports clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
