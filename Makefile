@@ -251,6 +251,21 @@ views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.
 	@mkdir -p views
 	cp $^ views/
 
+# setup slack by unit and kind of path
+# The final layout at the slow corner, with the parasitics that the views
+# step extracts, at PICTURE_PERIOD_NS. Reports go to build/slack_picture/.
+PICTURE_PERIOD_NS ?= $(CORE_PERIOD_NS)
+PICTURE_DIR ?= build/slack_picture/$(PICTURE_PERIOD_NS)
+.PHONY: slack-picture
+
+slack-picture: $(VIEWS)/$(TOP)_slow.spef
+	@mkdir -p $(PICTURE_DIR)
+	CORE_PERIOD_NS=$(PICTURE_PERIOD_NS) PICTURE_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" PICTURE_NETLIST=$(BUILD)/final/$(TOP).v \
+		PICTURE_SPEF=$(VIEWS)/$(TOP)_slow.spef PICTURE_DIR=$(PICTURE_DIR) PICTURE_NEAR_NS=0.5 \
+		$(call CHECK_LAYOUT,$(PICTURE_DIR)/slack_picture.log,flow/slack_picture.tcl) \
+		|| { tail -5 $(PICTURE_DIR)/slack_picture.log; exit 1; }
+	@cat $(PICTURE_DIR)/summary.rpt
+
 # The 125 MHz grade's design file is design.json with the clock's period
 # and target set to 8.0 ns. 'make design-125' writes it for the repository,
 # and CI fails when the committed copy differs.
