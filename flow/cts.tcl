@@ -248,6 +248,31 @@ foreach gate $macro_gates {
     }
 }
 
+# SRAM read registers late
+# A macro's clock-to-output takes 7.5 ns of the 8 ns period at the slow
+# corner, so its read lands in its wrapper's read_data registers with well
+# under 0.1 ns to spare, while their onward paths keep 2.5 ns or more. A
+# buffer in front of those registers' clock pins on each leaf net clocks
+# them about 0.17 ns later and hands that time to the read.
+set read_buffers 0
+foreach gate $macro_gates {
+    set wrapper [lindex [split [$gate getName] .] 0]
+    set clock_pins [get_pins -quiet $wrapper.read_data*/CLK]
+    if {![llength $clock_pins]} {
+        error "cts: no read registers in $wrapper"
+    }
+    foreach net_name [lsort -unique [lmap pin $clock_pins {get_full_name [get_nets -of_objects $pin]}]] {
+        set loads [lmap pin $clock_pins {
+            if {[get_full_name [get_nets -of_objects $pin]] ne $net_name} continue
+            set pin
+        }]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+            -buffer_name ${wrapper}_read_clock -net_name ${wrapper}_read_clock
+        incr read_buffers
+    }
+}
+puts "cts: $read_buffers buffers clock the SRAM read registers late"
+
 # command pipe against the mean
 foreach stage {west east} {
     set arrivals [lmap pin [get_pins u_command_pipe.${stage}_*/CLK] {clock_arrival $pin slow}]

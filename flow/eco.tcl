@@ -55,12 +55,17 @@ set lead_min 0.4
 set lead_max 0.5
 set lead_aim 0.45
 set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# A lead within 0.02 ns of the window's edge is mended too. This stage's
+# own repair and routing took a 0.402 ns lead to 0.379 ns in a 125 MHz
+# trial.
+set lead_guard 0.02
 set lead_faults {}
 foreach pin [get_pins *.u_macro/A_CLK] {
     regsub {u_macro/A_CLK$} [get_full_name $pin] u_macro_gate.u_cell gate
     set lead [sram_lead $gate]
     puts [format "eco: %s lead %.3f ns" $gate $lead]
-    if {$lead < $lead_min || $lead > $lead_max} {
+    if {$lead < $lead_min + $lead_guard || $lead > $lead_max - $lead_guard} {
         lappend lead_faults $gate
     }
 }
@@ -99,7 +104,7 @@ if {$setup_before < 0 || $hold_before < 0.01 || [llength $lead_faults] > 0} {
 
     foreach gate $lead_faults {
         set lead [sram_lead $gate]
-        if {$lead < $lead_min} {
+        if {$lead < $lead_min + $lead_guard} {
             move_up $gate
         }
         regsub {u_macro_gate.u_cell$} $gate u_macro/A_CLK macro_pin

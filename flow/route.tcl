@@ -17,24 +17,23 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # coupling to each other. The wires from each first-stage flop through its
 # repeaters to the second-stage flop keep twice the layers' spacing.
 create_ndr -name bus_spacing -spacing {Metal2:Metal5 *2}
+
+# Every buffer and inverter branch is followed, so that a repeater beside
+# a hold buffer cannot be missed.
 set bus_nets 0
 foreach flop [get_cells u_command_pipe.west_*] {
-    set net [get_nets -of_objects [get_pins [get_full_name $flop]/Q]]
-    while {1} {
+    set pending [list [get_nets -of_objects [get_pins [get_full_name $flop]/Q]]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
         assign_ndr -ndr bus_spacing -net [get_full_name $net]
         incr bus_nets
-        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-        set next ""
-        foreach load $loads {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
             set cell [get_cells -of_objects $load]
             if {[string match sg13g2_buf* [get_property $cell ref_name]] || [string match sg13g2_inv* [get_property $cell ref_name]]} {
-                set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+                lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
             }
         }
-        if {$next eq ""} {
-            break
-        }
-        set net $next
     }
 }
 puts "route: $bus_nets through-bus nets at twice the spacing"
