@@ -26,9 +26,9 @@ SRAM_LIB_TYP := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_typ_1p20V_25
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CORE_PERIOD_NS=$(CHECK_PERIOD_NS)
 
-.PHONY: checks scan-shift reset-x power clock-gating clock-tree views-check lef-compare
+.PHONY: checks scan-shift reset-x power clock-gating clock-tree bus-spacing views-check lef-compare
 
-checks: scan-shift reset-x reset-x-netlist power clock-gating clock-tree views-check lef-compare
+checks: scan-shift reset-x reset-x-netlist power clock-gating clock-tree bus-spacing views-check lef-compare
 
 # A simulation passes when it reached $finish and its last line is $(2).
 # $(1): run name (log and status file), $(2): verdict line
@@ -247,6 +247,19 @@ clock-tree:
 	$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" TREE_DIR=$(TREE_DIR) TREE_MAX_FANOUT=64 \
 		$(call CHECK_LAYOUT,$(TREE_DIR)/clock_tree.log,checks/clock_tree.tcl) || { tail -5 $(TREE_DIR)/clock_tree.log; exit 1; }
 	@grep -E '^FIGURE|^clock tree' $(TREE_DIR)/clock_tree.log
+
+# through-bus spacing rule
+# Every net from a first-stage command-pipe flop through its buffers and
+# inverters to the second-stage flop of the same bit must be routed with
+# bus_spacing, and the rule must give twice the technology's spacing on
+# Metal2 to Metal5.
+BUS_SPACING_LOG := $(CHECK_DIR)/bus_spacing.log
+
+bus-spacing:
+	@test -f $(CHECK_DEF) || { echo "bus-spacing: no $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/bus_spacing.py $(CHECK_DEF) --lef $(TECH_LEF) --rule bus_spacing --layers "Metal2 Metal3 Metal4 Metal5" \
+		--flops 73 > $(BUS_SPACING_LOG) 2>&1; status=$$?; cat $(BUS_SPACING_LOG); exit $$status
 
 # hand-off views
 # A chip-level wrapper is timed from the Liberty view of each corner, with
