@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Through-bus nets of a routed DEF against their non-default rule: every net
-from a first-stage command-pipe flop through its repeaters to the matching
-second-stage flop must carry the rule, be routed, and the rule must give twice
-the technology LEF's spacing on each of its layers."""
+"""Through-bus nets of a routed DEF against their spacing rule."""
 import argparse
 import re
 import sys
