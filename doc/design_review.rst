@@ -30,6 +30,10 @@ before its RTL and clock-tree changes were taken into the design. Findings
 51 to 55 came from a second review on the same terms, of the changed plan
 (root gates at the clock trunk, lane and ring gates, through-bus spacing,
 the ECO stage's lead repair) and of the layout of commit 9c6711e.
+Findings 56 to 60 came from a review of the 125 MHz grade's closure plan
+(*Implementation*, section *Closure at 125 MHz*, with the run record
+*Release 3.1 at 8 ns*) on the same terms, with the trial layouts t125-a
+and t125-b, before the plan's flow changes were taken into the design.
 
 .. list-table::
    :header-rows: 1
@@ -597,3 +601,67 @@ the ECO stage's lead repair) and of the layout of commit 9c6711e.
        chip timed with release 3.0's views is timed again.
      - sign-off ``rebuilt``; views check
      - fixed in the document
+   * - 56
+     - The ECO stage's lead guard of 0.02 ns was smaller than the drift it
+       covers. In trial t125-b the mends of both extrinsic banks took the
+       permutation table's lead from 0.402 to 0.387 ns before any repair,
+       and repair and routing then to 0.379 ns. A lead left at 0.421 ns
+       ended at 0.419 ns, so one at 0.420 to 0.423 ns could end below
+       0.4 ns and stop the flow at its last stage.
+     - medium
+     - The ECO stage measures all six leads again after every round of
+       mends and after repair, and mends again (three rounds at most)
+       until each lies within 0.42 to 0.48 ns. The rest of the drift is
+       routing's own, 0.002 ns on the release layout.
+     - ``7_eco.clock.rpt`` and sign-off ``clocks`` of the release run
+     - fixed in the flow
+   * - 57
+     - Idle power rose from 1.413 mW (release 3.1) to 1.464 and 1.466 mW in
+       trials t125-a and t125-b, 3.8%, more than full load (1.1%) or
+       quarter load (1.8%), leaving 0.014 mW to the 1.48 mW budget. The rise
+       is the always-on tree (0.600 to 0.668 mW in idle), which the plan
+       did not name, and it said that the added power was in the full and
+       quarter windows only.
+     - medium
+     - The plan gives the idle figures and their cause. The tree builder
+       sizes the always-on tree against the timing of the placement it is
+       given: at 8 ns it chose 66 buffers as before, 20 of them
+       ``sg13g2_buf_8`` against 12. A tree built against 10 ns on the same
+       placement came out with 216 ps of skew and an SRAM lead of 0.511 ns,
+       outside the window, so the tree stays as built at 8 ns and the
+       margin is listed as a weakness.
+     - ``make power-signoff GRADE=brx`` of the release run
+     - open: margin listed
+   * - 58
+     - Four ``read_data`` registers sit at scan-chain ends (two fed from
+       ``scan_in[0]`` and ``scan_in[1]``, two driving ``scan_out[0]`` and
+       ``scan_out[1]``), so their late clock raised the port skew at the
+       slow corner from 0.124 to 0.200 ns, over 2% of 8 ns and over the
+       tree's 0.15 ns bound that the integration notes give (sign-off's bar
+       with macros is 0.5 ns). ``scan_out[0]`` keeps 2.205 ns, below the
+       plan's 2.25 ns.
+     - low
+     - The tree stage leaves registers that a scan port reaches (directly
+       or through its port buffer) out of the late clock; the plan says
+       2.2 ns.
+     - sign-off ``clocks`` (port skew) of the release run
+     - fixed in the flow
+   * - 59
+     - The documents described the 100 MHz block only: the interface gave
+       100 MHz and 5,000 bursts a second, the integration notes gave the
+       inside budgets at 10 ns only (3.2, 3.7 and 2.7 ns at 8 ns), the
+       specification left the SRAM reads about 2 ns for wire and setup
+       (0.035 ns for the 1024x32 macro at 8 ns without the lead), and the
+       ``brx_125`` hand-off constraints were named nowhere.
+     - low
+     - The specification, interface and integration notes give both grades.
+     - none needed
+     - fixed in the documents
+   * - 60
+     - A functional ECO on this layout ran its own checks and its sign-off
+       at one grade only.
+     - low
+     - ``make eco-checks`` runs both grades, and ``make eco-signoff`` runs
+       one ECO configuration for each grade and stops when one is missing.
+     - none: no ECO patch in ``eco/``
+     - fixed in the flow

@@ -621,3 +621,97 @@ Placement reports setup and hold at the slow corner (1.08 V, 125 C) with the
 functional constraints and their derates, ideal clocks and wires estimated
 from the placement. Hold into the SRAMs misses there by about 0.2 ns, which
 the early SRAM clocks and hold repair after the tree are meant to cover.
+
+Closure at 125 MHz
+------------------
+
+One layout serves both grades of the block. Synthesis and every layout
+stage run at the 125 MHz grade's 8.0 ns (``CORE_PERIOD_NS`` in the
+Makefile, which the functional constraints read), and sign-off judges the
+same netlist, DEF and GDS twice: ``signoff/brx.toml`` at 10 ns and
+``signoff/brx_125.toml`` at 8 ns. Port budgets, uncertainty, derates, the
+scan shift at 25 MHz and the SRAM clock window are the same in both.
+
+The starting point is release 3.1 timed at 8 ns (run record *Release 3.1
+at 8 ns*). Four endpoints fail, by at most 0.099 ns, and 233 lie within
+0.5 ns of failing. The fix for each kind of path follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - Kind
+     - Release 3.1 at 8 ns
+     - Cause
+     - Fix
+   * - register to register
+     - 4 failing, 116 within 0.5 ns. Worst ``rate`` to ``slope`` in the
+       estimator (-0.099 ns, 49 cells), then the demapper's ``axis_zero``
+       (-0.011 ns)
+     - synthesized and repaired against 10 ns, where these paths had
+       1.9 ns to spare
+     - synthesis and repair at 8 ns. The same RTL then gives +0.24 ns on
+       ``slope`` and +0.50 ns on ``axis_zero`` (trial t125-a)
+   * - SRAM read
+     - 0 failing, 113 within 0.5 ns, worst 0.069 ns
+     - the macros' clock-to-output is 7.54 ns of the 8 ns at the slow
+       corner. The read lives on the SRAM clock's lead over the
+       ``read_data`` registers, which are clocked earlier than the mean
+       behind their wrappers' gates
+     - the tree stage clocks the ``read_data`` registers about 0.17 ns
+       later, with a ``sg13g2_buf_2`` in front of their clock pins on each
+       leaf net. Their onward paths keep 2.2 ns or more. The four that sit
+       at a scan chain's end are port registers in functional mode and
+       keep the mean arrival
+   * - SRAM input
+     - none within 0.5 ns (4.9 ns or more)
+     - --
+     - none
+   * - clock-gate enable
+     - none within 0.5 ns
+     - --
+     - none
+   * - ports
+     - 0 failing. ``s_axis_tvalid`` into the capture counter 0.427 ns,
+       every other group 1.2 ns or more
+     - budgets are the same in ns at both grades
+     - none beyond the repair at 8 ns
+   * - SISO state metric
+     - 4.37 to 4.71 ns, 2.1 ns to spare
+     - --
+     - none
+   * - a priori path
+     - five edges, the two SRAM reads the tightest (0.069 and 0.094 ns)
+     - the macros
+     - as for the SRAM reads
+
+No path is structurally too long for 8 ns once it is mapped for it, so the
+RTL stays as it is, and so do the burst's 19,329 cycles, every latency at
+the ports and the a priori path's five edges. A longer clock lead on the
+SRAMs would serve the reads too, but the window of 0.4 to 0.5 ns ahead of
+the mean arrival is fixed for the fast corner's hold into the macros, so
+the extra time comes from the capture side.
+
+The ECO stage mends an SRAM lead that lies within 0.02 ns of the window's
+edges, not only one outside it, and measures all six leads again after
+every round of mends and after its repair, since a mend moves the other
+leads on its branch. In trial t125-b the mends of both extrinsic banks took
+the permutation table's lead from 0.402 to 0.387 ns, and repair and
+routing then to 0.379 ns.
+
+Hold does not depend on the period. The fast corner's worst hold path is
+the SRAM input path of release 3.1 (0.064 ns), and the hold aims stay at
+0.05 ns for the tree and global routes and 0.01 ns for the ECO stage.
+
+Power follows the frequency at 125 MHz and is held at both grades: at
+10 ns to release 3.1's budget (full 21.82 mW, quarter 7.30 mW, idle
+1.48 mW, ratios 37.2% and 9.0%), at 8 ns to the specification's ratios
+(40% and 15%). Trial t125-a read 20.14, 7.22 and 1.464 mW at 10 ns by
+sign-off's method, against 19.92, 7.10 and 1.413 mW for release 3.1.
+Repair at 8 ns sizes up the paths near the clock, which shows in the full
+and quarter windows. Idle rose by 3.8%, more than the other windows,
+because the tree builder sizes the always-on tree against the timing of
+the placement: it has the same 66 buffers, 20 of them ``sg13g2_buf_8``
+against 12, and takes 0.635 mW in idle against 0.563 mW. That leaves
+0.014 to 0.016 mW of the 1.48 mW idle budget. The read registers' buffers
+add 0.046 and 0.011 mW at full and quarter load and nothing in idle.
