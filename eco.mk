@@ -60,12 +60,18 @@ eco-views: eco-layout
 	$(ECO_IN_TREE) views picture
 
 # The own checks, sign-off's power windows and the bin study are independent
-# and run side by side, three at a time.
+# and run side by side, three at a time, for each grade.
 eco-checks: eco-views
-	$(ECO_IN_TREE) -j 3 checks power-signoff bin-study
+	$(ECO_IN_TREE) -j 3 checks power-signoff bin-study GRADE=brx
+	$(ECO_IN_TREE) -j 2 checks power-signoff GRADE=brx_125
 
+# An ECO brings a configuration for each grade, signoff/brx_ECO.toml and
+# signoff/brx_125_ECO.toml, and both must pass.
 eco-signoff: eco-views
-	cd $(ECO_TREE) && signoff run signoff/$(TOP)_$(ECO).toml
+	cd $(ECO_TREE) && for grade in $(GRADES); do \
+		test -f signoff/$${grade}_$(ECO).toml || { echo "eco-signoff: no signoff/$${grade}_$(ECO).toml"; exit 1; }; \
+		signoff run signoff/$${grade}_$(ECO).toml || exit 1; \
+	done
 
 else
 eco-tree eco-layout eco-views eco-checks eco-signoff:

@@ -251,13 +251,50 @@ foreach gate $macro_gates {
 # SRAM read registers late
 # A macro's clock-to-output takes 7.5 ns of the 8 ns period at the slow
 # corner, so its read lands in its wrapper's read_data registers with well
-# under 0.1 ns to spare, while their onward paths keep 2.5 ns or more. A
+# under 0.1 ns to spare, while their onward paths keep 2.2 ns or more. A
 # buffer in front of those registers' clock pins on each leaf net clocks
-# them about 0.17 ns later and hands that time to the read.
+# them about 0.17 ns later and hands that time to the read. Registers at a
+# scan chain's end are port registers in functional mode and stay with the
+# mean arrival.
+proc at_scan_port {inst} {
+    foreach term {SCD Q} {
+        set net [[$inst findITerm $term] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            foreach other [[$iterm getInst] getITerms] {
+                set other_net [$other getNet]
+                if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[llength [$other_net getBTerms]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set read_buffers 0
+set read_at_ports 0
 foreach gate $macro_gates {
     set wrapper [lindex [split [$gate getName] .] 0]
-    set clock_pins [get_pins -quiet $wrapper.read_data*/CLK]
+    set clock_pins {}
+    foreach pin [get_pins -quiet $wrapper.read_data*/CLK] {
+        if {[at_scan_port [$block findInst [get_full_name [get_cells -of_objects $pin]]]]} {
+            incr read_at_ports
+            continue
+        }
+        lappend clock_pins $pin
+    }
     if {![llength $clock_pins]} {
         error "cts: no read registers in $wrapper"
     }
@@ -271,7 +308,7 @@ foreach gate $macro_gates {
         incr read_buffers
     }
 }
-puts "cts: $read_buffers buffers clock the SRAM read registers late"
+puts "cts: $read_buffers buffers clock the SRAM read registers late, $read_at_ports registers at scan ports left out"
 
 # command pipe against the mean
 foreach stage {west east} {

@@ -56,17 +56,81 @@ set lead_max 0.5
 set lead_aim 0.45
 set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# A lead within 0.02 ns of the window's edge is mended too. This stage's
-# own repair and routing took a 0.402 ns lead to 0.379 ns in a 125 MHz
-# trial.
+# A lead within 0.02 ns of the window's edge is mended too, and the leads
+# are measured again after every round of mends and after repair, since a
+# mend moves the other leads on its branch. In a 125 MHz trial the mends
+# of both extrinsic banks took the permutation table's lead from 0.402 to
+# 0.387 ns, and repair and routing then to 0.379 ns.
 set lead_guard 0.02
-set lead_faults {}
-foreach pin [get_pins *.u_macro/A_CLK] {
-    regsub {u_macro/A_CLK$} [get_full_name $pin] u_macro_gate.u_cell gate
+proc leads_to_mend {} {
+    set faults {}
+    foreach pin [get_pins *.u_macro/A_CLK] {
+        regsub {u_macro/A_CLK$} [get_full_name $pin] u_macro_gate.u_cell gate
+        set lead [sram_lead $gate]
+        puts [format "eco: %s lead %.3f ns" $gate $lead]
+        if {$lead < $::lead_min + $::lead_guard || $lead > $::lead_max - $::lead_guard} {
+            lappend faults $gate
+        }
+    }
+    return $faults
+}
+set lead_faults [leads_to_mend]
+
+# One mend: the buffer in front of the gate and the buffer to the SRAM
+# that bring the lead nearest the aim
+proc mend_lead {gate} {
     set lead [sram_lead $gate]
-    puts [format "eco: %s lead %.3f ns" $gate $lead]
-    if {$lead < $lead_min + $lead_guard || $lead > $lead_max - $lead_guard} {
-        lappend lead_faults $gate
+    if {$lead < $::lead_min + $::lead_guard} {
+        move_up $gate
+    }
+    regsub {u_macro_gate.u_cell$} $gate u_macro/A_CLK macro_pin
+    set path_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $macro_pin]] -filter "direction==output"]]
+    if {![string match sg13g2_buf* [get_property $path_buffer ref_name]]} {
+        error "eco: no buffer between $gate and its SRAM"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $gate/CLK] -buffer_name ${gate}_delay -net_name ${gate}_delay
+    set delay [clock_driver $gate]
+    set best {}
+    set best_miss 1e9
+    foreach delay_cell [concat none $::delay_cells] {
+        if {$delay_cell ne "none"} {
+            replace_cell [$delay getName] $delay_cell
+        }
+        foreach path_cell $::delay_cells {
+            replace_cell [get_full_name $path_buffer] $path_cell
+            if {$delay_cell eq "none"} {
+                move_up $gate
+            }
+            set miss [expr {abs([sram_lead $gate] - $::lead_aim)}]
+            if {$miss < $best_miss} {
+                set best [list $delay_cell $path_cell]
+                set best_miss $miss
+            }
+            if {$delay_cell eq "none"} {
+                insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $gate/CLK] -buffer_name ${gate}_delay -net_name ${gate}_delay
+                set delay [clock_driver $gate]
+            }
+        }
+    }
+    lassign $best delay_cell path_cell
+    replace_cell [get_full_name $path_buffer] $path_cell
+    if {$delay_cell eq "none"} {
+        move_up $gate
+    } else {
+        replace_cell [$delay getName] $delay_cell
+    }
+    puts [format "eco: %s lead %.3f ns, now %.3f ns with %s in front and %s to the SRAM" $gate $lead [sram_lead $gate] $delay_cell $path_cell]
+}
+
+proc mend_leads {faults} {
+    for {set round 1} {$round <= 3 && [llength $faults]} {incr round} {
+        foreach gate $faults {
+            mend_lead $gate
+        }
+        set faults [leads_to_mend]
+    }
+    if {[llength $faults]} {
+        error "eco: SRAM leads still to mend after three rounds: $faults"
     }
 }
 
@@ -102,52 +166,11 @@ if {$setup_before < 0 || $hold_before < 0.01 || [llength $lead_faults] > 0} {
     remove_fillers
     global_route -start_incremental
 
-    foreach gate $lead_faults {
-        set lead [sram_lead $gate]
-        if {$lead < $lead_min + $lead_guard} {
-            move_up $gate
-        }
-        regsub {u_macro_gate.u_cell$} $gate u_macro/A_CLK macro_pin
-        set path_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $macro_pin]] -filter "direction==output"]]
-        if {![string match sg13g2_buf* [get_property $path_buffer ref_name]]} {
-            error "eco: no buffer between $gate and its SRAM"
-        }
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $gate/CLK] -buffer_name ${gate}_delay -net_name ${gate}_delay
-        set delay [clock_driver $gate]
-        set best {}
-        set best_miss 1e9
-        foreach delay_cell [concat none $delay_cells] {
-            if {$delay_cell ne "none"} {
-                replace_cell [$delay getName] $delay_cell
-            }
-            foreach path_cell $delay_cells {
-                replace_cell [get_full_name $path_buffer] $path_cell
-                if {$delay_cell eq "none"} {
-                    move_up $gate
-                }
-                set miss [expr {abs([sram_lead $gate] - $lead_aim)}]
-                if {$miss < $best_miss} {
-                    set best [list $delay_cell $path_cell]
-                    set best_miss $miss
-                }
-                if {$delay_cell eq "none"} {
-                    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $gate/CLK] -buffer_name ${gate}_delay -net_name ${gate}_delay
-                    set delay [clock_driver $gate]
-                }
-            }
-        }
-        lassign $best delay_cell path_cell
-        replace_cell [get_full_name $path_buffer] $path_cell
-        if {$delay_cell eq "none"} {
-            move_up $gate
-        } else {
-            replace_cell [$delay getName] $delay_cell
-        }
-        puts [format "eco: %s lead %.3f ns, now %.3f ns with %s in front and %s to the SRAM" $gate $lead [sram_lead $gate] $delay_cell $path_cell]
-    }
+    mend_leads $lead_faults
     repair_design
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap
     repair_timing -hold -hold_margin 0.01
+    mend_leads [leads_to_mend]
     detailed_placement
     set after [net_terminals]
 
