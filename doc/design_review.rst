@@ -641,9 +641,11 @@ and t125-b, before the plan's flow changes were taken into the design.
        with macros is 0.5 ns). ``scan_out[0]`` keeps 2.205 ns, below the
        plan's 2.25 ns.
      - low
-     - The tree stage leaves registers that a scan port reaches (directly
-       or through its port buffer) out of the late clock; the plan says
-       2.2 ns.
+     - Scan stitching moves the nearest other flop to a chain's start or
+       end when an SRAM read register would stand there, and the tree stage
+       stops if a read register is still reached from a scan port. Leaving
+       the four registers on the mean arrival instead took the worst read
+       to 0.004 ns in the router's timer. The plan says 2.2 ns.
      - sign-off ``clocks`` (port skew) of the release run
      - fixed in the flow
    * - 59

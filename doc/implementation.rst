@@ -203,25 +203,29 @@ Constraints
 -----------
 
 ``constraints/brx_func.sdc`` and ``constraints/brx_shift.sdc`` hold the two
-modes. Both have 0.3 ns setup and 0.05 ns hold uncertainty, 5% early and
-late derates on cells and nets, ``sg13g2_buf_4`` drivers and 15 fF loads
-(25 fF on ``cmd_out_*``). Port delays use the sign-off helper's
-``at_mean_arrival``, which gives the clock edge before the tree and a
-reference pin after it.
+modes. The functional period is read from ``CORE_PERIOD_NS``, which the
+Makefile sets to 8.0 ns for synthesis and layout and which each grade's
+sign-off configuration, own checks and hand-off constraints set to 10 ns
+(``brx``) or 8.0 ns (``brx_125``). Both modes have 0.3 ns setup and 0.05 ns hold uncertainty,
+5% early and late derates on cells and nets, ``sg13g2_buf_4`` drivers and
+15 fF loads (25 fF on ``cmd_out_*``) at both grades. Port delays use the
+sign-off helper's ``at_mean_arrival``, which gives the clock edge before
+the tree and a reference pin after it, and they are the same in ns at both
+periods.
 
-=====================  ========================  =====================
-Ports                  Functional (10 ns)        Shift (40 ns)
-=====================  ========================  =====================
-``s_axis_*``           4.5 ns in and out         10 ns
-``m_axis_*``           4.0 ns in and out         10 ns
-``cmd_in_*``           5.0 ns                    10 ns
-``cmd_out_*``          5.0 ns                    10 ns
-``scan_in``            4.5 ns                    10 ns
-``scan_out``           4.0 ns                    10 ns
-``rst_core_n``         5 ns bound, no hold       10 ns
-``scan_en``            case 0                    case 1
-``test_mode``          case 0                    case 1
-=====================  ========================  =====================
+=====================  ==========================  =====================
+Ports                  Functional (10 or 8.0 ns)   Shift (40 ns)
+=====================  ==========================  =====================
+``s_axis_*``           4.5 ns in and out           10 ns
+``m_axis_*``           4.0 ns in and out           10 ns
+``cmd_in_*``           5.0 ns                      10 ns
+``cmd_out_*``          5.0 ns                      10 ns
+``scan_in``            4.5 ns                      10 ns
+``scan_out``           4.0 ns                      10 ns
+``rst_core_n``         5 ns bound, no hold         10 ns
+``scan_en``            case 0                      case 1
+``test_mode``          case 0                      case 1
+=====================  ==========================  =====================
 
 All minimum delays are 0. The scan chains carry functional data too, so
 their ports are timed in both modes, to the budget of their edge in
@@ -660,9 +664,9 @@ at 8 ns*). Four endpoints fail, by at most 0.099 ns, and 233 lie within
        behind their wrappers' gates
      - the tree stage clocks the ``read_data`` registers about 0.17 ns
        later, with a ``sg13g2_buf_2`` in front of their clock pins on each
-       leaf net. Their onward paths keep 2.2 ns or more. The four that sit
-       at a scan chain's end are port registers in functional mode and
-       keep the mean arrival
+       leaf net. Their onward paths keep 2.2 ns or more. Scan stitching
+       keeps them off the chains' ends, which are port registers in
+       functional mode
    * - SRAM input
      - none within 0.5 ns (4.9 ns or more)
      - --

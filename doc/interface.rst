@@ -4,8 +4,12 @@ Interface of the brx block
 The brx block takes channelized uplink slots on a 32-bit AXI4-Stream slave on
 its south edge and returns decoded bursts and one status word per slot on a
 32-bit AXI4-Stream master on its north edge. A 72-bit command bus crosses the
-block from west to east. Everything is synchronous to ``clk_core``. This page
-gives all that is seen at the ports, fully enough to verify the block from.
+block from west to east. Everything is synchronous to ``clk_core``, which
+runs at 100 MHz in the ``brx`` grade and at 125 MHz in the ``brx_125`` grade
+of the same layout. Every latency and bound on this page is counted in
+cycles of ``clk_core``, and none of them changes between the grades. This
+page gives all that is seen at the ports, fully enough to verify the block
+from.
 
 Ports
 -----
@@ -23,7 +27,8 @@ Ports
      - in
      - 1
      - south
-     - clock, 100 MHz in functional mode, 25 MHz in scan shift
+     - clock, 100 MHz (``brx``) or 125 MHz (``brx_125``) in functional
+       mode, 25 MHz in scan shift
    * - ``rst_core_n``
      - in
      - 1
@@ -354,8 +359,9 @@ Timing and throughput
 
 The detect-decode loop sets the throughput. With the block's three
 correlator lanes, a burst that runs n iterations keeps the loop for at most
-34,000 / 3 + 2,300 x n cycles, and never more than 20,000 cycles (5,000
-bursts a second): 20,000 cycles for four iterations. Capture of the next
+34,000 / 3 + 2,300 x n cycles, and never more than 20,000 cycles: 20,000
+cycles for four iterations, which is 5,000 bursts a second at 100 MHz and
+6,250 at 125 MHz. Capture of the next
 slot and the output of the previous one overlap with the loop, so with
 full-length bursts running four iterations the block delivers one status
 word every 20,000 cycles or less.

@@ -7,9 +7,10 @@ slot with a bank of pilot correlators, estimates the burst's gain and phase,
 demaps its symbols to soft bits and turbo-decodes them with one max-log-MAP
 engine. Decoded bits and one status word per slot leave on an AXI4-Stream
 master. A 72-bit command bus for the downlink modulator crosses the block in
-two register stages. The block runs on one clock, ``clk_core``, at 100 MHz in
-IHP SG13G2, and is hardened as one flat level with six SRAM macros and about
+two register stages. The block runs on one clock, ``clk_core``, in IHP
+SG13G2, and is hardened as one flat level with six SRAM macros and about
 64,000 standard cells (planned at 31,000; the run records give the count).
+One layout serves two grades: ``brx`` at 100 MHz and ``brx_125`` at 125 MHz.
 
 What is seen at the ports is given in *Interface of the brx block*. This document
 explains how the block works inside, why it is sized as it is, and how it is
@@ -218,10 +219,17 @@ Memories
 
 All six memories are single-port IHP macros behind wrappers. A wrapper gates
 the macro clock with the request, and its read data goes straight into a
-register at the macro's pins. The macros' slow-corner clock-to-output is
-7.1 ns (1024x16) and 7.3 ns (1024x32), which with 5% OCV and 0.3 ns
-uncertainty leaves about 2 ns for wire and setup, so a read returns two cycles
-after its request.
+register at the macro's pins, and a read returns two cycles after its
+request. The macros' slow-corner clock-to-output is 7.1 ns (1024x16) and
+7.3 ns (1024x32) at a small load, about 7.5 and 7.7 ns with the 5% late
+derate. After the 0.3 ns setup uncertainty, the 10 ns period of ``brx``
+leaves about 2 ns for wire and setup, but the 8 ns period of ``brx_125``
+leaves only 0.035 ns for the 1024x32 macro. The reads close at 8 ns through
+the clock instead: each macro is clocked 0.4 to 0.5 ns ahead of the mean
+register arrival, and the ``read_data`` registers are clocked about 0.17 ns
+late (section *Clocks and reset*). With the lead alone the worst read of
+release 3.1's layout kept 0.069 ns at 8 ns (run record *Release 3.1 at
+8 ns*).
 
 .. list-table::
    :header-rows: 1
@@ -294,10 +302,12 @@ takes 10,918 + 2,179 n cycles.
 
 A full QPSK slot (K = 922) is about 304 cycles shorter, because each of its
 eight halves has 38 fewer steps: the workload run measures 19,329 cycles
-between status words at full load, 5,173 bursts a second. The output of the
-previous burst (ceil(K/32) words after 960 reads) overlaps with the next
-detection. Two lanes would take about 25,600 cycles a
-burst, under 5,000 bursts a second. With four lanes and 32 hypotheses the
+between status words at full load, which is 5,173 bursts a second in
+``brx`` (100 MHz) and 6,466 in ``brx_125`` (125 MHz). The bound of 20,000
+cycles holds at both grades, that is 5,000 and 6,250 bursts a second. The
+output of the previous burst (ceil(K/32) words after 960 reads) overlaps
+with the next detection. Two lanes would take about 25,600 cycles a burst,
+over the bound. With four lanes and 32 hypotheses the
 same loop would take about 17,500 cycles at four iterations, within the
 four-lane budget of 17,700, but 10,987 at one iteration, 187 over its budget
 of 10,800, since the estimation reads its pilot groups one after the other.
@@ -306,8 +316,9 @@ The lane count follows from the first synthesis, as its run record explains.
 Clocks and reset
 ----------------
 
-``clk_core`` is the only clock: 100 MHz in functional mode (``func``) and
-25 MHz in scan shift (``shift``). All ports are synchronous to it. The reset
+``clk_core`` is the only clock: 100 MHz (``brx``) or 125 MHz (``brx_125``)
+in functional mode (``func``), and 25 MHz in scan shift (``shift``) at both
+grades. All ports are synchronous to it. The reset
 ``rst_core_n`` is asserted asynchronously and released by ``reset_sync``
 after two edges. In ``test_mode`` the synchronizer is bypassed.
 
@@ -334,40 +345,52 @@ its clock the rest of the way.
 
 Scan is full: every flop is a scan flop, in eight chains of about equal
 length, stitched by location after global placement, from the south edge to
-the north edge. No chain ends on the synchronizer's first stage.
+the north edge. No chain ends on the synchronizer's first stage, and no
+chain starts or ends on an SRAM read register, since a chain's ends are
+port registers in functional mode.
 
 The SRAM clock pins are clocked 0.4 to 0.5 ns ahead of the registers around
 them, within the 0.3 to 0.5 ns first planned. This widens the read window and
 adds to the hold margin at the macros' inputs (address hold 0.85 ns and data
-hold 0.91 ns at the slow corner).
+hold 0.91 ns at the slow corner). The window is fixed by the fast corner's
+hold into the macros, so the extra time that the reads need at 8 ns comes
+from the capture side. A buffer on each leaf net of the wrappers'
+``read_data`` registers clocks them about 0.17 ns later.
 
 Timing budgets
 --------------
 
-The slow corner (1.08 V, 125 C) binds, with a 10 ns period, 0.3 ns setup and
-0.05 ns hold uncertainty and 5% on-chip variation. Port delays count from the
-mean clock arrival at the registers.
+The slow corner (1.08 V, 125 C) binds, with a period of 10 ns in ``brx`` and
+8.0 ns in ``brx_125``, 0.3 ns setup and 0.05 ns hold uncertainty and 5%
+on-chip variation at both grades. Port delays count from the mean clock
+arrival at the registers. The outside delays are the same in ns at both
+grades, so the inside budget after uncertainty shrinks by 2 ns at 125 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 20 45
+   :widths: 30 16 22 32
 
    * - Interface
      - Outside delay
-     - Inside budget
+     - Inside budget, ``brx``
+     - Inside budget, ``brx_125``
    * - ``s_axis_*`` in and out
      - 4.5 ns
-     - 5.2 ns after uncertainty
+     - 5.2 ns
+     - 3.2 ns
    * - ``m_axis_*`` in and out
      - 4.0 ns
-     - 5.7 ns after uncertainty
-   * - ``cmd_in_*``, ``cmd_out_*``
+     - 5.7 ns
+     - 3.7 ns
+   * - ``cmd_in_*``, ``cmd_out_*``, across half the die each
      - 5.0 ns
-     - 4.7 ns after uncertainty, across half the die each
+     - 4.7 ns
+     - 2.7 ns
 
 The command pipe's first stage sits at the west edge and its second at the
 east edge, so the whole period is spent on the crossing between them. In
-``shift`` every port with a path gets 10 ns of the 40 ns period.
+``shift`` every port with a path gets 10 ns of the 40 ns period at both
+grades.
 
 Two loops cannot be pipelined away: the SISO's state-metric update (add,
 modulo compare, select) and the a priori path. Both keep their clock-gate
@@ -406,7 +429,7 @@ outside the command pipe must sit behind a clock gate.
 Release 3.1 is a drop-in replacement for release 3.0 at lower partial-load
 power, because the payload's solar budget is spent mostly in empty and QPSK
 slots. Its budget is met by sign-off's power method (standard cells, typical
-corner) and held by ``make power-signoff``:
+corner) and held by ``make power-signoff`` at 100 MHz (``brx``):
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +447,9 @@ corner) and held by ``make power-signoff``:
    * - idle
      - at most 1.48 mW and 9.0%
      - 1.97 mW, 9.0%
+
+Power rises with the frequency at 125 MHz, so ``brx_125`` is held to the
+ratios of 40% and 15% alone.
 
 Floorplan
 ---------

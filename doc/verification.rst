@@ -287,6 +287,20 @@ successive status words of full-load slots, and the window boundaries as
 ``quiet_end_ns``. The sign-off power check takes the full-load window; the
 power script takes the others from the same run.
 
+Grades
+------
+
+The layout is signed off twice, as ``brx`` at 10 ns (``signoff/brx.toml``)
+and as ``brx_125`` at 8.0 ns (``signoff/brx_125.toml``). The second
+configuration runs the testbench, the gate-level runs and the power window
+at 8 ns, since ``design_125.json`` gives the bench that period. The own
+checks run once for each grade (``make checks GRADE=brx`` and ``make checks
+GRADE=brx_125``) with the grade's functional period in every simulation and
+timing session, and ``make power-signoff`` runs at each grade too. The scan
+shift runs at 25 MHz in both. The RTL is the same for both grades, so every
+cycle count and latency that the bench checks is the same too. ``make
+signoff`` runs both configurations and the checks of both grades.
+
 Requirements and tests
 ----------------------
 
@@ -297,7 +311,8 @@ Statuses come from the release run unless a row names another run: ``make
 signoff`` and ``make ci``, each from a clean checkout of release 2.0's
 commit 0a0f653 with an empty ``build/``. ``make signoff`` gave SIGNOFF PASS and
 passed every own check, and ``make ci`` passed its seven steps, so "passes"
-below means that the covering runs passed there.
+below means that the covering runs passed there. Every status is from the
+100 MHz grade, since no release run of ``brx_125`` is recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +332,12 @@ below means that the covering runs passed there.
        ``stale_feedback``
      - passes
    * - Throughput: a full burst with four iterations within 34,000 / 3 +
-       2,300 per iteration and at most 20,000 cycles, over 5,000 bursts/s
-     - ``workload`` (``FIGURE burst_cycles``, the sign-off goal); the
-       throughput bound on every slot of every run
-     - 19,329 cycles, 5,173 bursts/s (release run)
+       2,300 per iteration and at most 20,000 cycles at both grades, that
+       is at least 5,000 bursts/s at 100 MHz and 6,250 at 125 MHz
+     - ``workload`` (``FIGURE burst_cycles``, the sign-off goal of both
+       configurations); the throughput bound on every slot of every run
+     - 19,329 cycles (release run), so 5,173 bursts/s at 100 MHz and
+       6,466 at 125 MHz
    * - Early stop on a CRC pass
      - ``early_stop`` (limit 8, bursts that pass after 1, 2, 3, 4 and 8
        iterations, iteration count compared); model test (noisy bursts stop
@@ -428,13 +445,13 @@ below means that the covering runs passed there.
      - eight chains of 1,191 or 1,192 flops (9,533), pattern passed; the
        128 spare flops are on no chain
    * - Gate-level runs
-     - sign-off ``gatesim`` (every bench run on the netlists, four starts
-       each, random and all ones)
+     - sign-off ``gatesim`` in both configurations (every bench run on the
+       netlists, four starts each, random and all ones)
      - passes, 24 of 24 items
    * - Coverage and mutants
      - sign-off ``coverage`` and ``mutants``
-     - passes on release 2.0 (commit 9e3abaf): lines 99.2%, branches
-       98.8%, mutants 28 of 30 and 16 of 20
+     - passes on release 3.1 (commit cfc7f8a): lines 99.2%, branches
+       98.4%, mutants 28 of 30 and 16 of 20
    * - Clock gating share of at least 90% outside the through-bus, and
        the through-bus flops ungated
      - ``make clock-gating`` on the final layout, which also traces the
@@ -443,8 +460,9 @@ below means that the covering runs passed there.
      - 99.80% (98.46% counting the 128 spare flops), 146 of 146 on the
        bare clock (release 2.0 run)
    * - Idle at most 15% and quarter load at most 40% of full-load cell power
-     - ``make power-signoff`` (sign-off's power check on each window of
-       the ``workload`` run); ``make power`` as the cross check
+     - ``make power-signoff`` at each grade (sign-off's power check on
+       each window of the ``workload`` run); ``make power`` as the cross
+       check
      - idle 9.1%, quarter load 37.3% (release 2.0 run; the cross check
        9.3% and 38.3%)
 
@@ -487,6 +505,16 @@ These requirements are covered only in part, or not at all:
   not counted.
 * Flat timing across a hierarchy does not apply, since the block is one flat
   level.
+* Three branches of the turbo sequencer in ``turbo_control.v`` are never
+  reached, which leaves branch coverage at 98.4%: the waits of IDLE for
+  ``slot_pending``, of DETECT for ``detect_done`` and of HALF for
+  ``siso_done``. The sequencer's clock gate ``u_sequencer_gate`` stops its
+  clock in exactly those cycles, so the branches that keep the state are
+  never clocked. The branches stay in the RTL because they make the state
+  machine correct whether its clock is gated or not. The gate is a power
+  measure alone, and it can be changed, held open or removed (by an ECO,
+  for example) without a change of function, while the RTL keeps the state
+  table of the specification (*Burst loop*, *Slot sequence*).
 
 Not covered
 -----------

@@ -253,9 +253,9 @@ foreach gate $macro_gates {
 # corner, so its read lands in its wrapper's read_data registers with well
 # under 0.1 ns to spare, while their onward paths keep 2.2 ns or more. A
 # buffer in front of those registers' clock pins on each leaf net clocks
-# them about 0.17 ns later and hands that time to the read. Registers at a
-# scan chain's end are port registers in functional mode and stay with the
-# mean arrival.
+# them about 0.17 ns later and hands that time to the read. The stitching
+# keeps these registers off the chains' ends, which are port registers in
+# functional mode and must stay near the mean arrival.
 proc at_scan_port {inst} {
     foreach term {SCD Q} {
         set net [[$inst findITerm $term] getNet]
@@ -284,19 +284,17 @@ proc at_scan_port {inst} {
 }
 
 set read_buffers 0
-set read_at_ports 0
 foreach gate $macro_gates {
     set wrapper [lindex [split [$gate getName] .] 0]
-    set clock_pins {}
-    foreach pin [get_pins -quiet $wrapper.read_data*/CLK] {
-        if {[at_scan_port [$block findInst [get_full_name [get_cells -of_objects $pin]]]]} {
-            incr read_at_ports
-            continue
-        }
-        lappend clock_pins $pin
-    }
+    set clock_pins [get_pins -quiet $wrapper.read_data*/CLK]
     if {![llength $clock_pins]} {
         error "cts: no read registers in $wrapper"
+    }
+    foreach pin $clock_pins {
+        set register [get_full_name [get_cells -of_objects $pin]]
+        if {[at_scan_port [$block findInst $register]]} {
+            error "cts: the read register $register is at a scan port"
+        }
     }
     foreach net_name [lsort -unique [lmap pin $clock_pins {get_full_name [get_nets -of_objects $pin]}]] {
         set loads [lmap pin $clock_pins {
@@ -308,7 +306,7 @@ foreach gate $macro_gates {
         incr read_buffers
     }
 }
-puts "cts: $read_buffers buffers clock the SRAM read registers late, $read_at_ports registers at scan ports left out"
+puts "cts: $read_buffers buffers clock the SRAM read registers late"
 
 # command pipe against the mean
 foreach stage {west east} {

@@ -145,11 +145,21 @@ proc stitch_scan_chains {} {
         }
         set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] {lindex $flop 0}]
 
-        # A chain must not end on a synchronizer's first stage, which would
-        # then be observed directly at a port.
-        if {[string match *reset_sync.stage1* [[lindex $ordered end] getName]]} {
-            set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+        # A chain's first and last flops are port registers in functional
+        # mode, so neither may be an SRAM read register, which the tree stage
+        # clocks late. Nor may a chain end on a synchronizer's first stage,
+        # which would then be observed directly at a port. The nearest flop
+        # that may stand there is moved to the end.
+        set index 0
+        while {![chain_end_allowed [lindex $ordered $index] first]} {
+            incr index
         }
+        set ordered [linsert [lreplace $ordered $index $index] 0 [lindex $ordered $index]]
+        set index [expr {[llength $ordered] - 1}]
+        while {![chain_end_allowed [lindex $ordered $index] last]} {
+            incr index -1
+        }
+        set ordered [linsert [lreplace $ordered $index $index] end [lindex $ordered $index]]
 
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach inst $ordered {
@@ -167,6 +177,14 @@ proc stitch_scan_chains {} {
     }
     puts "scan: $count flops in $::scan_chains chains of [join $lengths {, }]"
     return $lengths
+}
+
+proc chain_end_allowed {inst end} {
+    set name [$inst getName]
+    if {[string match *.read_data* $name]} {
+        return 0
+    }
+    return [expr {$end eq "first" || ![string match *reset_sync.stage1* $name]}]
 }
 
 proc flop_output {inst} {
