@@ -577,9 +577,10 @@ corner's Liberty comes from a session of its own, with that corner's
 extraction read back and the functional constraints less the
 ``set_driving_cell`` lines, because with both corners loaded a timing model
 takes the slow clock-to-output into the fast view. The constraints are
-written once for each mode and corner by ``flow/handoff_sdc.tcl`` in
-OpenSTA, with every port delay resolved to a number from the reference
-register's clock arrival at that corner (*Hand-off views*). The abstract carries
+written once for each grade, mode and corner by ``flow/handoff_sdc.tcl`` in
+OpenSTA, with the grade's period and every port delay resolved to a number
+from the reference register's clock arrival at that corner (*Hand-off
+views*). The abstract carries
 each pin's antenna areas (``flow/abstract_antenna.py``), and ``make
 views-commit`` copies the LEF and both Liberty views into ``views/``
 (*Hand-off views* in ``runs/``).
@@ -592,7 +593,8 @@ Abstract                   ``brx.lef``
 Timing, slow and fast      ``brx_slow.lib``, ``brx_fast.lib``
 Netlist                    ``brx.v``
 Parasitics                 ``brx.spef`` (nominal), ``brx_slow.spef``, ``brx_fast.spef``
-Constraints                ``brx_func_slow.sdc``, ``brx_func_fast.sdc``, ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
+Constraints, 100 MHz       ``brx_func_slow.sdc``, ``brx_func_fast.sdc``, ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
+Constraints, 125 MHz       ``brx_125_func_slow.sdc``, ``brx_125_func_fast.sdc``, ``brx_125_shift_slow.sdc``, ``brx_125_shift_fast.sdc``
 =========================  ====================================
 
 Late stages

@@ -15,7 +15,8 @@ and ``u_feedback_bank``, and muxes the other users of those ports onto them.
 Slot sequence
 ^^^^^^^^^^^^^
 
-The sequencer is a small state machine on the free-running clock. Everything
+The sequencer is a small state machine behind its own clock gate, which
+stops its clock while it waits for a slot, the detector or the SISO. Everything
 else in ``turbo_control`` sits behind the unit clock gate, which is open only
 from the start of estimation to the end of the last half, so the unit draws
 almost nothing while the detector searches.
