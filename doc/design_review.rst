@@ -630,7 +630,8 @@ and t125-b, before the plan's flow changes were taken into the design.
        placement came out with 216 ps of skew and an SRAM lead of 0.511 ns,
        outside the window, so the tree stays as built at 8 ns and the
        margin is listed as a weakness.
-     - ``make power-signoff GRADE=brx`` of the release run
+     - ``make power-signoff GRADE=brx`` of the release run (commit
+       51c4630): idle 1.424 mW, 0.056 mW under the budget
      - open: margin listed
    * - 58
      - Four ``read_data`` registers sit at scan-chain ends (two fed from

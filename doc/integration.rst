@@ -6,8 +6,9 @@ VDE-SAT payload receiver. It takes channelized slots on a 32-bit
 AXI4-Stream slave at its south edge and returns the decoded bits and one
 status word per slot on a 32-bit AXI4-Stream master at its north edge. A
 72-bit command bus enters at the west edge and leaves at the east edge two
-cycles later. The block runs on one clock, ``clk_core``, at 100 MHz, and is
-delivered as one flat hard macro in IHP SG13G2 with six SRAM macros inside.
+cycles later. The block runs on one clock, ``clk_core``, at 100 MHz in the
+``brx`` grade or at 125 MHz in the ``brx_125`` grade, and is delivered as
+one flat hard macro in IHP SG13G2 with six SRAM macros inside.
 What the block does at its ports is specified in *Interface of the brx
 block*. This page gives what the chip needs to place, connect and time it.
 
@@ -45,6 +46,229 @@ over the block on TopMetal2, where the block draws nothing.
 The die is 3,198,903 um2, 10% less than the 3,557,305 um2 of releases 1.0
 to 2.0 (2,376.48 x 1,496.88 um), which release 2.0's smaller netlist filled
 to only 47.0% at the floorplan.
+
+Changes for the chip in release 4.0
+-----------------------------------
+
+Release 4.0 replaces release 3.1 in the chip's floorplan and adds a 125 MHz
+grade. It is one layout, signed off twice: as ``brx`` at 100 MHz (10 ns)
+and as ``brx_125`` at 125 MHz (8.0 ns). Both grades have the same port
+budgets in ns, the same 0.3 ns setup and 0.05 ns hold uncertainty, and scan
+shift at 25 MHz. The RTL, the function at the ports, the cycle counts and
+the latencies are release 3.1's. The outline and every pin shape, the
+supply stripes included, are release 3.0's (``make lef-compare`` finds 0
+differences over 248 pins and 323 shapes), and the LEF differs from release
+3.1's only in its antenna figures. The figures of this section come from
+the candidate run of commit 3a27e48.
+
+At 125 MHz one receiver handles 25% more bursts, and so 25% more channels.
+A full-load burst takes 19,329 cycles at either grade, which is 5,173
+bursts a second at 100 MHz and 6,466 at 125 MHz. The specification's bound
+of 20,000 cycles per burst gives 5,000 and 6,250.
+
+The outside delays stay the same in ns at both grades, so at 125 MHz every
+inside budget is 2 ns shorter: 3.2 ns for the sample inputs, 3.7 ns for the
+decoded outputs and 2.7 ns for the through-bus (*Port budgets*). The chip
+loads the one set of Liberty views, which serves both grades, and the
+hand-off constraints of the grade that it runs (*Hand-off views*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Release 3.1
+     - Release 4.0
+   * - Grades
+     - 100 MHz
+     - 100 MHz (``brx``) and 125 MHz (``brx_125``), one layout
+   * - Outline, signal pins, supply stripes
+     - release 3.0's frozen abstract
+     - the same, shape for shape
+   * - Bursts a second at full load (19,329 cycles)
+     - 5,173
+     - 5,173 at 100 MHz, 6,466 at 125 MHz
+   * - Inside budgets, sample, decoded and through-bus ports
+     - 5.2, 5.7 and 4.7 ns
+     - the same at 100 MHz, 3.2, 3.7 and 2.7 ns at 125 MHz (*Port
+       budgets*)
+   * - Power, typical corner, sign-off's method, cells (total)
+     - full 19.92 mW (23.30), quarter 7.10 mW (7.53), idle 1.41 mW (1.44)
+     - at 100 MHz full 20.063 mW (23.446), quarter 7.168 mW (7.607), idle
+       1.424 mW (1.452), and at 125 MHz full 25.075 mW (29.304), quarter 8.957 mW (9.505), idle 1.777 mW (1.811) (*Power figures*)
+   * - Clock insertion delay (Liberty views)
+     - 1.399 to 2.084 ns (slow), 0.615 to 0.878 ns (fast)
+     - 1.475 to 2.164 ns (slow), 0.619 to 0.919 ns (fast)
+   * - Mean register arrival (sign-off)
+     - 1.926 ns (slow), 0.831 ns (fast)
+     - 1.982 ns (slow), 0.847 ns (fast) at both grades (*Clock*)
+   * - Port timing (Liberty views)
+     - release 3.1's arcs
+     - new arcs. The largest moves are the latest ``scan_out``
+       clock-to-output (+0.350 ns slow), the sample inputs' setup
+       (-0.267 ns slow) and the setup of ``m_axis_tready`` (-0.208 ns
+       slow), all within the port budgets at both grades (table below)
+   * - Hand-off constraints
+     - one set at 100 MHz, from release 3.1's layout
+     - one set for each grade, from release 4.0's layout (``make views``,
+       *Constraints*)
+   * - Static drop, block's share of 0.1%
+     - 0.074% VDD, 0.036% VSS
+     - 0.036% VDD and 0.040% VSS at 100 MHz, 0.045% and 0.050% at
+       125 MHz (*Static drop*)
+   * - Antenna figures in the LEF
+     - those of release 3.1's nets
+     - new metal areas, since every net was routed again
+   * - Spare cells
+     - 64 groups on the 8 x 8 grid
+     - the same groups, names and contents, each group's centre within
+       8 um of release 3.1's. 1,377 of the 1,472 cells moved within their
+       groups, by a median of 8 um and at most 70 um in a straight line
+       (4 um and 69 um along the rows), since they take the free sites
+       around their points after the logic
+
+The chip's timing must load the new views and the constraints of its
+grade. A chip timed with release 3.1's views is timed again with release
+4.0's, since arcs at every port group moved. Against release 3.1 the
+sample inputs' and ``m_axis_tready``'s setup fell, which gives the chip's
+paths into the block more room, and the latest ``scan_out`` and the
+earliest through-bus output (+0.174 ns slow) came later:
+
+.. list-table:: Liberty views of releases 3.1 and 4.0 at the tables' first index (ns)
+   :header-rows: 1
+   :widths: 18 34 12 12 12 12
+
+   * - Group
+     - Figure
+     - 3.1 slow
+     - 4.0 slow
+     - 3.1 fast
+     - 4.0 fast
+   * - sample input
+     - setup, worst
+     - 0.754
+     - 0.487
+     - 0.265
+     - 0.113
+   * - sample input
+     - hold, worst
+     - 1.378
+     - 1.446
+     - 0.618
+     - 0.641
+   * - s_axis_tready
+     - clock-to-output, earliest early
+     - 2.798
+     - 2.825
+     - 1.171
+     - 1.165
+   * - s_axis_tready
+     - clock-to-output, latest late
+     - 4.349
+     - 4.380
+     - 1.771
+     - 1.755
+   * - decoded output
+     - clock-to-output, earliest early
+     - 2.822
+     - 2.837
+     - 1.161
+     - 1.169
+   * - decoded output
+     - clock-to-output, latest late
+     - 3.083
+     - 3.178
+     - 1.246
+     - 1.276
+   * - m_axis_tready
+     - setup, worst
+     - 0.404
+     - 0.196
+     - 0.081
+     - 0.002
+   * - m_axis_tready
+     - hold, worst
+     - 1.226
+     - 1.352
+     - 0.556
+     - 0.597
+   * - through-bus in
+     - setup, worst
+     - -1.103
+     - -0.963
+     - -0.476
+     - -0.430
+   * - through-bus in
+     - hold, worst
+     - 1.557
+     - 1.499
+     - 0.653
+     - 0.635
+   * - through-bus out
+     - clock-to-output, earliest early
+     - 2.332
+     - 2.506
+     - 0.990
+     - 1.051
+   * - through-bus out
+     - clock-to-output, latest late
+     - 2.707
+     - 2.738
+     - 1.111
+     - 1.126
+   * - scan in
+     - setup, worst
+     - -0.812
+     - -0.825
+     - -0.448
+     - -0.431
+   * - scan in
+     - hold, worst
+     - 1.377
+     - 1.389
+     - 0.629
+     - 0.629
+   * - scan out
+     - clock-to-output, earliest early
+     - 2.572
+     - 2.451
+     - 1.073
+     - 1.033
+   * - scan out
+     - clock-to-output, latest late
+     - 3.046
+     - 3.396
+     - 1.228
+     - 1.334
+   * - clock
+     - insertion delay, min
+     - 1.399
+     - 1.475
+     - 0.615
+     - 0.619
+   * - clock
+     - insertion delay, max
+     - 2.084
+     - 2.164
+     - 0.878
+     - 0.919
+   * - clock
+     - mean register arrival (header)
+     - 1.881
+     - 1.939
+     - 0.815
+     - 0.830
+
+Setup and hold are the worst over each group's pins, clock-to-output the
+earliest early and the latest late arc, all at the least slew and load. The
+views' headers give the mean register arrival as 1.939 ns slow and
+0.830 ns fast (release 3.1: 1.881 and 0.815 ns). These are the layout
+tool's figures, and sign-off's are in *Clock*.
+
+What stays: the function, the cycle counts and latencies at the ports,
+every port's timing budget in ns, the outline, every pin and stripe, the
+supply nets and layers, the 9,533 flops in chains of 1,191 or 1,192, the
+150 clock gates, and the spare cells' names, contents and grid.
 
 Changes for the chip in release 3.1
 -----------------------------------
@@ -342,8 +566,8 @@ size of every signal pin. The floorplan places each port from it and stops
 on a port that the table lacks or a row without a port, the floorplan check
 holds every placed pin to it, and ``make lef-compare`` holds the built LEF
 to it. A new netlist or an ECO on release 3.0's abstract therefore keeps
-the pins where the chip's floorplan has them, as release 3.1 does. The spans below are read from the
-table.
+the pins where the chip's floorplan has them, as releases 3.1 and 4.0 do.
+The spans below are read from the table.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +698,7 @@ Since release 3.1 the 26 gates that the pin feeds directly stand together
 where the clock trunk meets the middle of the through-bus band, so the part
 of the tree that never stops is short (68 buffers).
 
-.. list-table:: Clock figures of release 3.1 (release run of commit cfc7f8a)
+.. list-table:: Clock figures of release 4.0 (candidate run of commit 3a27e48), the same at both grades
    :header-rows: 1
    :widths: 34 18 18 30
 
@@ -483,30 +707,32 @@ of the tree that never stops is short (68 buffers).
      - Fast corner (1.32 V, -40 C)
      - Source
    * - Mean clock arrival at the registers
-     - 1.926 ns (3.0: 1.898)
-     - 0.831 ns (3.0: 0.817)
+     - 1.982 ns (3.1: 1.926)
+     - 0.847 ns (3.1: 0.831)
      - sign-off
    * - Insertion delay, shortest to longest register
-     - 1.399 to 2.084 ns
-     - 0.615 to 0.878 ns
+     - 1.475 to 2.164 ns (3.1: 1.399 to 2.084)
+     - 0.619 to 0.919 ns (3.1: 0.615 to 0.878)
      - Liberty views (clock tree path at zero slew)
    * - Clock skew over all registers
-     - 0.316 ns (3.0: 0.252)
+     - 0.302 ns (3.1: 0.316)
      - not recorded
      - sign-off
    * - Port skew (port registers against the mean)
-     - 0.124 ns (3.0: 0.141)
-     - 0.043 ns (3.0: 0.059)
+     - 0.161 ns (3.1: 0.124)
+     - 0.060 ns (3.1: 0.043)
      - sign-off
    * - SRAM clock lead against the mean
-     - 0.415 to 0.482 ns
-     - 0.175 to 0.199 ns
+     - 0.425 to 0.464 ns (3.1: 0.415 to 0.482)
+     - 0.184 to 0.212 ns (3.1: 0.175 to 0.199)
      - ECO stage's clock report
 
-The root buffer stands at the ``clk_core`` pin, so the chip's clock driver
-sees one buffer input. Every routed SRAM lead lies inside the window of 0.4
-to 0.5 ns, which the ECO stage holds (in the release run it mended two
-leads that routing had taken to 0.505 and 0.512 ns).
+Sign-off of both grades reads the same clock, since the layout is one. The
+root buffer stands at the ``clk_core`` pin, so the chip's clock driver sees
+one buffer input. Every routed SRAM lead lies inside the window of 0.4 to
+0.5 ns. The ECO stage mends a lead that lies within 0.02 ns of the window's
+edges, and in the candidate run it mended those of capture bank 1 and
+extrinsic bank 0, which routing had left at 0.403 and 0.406 ns.
 
 The port budgets count from the mean clock arrival at the block's
 registers. They assume that the chip clocks the registers at the far end of
@@ -514,14 +740,22 @@ each port path at that same time, so the chip's tree must reach the
 ``clk_core`` pin one insertion delay ahead of its own registers. The port
 registers inside the block sit close to the mean, because the tree is built
 to a skew bound of 0.15 ns, and sign-off checks the registers on port paths
-against the mean at both corners. Any skew between the chip's registers and
-the block's mean arrival is outside the block's budgets and must come from
-the chip's part of each path.
+against the mean at both corners. In a block with macros its bar is 3% of
+the period or 0.5 ns, whichever is larger, so 0.5 ns at both grades, and
+the worst port register of release 4.0 (``m_axis_tvalid``) arrives
+0.161 ns after the mean at the slow corner. Any
+skew between the chip's registers and the block's mean arrival is outside
+the block's budgets and must come from the chip's part of each path.
 
 The six SRAM clock pins are clocked 0.4 to 0.5 ns ahead of the mean
 arrival at the slow corner, which widens the read window and adds to the
-hold margin at the macros' inputs. This lead lies wholly
-inside the block and needs nothing from the chip.
+hold margin at the macros' inputs. Since release 4.0 the registers that
+take the SRAM reads are clocked about 0.17 ns later than the mean, through
+one ``sg13g2_buf_2`` on each of their leaf nets (51 in all), which gives
+the reads room at 8 ns (*Implementation*, *Closure at 125 MHz*). Scan
+stitching keeps these registers off the chains' ends, so none of them is a
+port register. Both offsets lie wholly inside the block and need nothing
+from the chip.
 
 Port budgets
 ------------
@@ -529,71 +763,84 @@ Port budgets
 Each port path is split into an outside delay, which is the chip's part,
 and an inside budget, which is what the block keeps after the 0.3 ns setup
 uncertainty. Both count from the mean clock arrival at the block's
-registers. Every minimum delay is 0, so the block meets hold with no delay
+registers. The outside delays are the same in ns at both grades, so each
+inside budget is 2 ns shorter at 8.0 ns than at 10 ns. Every minimum delay is 0, so the block meets hold with no delay
 outside, against 0.05 ns hold uncertainty. The budgets assume a
 ``sg13g2_buf_4`` driving every input and 15 fF on every output, or 25 fF on
 ``cmd_out_*``, whose neighbour is far away. Sign-off holds the constraints
 to these drivers and loads.
 
-.. list-table:: Functional mode, 10 ns period
+.. list-table:: Functional mode, 10 ns (``brx``) and 8.0 ns (``brx_125``) period
    :header-rows: 1
-   :widths: 38 10 15 15 22
+   :widths: 32 9 15 13 13 18
 
    * - Ports
      - Edge
      - Outside delay
-     - Inside budget
+     - Inside budget, 10 ns
+     - Inside budget, 8.0 ns
      - Drive or load
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
        ``s_axis_tuser`` (in)
      - south
      - 4.5 ns
      - 5.2 ns
+     - 3.2 ns
      - ``sg13g2_buf_4``
    * - ``s_axis_tready`` (out)
      - south
      - 4.5 ns
      - 5.2 ns
+     - 3.2 ns
      - 15 fF
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tuser``, ``m_axis_tid`` (out)
      - north
      - 4.0 ns
      - 5.7 ns
+     - 3.7 ns
      - 15 fF
    * - ``m_axis_tready`` (in)
      - north
      - 4.0 ns
      - 5.7 ns
+     - 3.7 ns
      - ``sg13g2_buf_4``
    * - ``cmd_in_data``, ``cmd_in_valid`` (in)
      - west
      - 5.0 ns
      - 4.7 ns
+     - 2.7 ns
      - ``sg13g2_buf_4``
    * - ``cmd_out_data``, ``cmd_out_valid`` (out)
      - east
      - 5.0 ns
      - 4.7 ns
+     - 2.7 ns
      - 25 fF
    * - ``scan_in`` (in)
      - south
      - 4.5 ns
      - 5.2 ns
+     - 3.2 ns
      - ``sg13g2_buf_4``
    * - ``scan_out`` (out)
      - north
      - 4.0 ns
      - 5.7 ns
+     - 3.7 ns
      - 15 fF
    * - ``rst_core_n`` (in)
      - south
-     - 5 ns bound from the pin to the synchronizer, no hold check
+     - 5 ns bound from the pin to the
+       synchronizer, no hold check
+     -
      -
      - ``sg13g2_buf_4``
    * - ``scan_en``, ``test_mode`` (in)
      - south
      - held at 0
+     -
      -
      - ``sg13g2_buf_4``
 
@@ -606,6 +853,42 @@ In scan shift ``clk_core`` runs at 25 MHz (40 ns), ``scan_en`` and
 ``test_mode`` are held at 1, and every port with a path gets 10 ns outside
 and a minimum of 0, with the same drivers and loads. ``rst_core_n`` is then
 an ordinary input, since it drives the registers directly in test mode.
+
+Sign-off's timing tables give each group's worst slack against these
+budgets in functional mode, setup at the slow corner and hold at the fast
+corner. The setup slacks at 8.0 ns are those at 10 ns less the 2 ns that
+the period loses, and hold does not depend on the period. The
+tightest port at 125 MHz is ``s_axis_tready``, driven from turbo control's
+state register.
+
+.. list-table:: Worst port slack of release 4.0, functional mode (candidate run of commit 3a27e48)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Setup, slow, 10 ns
+     - Setup, slow, 8.0 ns
+     - Hold, fast, both grades
+   * - sample input (``s_axis_*``)
+     - 2.602 ns
+     - 0.602 ns
+     - 0.101 ns
+   * - decoded output (``m_axis_*``)
+     - 3.406 ns
+     - 1.406 ns
+     - 0.156 ns
+   * - through-bus in (``cmd_in_*``)
+     - 3.577 ns
+     - 1.577 ns
+     - 0.112 ns
+   * - through-bus out (``cmd_out_*``)
+     - 3.752 ns
+     - 1.752 ns
+     - 0.199 ns
+   * - scan ports
+     - 3.955 ns
+     - 1.955 ns
+     - 0.112 ns
 
 Reset
 -----
@@ -672,35 +955,60 @@ shared between the two levels.
      - Source
    * - Block, from its TopMetal1 stripes to every cell and SRAM
      - 0.1%
-     - release 3.1 measures 0.074% (VDD) and 0.036% (VSS), release 3.0
-       0.036% and 0.034%
+     - release 4.0 measures 0.036% (VDD) and 0.040% (VSS) at 100 MHz and
+       0.045% and 0.050% at 125 MHz, release 3.1 0.074% and 0.036%
    * - Chip, from its supply to the block's TopMetal1 stripes
      - at most 2.4%
      - the rest of the 2.5%
 
-Sign-off measured the block's drop at the power of the full-load window,
-typical corner, with every TopMetal1 stripe held at the supply over its
-whole length. The drop along a stripe between two of the chip's TopMetal2
-crossings is therefore on the chip's side and belongs in its 2.4%. The
-block's share of 0.1% kept about three times release 3.0's drop in hand, so
-that a later layout of the block need not move the chip's budget. Release
-3.1's worst VDD drop, 0.88 mV, is at the west command-pipe stage, whose
-flops and leaf buffers switch in every cycle at the die's edge; it still
-leaves a quarter of the share.
+Sign-off measured the block's drop at the power of each grade's full-load
+window, typical corner, with every TopMetal1 stripe held at the supply over
+its whole length. The drop along a stripe between two of the chip's
+TopMetal2 crossings is therefore on the chip's side and belongs in its
+2.4%. The block's share of 0.1% kept about three times release 3.0's drop
+in hand, so that a later layout of the block need not move the chip's
+budget.
+
+.. list-table:: Static drop of release 4.0 (candidate run of commit 3a27e48)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - 100 MHz (``brx``)
+     - 125 MHz (``brx_125``)
+     - Worst node
+   * - VDD
+     - 0.434 mV (0.036%)
+     - 0.543 mV (0.045%)
+     - west command-pipe stage (``west_data[19]``)
+   * - VSS
+     - 0.483 mV (0.040%)
+     - 0.604 mV (0.050%)
+     - east command-pipe stage (``east_data[46]``)
+
+Both grades stay within the block's share, with half of it or more left.
+The drop at 125 MHz is 25% higher, as is the full-load power. The command-pipe stages' flops and leaf buffers
+switch in every cycle at the die's edges. Release 3.1's 0.074% on VDD came
+from the solver's model on two rails of the west stage, which the cells'
+pin tabs cut into slices 5 nm wide (run record *VDD drop of release 3.1*).
+The new placement does not repeat it. In sign-off's voltage table of the
+candidate run at 100 MHz no step along a Metal1 rail exceeds 0.093 mV,
+against 0.514 mV in release 3.1, and the worst VDD node lies close to
+release 3.0's 0.427 mV.
 
 Power figures
 ~~~~~~~~~~~~~
 
 The figures below come from the workload run's activity on the final
-netlist of release 3.1 (release run of commit cfc7f8a), with parasitics
+netlist of release 4.0 (release run of commit 51c4630), with parasitics
 extracted from its layout, at the typical corner (1.2 V, 25 C). They are
-sign-off's power analysis, run once a window (``make power-signoff``),
-beside release 3.0's. The SRAM figures rest on the kit's typical macro
-model and are estimates. The ratios use standard-cell power, as the
-specification states its targets, and release 3.1's budget is the
-specification's (*Power*).
+sign-off's power analysis, run once a window (``make power-signoff``), with
+the workload at each grade's period. The SRAM figures rest on the kit's
+typical macro model and are estimates. The ratios use standard-cell power,
+as the specification states its targets. At 100 MHz the budget is release
+3.1's (*Power*), and at 125 MHz the specification's ratios apply.
 
-.. list-table::
+.. list-table:: 100 MHz (``brx``)
    :header-rows: 1
    :widths: 18 14 12 14 20 22
 
@@ -709,43 +1017,84 @@ specification's (*Power*).
      - SRAMs
      - Total
      - Ratio to full load (cells)
-     - Release 3.0 (cells, ratio)
+     - Release 3.1 (cells, ratio)
    * - full load
-     - 19.92 mW
+     - 20.06 mW
      - 3.38 mW
-     - 23.30 mW
+     - 23.45 mW
      - reference
-     - 21.82 mW
+     - 19.92 mW
    * - quarter load
-     - 7.10 mW
+     - 7.17 mW
      - 0.44 mW
-     - 7.53 mW
-     - 35.6% (target 40%, budget 37.2%)
-     - 8.11 mW, 37.2%
+     - 7.61 mW
+     - 35.7% (target 40%, budget 37.2%)
+     - 7.10 mW, 35.6%
    * - idle
-     - 1.41 mW
+     - 1.42 mW
      - 0.03 mW
-     - 1.44 mW
+     - 1.45 mW
      - 7.1% (target 15%, budget 9.0%)
-     - 1.97 mW, 9.0%
+     - 1.41 mW, 7.1%
    * - idle, no slots
-     - 1.27 mW
+     - 1.29 mW
      - 0.00 mW
-     - 1.27 mW
+     - 1.29 mW
      - 6.4%
-     - 1.84 mW, 8.4%
+     - 1.27 mW, 6.4%
 
-Release 3.1 takes its savings from the clock: the tree that never stops
-fell from 1.05 to about 0.6 mW, registers that were clocked without loading
-now sit behind gates, the ECO stage adds about 260 hold buffers instead of
-1,241, and the through-bus wires route at twice the spacing. The breakdown
-by kind and unit is in *Power plan of release 3.1*. Sign-off's power engine
-counts each flop's clock-pin energy about 1.7 times, because it adds the
-flop's unconditioned power table to its conditioned ones. The layout tool's
-analysis of the same activity reads 16.13 mW of standard cells at full
-load, 5.83 mW at quarter load (36.1%) and 1.08 mW in idle (6.7%). The
-chip's power budget can take the lower figures, and those above are an
-upper bound.
+.. list-table:: 125 MHz (``brx_125``)
+   :header-rows: 1
+   :widths: 18 14 12 14 20 22
+
+   * - Window
+     - Standard cells
+     - SRAMs
+     - Total
+     - Ratio to full load (cells)
+     - Against 100 MHz (cells)
+   * - full load
+     - 25.08 mW
+     - 4.23 mW
+     - 29.30 mW
+     - reference
+     - +25.0%
+   * - quarter load
+     - 8.96 mW
+     - 0.55 mW
+     - 9.51 mW
+     - 35.7% (target 40%)
+     - +25.0%
+   * - idle
+     - 1.78 mW
+     - 0.03 mW
+     - 1.81 mW
+     - 7.1% (target 15%)
+     - +24.8%
+   * - idle, no slots
+     - 1.61 mW
+     - 0.00 mW
+     - 1.61 mW
+     - 6.4%
+     - +24.7%
+
+The layout is one, so the 125 MHz figures are the 100 MHz ones scaled by
+the clock, within a few tenths of a percent: every window switches the same
+nets in the same cycles, 25% more of them a second. A chip that runs the
+block at 125 MHz budgets a quarter more power in every window. Against
+release 3.1 at 100 MHz, full load rose by 0.14 mW and idle by 0.01 mW.
+The tree builder sizes the tree that never stops against the 8 ns timing,
+with larger buffers in the same places (0.635 mW in idle in the first
+trial at 8 ns, against 0.563 mW), and the 51 buffers that clock the SRAM
+read registers late add their share (*Layout at 125 MHz*).
+
+Sign-off's power engine counts each flop's clock-pin energy about 1.7
+times, because it adds the flop's unconditioned power table to its
+conditioned ones. The layout tool's analysis of the same activity reads
+16.27 mW of standard cells at full load, 5.90 mW at quarter load (36.2%)
+and 1.09 mW in idle (6.7%) at 100 MHz, and 20.33, 7.37 (36.2%) and
+1.36 mW (6.7%) at 125 MHz. The chip's power budget can take the lower
+figures, and those above are an upper bound.
 
 Spare cells
 -----------
@@ -875,13 +1224,20 @@ Hand-off views
      - ``build/brx/views/brx.spef``, the nominal extraction, and
        ``brx_slow.spef``, ``brx_fast.spef``, the same with the corners'
        capacitance (1.12 and 0.88 times), as sign-off reads it
-   * - Constraints
+   * - Constraints, 100 MHz (``brx``)
      - ``make views``
      - ``build/brx/views/brx_func_slow.sdc``, ``brx_func_fast.sdc``,
        ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
+   * - Constraints, 125 MHz (``brx_125``)
+     - ``make views``
+     - ``build/brx/views/brx_125_func_slow.sdc``,
+       ``brx_125_func_fast.sdc``, ``brx_125_shift_slow.sdc``,
+       ``brx_125_shift_fast.sdc``
 
-These are the views of the layout that ``make`` builds from ``rtl/``,
-and ``views/`` holds release 3.1's LEF and Liberty. ``make lef-compare``
+These are the views of the layout that ``make`` builds from ``rtl/``, and
+``views/`` holds release 4.0's LEF and Liberty. The layout, abstract,
+timing views, netlist and parasitics serve both grades, and only the
+constraints are written for each. ``make lef-compare``
 holds the built LEF to the frozen outline and pin table, and every pin
 shape, the supply stripes included, and each edge's pin order and layers
 to release 3.0's LEF (commit 0782c59). It failed on a copy with one pin
@@ -903,7 +1259,7 @@ register of the block, the one nearest the mean arrival, as a
 ``-reference_pin`` that the sign-off command's SDC procedures find on the
 built tree. A chip flow has no such procedures, so the hand-off
 constraints carry the same delays as plain numbers, in one file for each
-mode and corner. ``make views`` writes them with ``flow/handoff_sdc.tcl``
+grade, mode and corner. ``make views`` writes them with ``flow/handoff_sdc.tcl``
 from the routed block and the corner's SPEF. Sign-off's timer starts an
 input's ``-max`` delay at the reference register's late clock arrival and
 its ``-min`` delay at the early one, and takes the required time of an
@@ -911,13 +1267,32 @@ output from the same arrivals. Each file therefore adds that arrival to an
 input's budget and takes it off an output's, and copies everything else
 unchanged, drivers and loads included.
 
-For example, the reference register's clock arrives 1.5052 ns early and
-1.6636 ns late at the slow corner. The 4.5 ns budget of the sample inputs
-becomes ``set_input_delay -max 6.1636`` and ``-min 1.5052``, and the 4.0 ns
-budget of the decoded outputs becomes ``set_output_delay -max 2.3364`` and
-``-min -1.5052``. Each file names its reference register and both arrivals
-in a comment. The numbers hold for this layout only, and ``make views``
-writes them anew from any other.
+For example, in release 4.0 the reference register's clock arrives
+1.8928 ns early and 2.0920 ns late at the slow corner. The 4.5 ns budget of
+the sample inputs becomes ``set_input_delay -max 6.5920`` and ``-min
+1.8928``, and the 4.0 ns budget of the decoded outputs becomes
+``set_output_delay -max 1.9080`` and ``-min -1.8928``. Each file names its
+reference register and both arrivals in a comment. The two grades' files of
+a mode and corner differ only in the clock period (10.0 or 8.0 ns in
+functional mode), since the budgets are the same in ns and the layout is
+one. The numbers hold for this layout only, and ``make views`` writes them
+anew from any other.
+
+The chip loads the files of the grade that it runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Grade
+     - Functional mode
+     - Scan shift (25 MHz)
+   * - ``brx``, 100 MHz
+     - ``brx_func_slow.sdc``, ``brx_func_fast.sdc``
+     - ``brx_shift_slow.sdc``, ``brx_shift_fast.sdc``
+   * - ``brx_125``, 125 MHz
+     - ``brx_125_func_slow.sdc``, ``brx_125_func_fast.sdc``
+     - ``brx_125_shift_slow.sdc``, ``brx_125_shift_fast.sdc``
 
 .. list-table::
    :header-rows: 1
@@ -927,7 +1302,8 @@ writes them anew from any other.
      - Files
    * - Time the block alone, as sign-off does
      - ``brx.v`` and the kit's Liberty, with ``brx_CORNER.spef`` and
-       ``brx_MODE_CORNER.sdc`` of the same corner
+       ``GRADE_MODE_CORNER.sdc`` of the same corner (``GRADE`` is
+       ``brx`` or ``brx_125``)
    * - Time the chip with the block as a timing view
      - ``brx_slow.lib`` or ``brx_fast.lib`` under the chip's constraints
    * - Time the chip flat with the block's netlist
@@ -936,10 +1312,11 @@ writes them anew from any other.
    * - Budget the chip's side of each port
      - the port budget table above
 
-The views check (``make views-check``) times the block from the delivered
-netlist, SPEF and these files alone, in both modes at both corners, and
-holds the worst slack of each interface group to the one that the block's
-own constraints give, within 1 ps.
+The views check (``make views-check GRADE=brx`` or ``GRADE=brx_125``)
+times the block from the delivered netlist, SPEF and the grade's files
+alone, in both modes at both corners, and holds the worst slack of each
+interface group to the one that the block's own constraints give, within
+1 ps. On the candidate run it passed 134 of 134 comparisons at each grade.
 
 Undetected errors
 -----------------
@@ -1047,7 +1424,16 @@ Known limits
   two cycles of the word's acceptance.
 - The SRAM share of the power figures rests on the kit's typical macro
   model and is an estimate.
+- At 100 MHz the idle window keeps only 0.056 mW of release 3.1's budget
+  of 1.48 mW (*Power figures*), because the tree builder sizes the
+  always-on tree against the 8 ns timing of the one layout (*Implementation*,
+  *Closure at 125 MHz*).
+- At 125 MHz the worst setup path is an SRAM read, capture bank 1's macro
+  output into its ``read_data`` register, at +0.102 ns at the slow corner.
+  The macros' clock-to-output takes about 7.5 ns of the 8 ns, so the reads
+  close only on the SRAM clock lead and the read registers' late clock
+  (*Clock*).
 - Sign-off leaves the kit's extra DRC rules out at this size, as a release
   does. They were run apart on release 1.1's layouts, with and without
-  ECO 1, and on those of releases 2.0, 3.0 and 3.1, and found nothing
+  ECO 1, and on those of releases 2.0, 3.0, 3.1 and 4.0, and found nothing
   (*The kit's extra DRC rules*).

@@ -450,21 +450,21 @@ below means that the covering runs passed there. Every status is from the
      - passes, 24 of 24 items
    * - Coverage and mutants
      - sign-off ``coverage`` and ``mutants``
-     - passes on release 3.1 (commit cfc7f8a): lines 99.2%, branches
-       98.4%, mutants 28 of 30 and 16 of 20
+     - passes on release 4.0 (commit 51c4630) at both grades: lines
+       99.2%, branches 98.4%, mutants 28 of 30 and 16 of 20
    * - Clock gating share of at least 90% outside the through-bus, and
        the through-bus flops ungated
      - ``make clock-gating`` on the final layout, which also traces the
        clock of each of the 146 command-pipe flops to ``clk_core`` through
        buffers and inverters and counts every flop apart from its clock pin
-     - 99.80% (98.46% counting the 128 spare flops), 146 of 146 on the
-       bare clock (release 2.0 run)
+     - 99.98% (98.63% counting the 128 spare flops), 146 of 146 on the
+       bare clock (release 4.0 run, commit 51c4630)
    * - Idle at most 15% and quarter load at most 40% of full-load cell power
      - ``make power-signoff`` at each grade (sign-off's power check on
        each window of the ``workload`` run); ``make power`` as the cross
        check
-     - idle 9.1%, quarter load 37.3% (release 2.0 run; the cross check
-       9.3% and 38.3%)
+     - idle 7.1%, quarter load 35.7% at both grades (release 4.0 run,
+       commit 51c4630; the cross check 6.7% and 36.2%)
 
 These requirements are covered only in part, or not at all:
 
@@ -577,7 +577,9 @@ bit 17 of the magnitude sum (27) and the divider gate's enable (108). The
 symbol-path unit test gained a slot and a gate check for the two new ones.
 Release 3.1's run on commit cfc7f8a caught 28 of 30 and 16 of 20 with the
 same survivors, lane 0's gate enable now numbered 107; ``make unit-mutants``
-killed all of their copies on release 3.1's RTL.
+killed all of their copies on release 3.1's RTL. Release 4.0 keeps that RTL.
+Its runs on commit 51c4630 at both grades caught 28 of 30 and 16 of 20 with
+the same survivors, and ``make unit-mutants`` killed all 15 copies again.
 
 Most survivors change nothing at the block's ports, so each is answered by a
 unit test that looks inside its unit. ``make unit-mutants`` builds a copy of

@@ -72,13 +72,28 @@ through-bus at twice the spacing, passed as well:
    KLayout DRC run for maximum ruleSet completed in 5277.33 seconds
    PASS  drc          3 of 3 items passed, 6394 s
 
-===============  ===============  ===============  ===============  ===============  ===============
-Run              frozen pins      ECO 1            release 2.0      release 3.0      release 3.1
-===============  ===============  ===============  ===============  ===============  ===============
-maximal set      0 markers        0 markers        0 markers        0 markers        0 markers
-main deck        0 markers        0 markers        0 markers        0 markers        0 markers
-time, one core   148 min          155 min          134 min          129 min          107 min
-===============  ===============  ===============  ===============  ===============  ===============
+Release 4.0
+-----------
+
+Release 4.0's GDS, a copy of the one that the release run of commit
+51c4630 built (the layout closed at 8 ns, with the 51 read-clock buffers
+and the through-bus rule on every branch), passed as well. It ran on one
+core while the release run's sign-off and power windows shared the
+machine:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 5511.36 seconds
+   PASS  drc          3 of 3 items passed, 6911 s
+
+===============  ===============  ===============  ===============  ===============  ===============  ===============
+Run              frozen pins      ECO 1            release 2.0      release 3.0      release 3.1      release 4.0
+===============  ===============  ===============  ===============  ===============  ===============  ===============
+maximal set      0 markers        0 markers        0 markers        0 markers        0 markers        0 markers
+main deck        0 markers        0 markers        0 markers        0 markers        0 markers        0 markers
+time, one core   148 min          155 min          134 min          129 min          107 min          115 min
+===============  ===============  ===============  ===============  ===============  ===============  ===============
 
 Not checked
 -----------

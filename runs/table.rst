@@ -52,7 +52,19 @@ checkouts: whole-15 failed only the rebuilt check (views not yet committed)
 and the record check (full-load power against release 3.0's), whole-16 is
 the run that recorded release 3.1's figures on the same layout, and
 whole-17 and the release row are release 3.1's run from a clean checkout
-of commit cfc7f8a, whose layout equals that of whole-15.
+of commit cfc7f8a, whose layout equals that of whole-15. From pic-31 on the
+rows are release 4.0 (*Release 3.1 at 8 ns*, *Layout at 125 MHz*): pic-31
+is release 3.1's routed layout timed at 8 ns in the router's timer; the
+t125 rows are trials built from synthesis at 8 ns in copies of the project,
+their sign-off rows ``--only slack,clocks,electrical`` at 8 ns; t125-b
+stopped in the ECO stage with an SRAM lead at 0.379 ns. whole-18 is the
+first whole run at 10 ns, which failed only the rebuilt check (views not
+yet committed). eco-15 left four read registers on the mean arrival.
+whole-19 (10 ns) and whole-20 (8 ns, the 125 MHz configuration) are the
+candidate's whole runs with ``--record``. The last two rows are release
+4.0's run from a clean checkout, at 10 ns (release) and at 8 ns (rel-125).
+Every row from t125-a on has its setup slack at 8 ns except whole-18,
+whole-19 and release, which are at 10 ns.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -139,6 +151,19 @@ whole-15  9c6711e   sign-off    1.988                0.064               0      
 whole-16  9c6711e   sign-off    1.988                0.064               0      1       1,716,624
 whole-17  cfc7f8a   sign-off    1.988                0.064               0      1       1,716,624
 release   cfc7f8a   sign-off    1.988                0.064               0      1       1,716,624
+pic-31    cfc7f8a   timing      -0.099     -0.116                                       1,716,624
+t125-a    638976c*  ECO         0.031      0.000     0.069     0         0      0       1,718,101
+t125-as   638976c*  sign-off    0.032                0.064                              1,718,101
+t125-b    638976c*  ECO         stopped
+t125-b2   638976c*  ECO         0.115      0.000     0.064     0         0      0       1,718,388
+t125-bs   638976c*  sign-off    0.115                0.061                              1,718,388
+whole-18  3359396   sign-off    2.115                0.061               0      0       1,718,388
+eco-15    ac9869c   ECO         0.004      0.000     0.061     0         0      0       1,718,542
+eco-16    3a27e48   ECO         0.103      0.000     0.064     0         0      0       1,717,604
+whole-19  3a27e48   sign-off    2.102                0.062               0      0       1,717,604
+whole-20  3a27e48   sign-off    0.102                0.062               0      0       1,717,604
+release   51c4630   sign-off    2.102                0.062               0      0       1,717,604
+rel-125   51c4630   sign-off    0.102                0.062               0      0       1,717,604
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,

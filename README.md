@@ -6,29 +6,36 @@ each burst's timing, frequency and Doppler rate with three pilot correlator
 lanes, estimates gain and phase, demaps pi/4-QPSK or 16-APSK symbols to soft
 bits and turbo-decodes them with one max-log-MAP engine, then sends the
 decoded bits and a status word on a 32-bit AXI4-Stream output. A 72-bit
-command bus crosses the block in two register stages. It runs on one clock at
-100 MHz in IHP SG13G2, as one flat level with six SRAM macros.
+command bus crosses the block in two register stages. It runs on one clock,
+at 100 MHz or, in its 125 MHz grade, at 125 MHz, in IHP SG13G2, as one flat
+level with six SRAM macros.
 
-![Routed layout of release 3.1 (release run of commit cfc7f8a): macro rows on the south and north edges, Metal4 and Metal5 wiring](doc/layout.png)
+![Routed layout of release 4.0 (release run of commit 51c4630): macro rows on the south and north edges, Metal4 and Metal5 wiring](doc/layout.png)
 
-**Status: release 3.1 is signed off.** Release 3.1 is commit cfc7f8a:
-release 3.0's function at lower partial-load power, as a drop-in
-replacement on release 3.0's frozen abstract. The gates that the clock pin
-feeds directly stand together at the clock trunk, so the part of the tree
-that never stops is short; registers that were clocked without loading sit
-behind gates of their own; the ECO stage keeps 0.01 ns of hold in hand
-instead of 0.1 ns; and the through-bus routes at twice the spacing ([power
-plan and trials](runs/power_3_1.rst)). From a clean checkout of that commit
-beside the lock, with `build/` empty, `make signoff` gives SIGNOFF PASS at
-`brx` with the lock compared and the locked testbench, and every own check,
-sign-off's power windows held to the release's budget, the equivalence
-proof of the final netlist and the bin study pass; `signoff run
-signoff/brx.toml --release` passes in the same checkout, and `make ci`
-passes ([release record](runs/release_3.1.rst)). The block delivered is the
-one that `make views` builds, and `views/` holds its LEF and Liberty. The
-LEF equals release 3.0's in outline and every pin shape; the Liberty views
-change (integration notes). Commits after cfc7f8a change only documents,
-run records and log excerpts in `tools/`.
+**Status: release 4.0 is signed off at both grades.** Release 4.0 is commit
+51c4630. It is one layout of release 3.1's function on release 3.0's frozen
+abstract, closed at 8 ns and signed off twice: as `brx` at 100 MHz under
+the specification's limits with release 3.1's power budget, and as
+`brx_125` at 125 MHz under the same limits at 8.0 ns. Synthesis and layout
+run at 8 ns. The SRAM reads, which the macros' 7.5 ns clock-to-output
+binds at 8 ns, get their capture registers clocked 0.17 ns late, and scan
+stitching keeps those registers off the chains' ends. The ECO stage mends
+any SRAM clock lead outside 0.42 to 0.48 ns ([slack
+picture](runs/slack_picture_8ns.rst), [layout runs](runs/layout_125.rst)).
+No RTL changed, so the burst takes the same 19,329 cycles, which is 5,173
+bursts/s at 100 MHz and 6,466 at 125 MHz.
+
+A clean checkout of that commit beside the lock, with `build/` empty, gave
+SIGNOFF PASS at `brx` and at `brx_125` from `make signoff`, with the lock
+compared and the locked testbench. Every own check of each grade,
+sign-off's power windows of each grade, the equivalence proof of the final
+netlist and the bin study passed in the same run. `signoff run
+signoff/brx.toml --release` and `signoff run signoff/brx_125.toml
+--release` passed in the same checkout, and `make ci` passed in another
+([release record](runs/release_4.0.rst)). `views/` holds the layout's LEF
+and Liberty, which serve both grades, and `make views` also writes the
+resolved hand-off constraints of each grade. Commits after 51c4630 change
+only documents, run records and log excerpts in `tools/`.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
@@ -37,55 +44,61 @@ run records and log excerpts in `tools/`.
 | 2.0 | 0a0f653 | ECO 1 in the RTL, SISO and estimator area recovery, spare cells, new layout on 1.1's outline and pins | [release 2.0](runs/release_2.0.rst) |
 | 3.0 | 0782c59 | 2.0's netlist on an outline sized at 53%, with pins derived for it | [release 3.0](runs/release_3.0.rst) |
 | 3.1 | cfc7f8a | lower idle and quarter-load power on 3.0's frozen abstract | [release 3.1](runs/release_3.1.rst) |
+| 4.0 | 51c4630 | one layout closed at 8 ns, signed off at 100 and 125 MHz on 3.0's frozen abstract | [release 4.0](runs/release_4.0.rst) |
 
 Each release builds from its commit with `make signoff`: 1.0 from its RTL,
 1.1 from the same RTL with ECO 1 as the patch in that commit's `eco/`,
 applied to a copy, 2.0 from its RTL on 1.1's outline, 3.0 from the same
-RTL on its own outline, and 3.1 from its RTL on 3.0's outline and pins.
-`eco/` holds no patch, so `make signoff` runs no ECO configuration; the ECO
-flow stays for the next change on release 3.1's routed database.
+RTL on its own outline, 3.1 from its RTL on 3.0's outline and pins, and 4.0
+from 3.1's RTL on the same outline and pins. `eco/` holds no patch, so
+`make signoff` runs no ECO configuration; the ECO flow stays for the next
+change on release 4.0's routed database, and it checks an ECO at both
+grades.
 
 ## Targets and results
 
-Figures of release 3.1 from the release run (commit cfc7f8a), with
-release 3.0's beside them. Power is sign-off's method at the typical
-corner, cells only, held by `make power-signoff` to the release's budget.
+Figures of release 4.0 from the release run (commit 51c4630) at each
+grade, with release 3.1's beside them. Power is sign-off's method at the
+typical corner, cells only, with the workload at each grade's period.
 
-| Item | Target | Measured, release 3.1 | Release 3.0 | Source |
-|---|---|---|---|---|
-| Idle power (no bursts, through-bus static) | <= 15% of full load; release budget 1.48 mW and 9.0% | 1.41 mW, 7.1% | 1.97 mW, 9.0% | `make power-signoff` |
-| Quarter-load power | <= 40% of full load; release budget 7.30 mW and 37.2% | 7.10 mW, 35.6% | 8.11 mW, 37.2% | `make power-signoff` |
-| Full-load power | release budget 21.82 mW | 19.92 mW cells, 3.38 mW SRAMs, 23.30 mW total | 21.82 mW, 25.21 mW total | `make power-signoff` |
-| Idle without slots | reported | 1.27 mW, 6.4% | 1.84 mW, 8.4% | `make power-signoff` |
-| Power, own check (layout tool) | reported | full 16.13, quarter 5.83 (36.1%), idle 1.08 mW (6.7%) | 17.58, 6.70 (38.1%), 1.60 mW (9.1%) | `make power` |
-| Die area and pins | release 3.0's abstract, unchanged | 2,250.72 x 1,421.28 um; every pin and stripe shape equal to 3.0's LEF, 0 differences | 3,198,903 um2, frozen table | `make lef-compare` |
-| Clock, slow corner (1.08 V, 125 C) | 100 MHz, setup slack >= 0 (release aim +1.0 ns) | +1.988 ns (func), +17.275 ns (shift at 25 MHz) | +2.009 ns, +17.508 ns | sign-off |
-| Hold, fast and slow corners | >= 0 | +0.064 ns fast, +0.175 ns slow, both modes | +0.129 ns, +0.367 ns | sign-off |
-| Sample input delay | 4.5 ns | worst slack, setup (slow) / hold (fast): func 2.455 / 0.111 ns | func 2.700 / 0.160 ns | sign-off |
-| Decoded output delay | 4.0 ns | func 3.300 / 0.173 ns | func 3.307 / 0.231 ns | sign-off |
-| Through-bus input and output delay | 5.0 ns each | in: func 3.798 / 0.078 ns; out: func 3.732 / 0.154 ns | in 3.289 / 0.241 ns, out 3.813 / 0.229 ns | sign-off |
-| Scan ports | 4.5 and 4.0 ns (func), 10 ns of 40 ns (shift) | func 4.006 / 0.097 ns, shift 28.406 / 0.097 ns | func 3.831 / 0.163 ns | sign-off |
-| Static IR drop | 2.5% per rail (block's share 0.1%) | 0.074% VDD, 0.036% VSS | 0.036%, 0.034% | sign-off |
-| Clock gating | >= 90% of flops outside the through-bus | 99.98% (9,385 of 9,387, 150 gates); 98.63% counting the 128 spare flops; the 146 through-bus flops on the bare clock | 99.80%, 130 gates | gating check |
-| Throughput, full load | 34,000/3 + 2,300 per iteration, at most 20,000 cycles | 19,329 cycles (5,173 bursts/s) | 19,329 | workload run |
-| Size | at most 62,000 cells, twice the plan's 31,000 (sign-off's bar 93,000) | 43,789 logic cells (9,533 flops, 150 clock gates) without spares | 44,523 | sign-off's count |
-| Repair and hold buffers | reported | 7,191 fanout repair buffers, 260 hold buffers | 7,501, 1,394 | final netlist |
-| Standard-cell area | reported | 1,057,055 um2 placed, 20,554 um2 of it spare cells | 1,076,126 um2 | sign-off |
-| SRAM clock leads | inside 0.4 to 0.5 ns at the slow corner | 0.415 to 0.482 ns routed | 0.429 to 0.478 ns | ECO stage |
-| Equivalence, final netlist | proved | placed netlist against the RTL, final against placed: every compare point | not decided in 2 hours | `make equiv-final` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets | clean | sign-off |
-| Scan | 8 chains, full scan | 8 chains, 9,533 flops, pattern flushed; spare flops on no chain | same | scan check |
+| Item | Target | 100 MHz (`brx`) | 125 MHz (`brx_125`) | Release 3.1 (100 MHz) | Source |
+|---|---|---|---|---|---|
+| Clock, slow corner (1.08 V, 125 C) | setup slack >= 0 at 10 ns and at 8.0 ns | +2.102 ns | +0.102 ns | +1.988 ns | sign-off |
+| Scan shift at 25 MHz | setup slack >= 0 | +18.485 ns | +18.485 ns | +17.275 ns | sign-off |
+| Hold, fast and slow corners, both modes | >= 0 | +0.062 ns fast, +0.219 ns slow | the same | +0.064, +0.175 ns | sign-off |
+| Idle power (no bursts, through-bus static) | <= 15% of full load; at 100 MHz release 3.1's budget, 1.48 mW and 9.0% | 1.424 mW, 7.1% | 1.777 mW, 7.1% | 1.41 mW, 7.1% | `make power-signoff` |
+| Quarter-load power | <= 40% of full load; at 100 MHz 7.30 mW and 37.2% | 7.168 mW, 35.7% | 8.957 mW, 35.7% | 7.10 mW, 35.6% | `make power-signoff` |
+| Full-load power | at 100 MHz 21.82 mW; reported | 20.06 mW cells, 23.45 mW total | 25.08 mW cells, 29.30 mW total | 19.92 mW, 23.30 mW total | `make power-signoff` |
+| Idle without slots | reported | 1.289 mW, 6.4% | 1.608 mW, 6.4% | 1.27 mW, 6.4% | `make power-signoff` |
+| Power, own check (layout tool) | reported | full 16.27, quarter 5.895 (36.2%), idle 1.090 mW (6.7%) | full 20.33, quarter 7.365 (36.2%), idle 1.359 mW (6.7%) | 16.13, 5.83, 1.08 mW | `make power` |
+| Sample input delay | 4.5 ns | worst slack, setup (slow) / hold (fast): 2.602 / 0.101 ns | 0.602 / 0.101 ns | 2.455 / 0.111 ns | sign-off |
+| Decoded output delay | 4.0 ns | 3.406 / 0.156 ns | 1.406 / 0.156 ns | 3.300 / 0.173 ns | sign-off |
+| Through-bus input and output delay | 5.0 ns each | in 3.577 / 0.112 ns, out 3.752 / 0.199 ns | in 1.577 / 0.112 ns, out 1.752 / 0.199 ns | in 3.798 / 0.078, out 3.732 / 0.154 ns | sign-off |
+| Scan ports | 4.5 and 4.0 ns (func), 10 ns of 40 ns (shift) | func 3.955 / 0.112 ns | func 1.955 / 0.112 ns | func 4.006 / 0.097 ns | sign-off |
+| Static IR drop | 2.5% per rail (block's share 0.1%) | 0.036% VDD, 0.040% VSS | 0.045% VDD, 0.050% VSS | 0.074%, 0.036% | sign-off |
+| Clock gating | >= 90% of flops outside the through-bus | 99.98% (9,385 of 9,387, 150 gates); 98.63% counting the 128 spare flops; the 146 through-bus flops on the bare clock | the same layout | 99.98% | gating check |
+| Throughput, full load | at most 20,000 cycles (34,000/3 + 2,300 per iteration) | 19,329 cycles, 5,173 bursts/s | 19,329 cycles, 6,466 bursts/s | 19,329 cycles | workload run |
+| Die area and pins | release 3.0's abstract, unchanged | 2,250.72 x 1,421.28 um; every pin and stripe shape equal to 3.0's LEF, 0 differences | one layout | the same | `make lef-compare` |
+| Size | at most 62,000 cells | 43,884 logic cells (9,533 flops, 150 clock gates) without spares | one layout | 43,789 | sign-off's count |
+| Repair and hold buffers | reported | 7,529 repair buffers, 193 hold buffers, 51 read-clock buffers | one layout | 7,191, 260 | final netlist |
+| Standard-cell area | reported | 1,058,035 um2 placed, 20,554 um2 of it spare cells | one layout | 1,057,055 um2 | sign-off |
+| SRAM clock leads | inside 0.4 to 0.5 ns at the slow corner after the ECO stage | 0.425 to 0.464 ns (0.184 to 0.212 ns fast) | one layout | 0.415 to 0.482 ns | ECO stage |
+| Equivalence, final netlist | proved | placed netlist against the RTL (1,212 points), final against placed (49,628 points) | one netlist | the same | `make equiv-final` |
+| Through-bus spacing | twice the layers' spacing on every through-bus net | 73 paths, 219 nets with the rule | one layout | not checked | `make bus-spacing` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets, 0 wiring faults | one layout | clean, 1 wiring ring | sign-off |
+| Scan | 8 chains, full scan | 8 chains, 9,533 flops, pattern flushed; spare flops on no chain | the same | same | scan check |
 
-Port figures are each interface group's worst slack in the sign-off run's
-timing tables (`flow/port_slacks.py`); the hand-off views and the resolved
-hand-off constraints give the same groups (`make views-check`). Power comes
-from the workload run's activity on the final netlist with extracted
-parasitics; the SRAMs use the kit's typical models, so their share is an
-estimate. Sign-off's engine reads the standard cells higher than the layout
-tool's own analysis, because it adds each flop's unconditioned clock-pin
-power table on top of its conditioned ones ([power record](runs/power.rst)).
-The worst setup path is in the channel estimator, into the derotation
-phase's slope.
+Port figures are each interface group's worst slack in functional mode in
+the sign-off runs' timing tables (`flow/port_slacks.py`); the hand-off views
+and the resolved hand-off constraints of each grade give the same groups
+(`make views-check GRADE=...`). Power comes from the workload run's
+activity on the final netlist with extracted parasitics; the SRAMs use the
+kit's typical models, so their share is an estimate. Sign-off's engine reads
+the standard cells higher than the layout tool's own analysis, because it
+adds each flop's unconditioned clock-pin power table on top of its
+conditioned ones ([power record](runs/power.rst)). At 8 ns the worst setup
+paths are SRAM reads into their wrappers' registers; the worst hold path is
+the feedback bank's data input at the fast corner.
 
 ## What is open
 
@@ -95,21 +108,24 @@ limits stand, each listed where it belongs in the documents:
 - The plan's size of 31,000 cells stands corrected to the measured one
   ([first synthesis](runs/first_synthesis.rst)); release 2.0 brought it from
   59,137 to 44,523 logic cells ([area recovery](runs/area_recovery.rst)),
-  and release 3.1 has 43,789. The estimator's per-symbol phase multipliers
+  and release 4.0 has 43,884. The estimator's per-symbol phase multipliers
   and complex rotation stay, since QPSK requests come every cycle and in
   any order. The detector's best-candidate registers and enable sets of a
   few bits still keep enable multiplexers ([power plan](runs/power_3_1.rst)).
-- The idle and quarter-load figures meet the release's budget by 0.07 and
-  0.20 mW. The command pipe's 146 flops, which must stay on the bare
-  clock, take 0.63 mW of the 1.41 mW of idle power by sign-off's method.
+- At 100 MHz the idle and quarter-load figures meet release 3.1's budget by
+  0.056 and 0.13 mW. The tree builder sizes the always-on tree against the
+  8 ns timing, which took its idle power from 0.563 to about 0.635 mW in
+  the trials ([layout runs](runs/layout_125.rst), *Design review*,
+  finding 57). The command pipe's 146 flops, which must stay on the bare
+  clock, take 0.63 mW of idle power by sign-off's method.
+- At 125 MHz the SRAM reads keep about 0.1 ns of setup: the macros'
+  clock-to-output takes 7.5 ns of the 8 ns, and the reads close on the
+  SRAM clock lead and the capture registers' late clock.
 - The project's own equivalence proof of the final netlist goes through
-  the placed netlist (`make equiv-final`). A direct proof of the same
-  netlist against the RTL passed too (1,212 of 1,212 points in 13 s),
-  where releases 2.0 and 3.0 gave none within two hours, since the repairs
-  now keep logic and pin order. Sign-off's `rtl` check leaves 215 of
-  29,478 compare points (correlator lane terms, estimator and demapper
-  registers) to 20,000 random cycles ([release
-  record](runs/release_3.1.rst)).
+  the placed netlist (`make equiv-final`). Sign-off's `rtl` check leaves
+  212 of 29,478 compare points (correlator lane terms, estimator and
+  demapper registers) to 20,000 random cycles ([release
+  record](runs/release_4.0.rst)).
 - A 16-bit CRC with early stop lets about one wrong block in 2^16 tests
   leave as a pass; the integration notes give the rate for the system's
   own check.
@@ -124,20 +140,25 @@ limits stand, each listed where it belongs in the documents:
   has three.
 - The SISO finishes 3W + 6 cycles after its last step.
 - Metal5 stripes lie only over the SRAMs.
-- The router leaves one wiring ring on Metal1, which DRC and LVS pass.
 - Sign-off's routing check holds the through-bus nets to the LEF's spacing,
-  not to their rule of twice that, so no check holds the wider spacing; its
-  saving was measured in a trial ([power plan](runs/power_3_1.rst)).
+  not to their rule of twice that; `make bus-spacing` holds every
+  through-bus net to the rule in the final DEF, but checks the rule's
+  presence and the wires' existence, not each wire's distance to its
+  neighbours.
+- Three branches of the turbo sequencer (its waits for a slot, the detector
+  and the SISO) cannot be covered, because the sequencer's clock gate stops
+  its clock in exactly those cycles; they stay so that the sequencer is
+  right whether or not the gate is there ([verification](doc/verification.rst)).
 - Six mutant survivors of the sign-off check change nothing at the ports;
   unit tests kill each ([verification](doc/verification.rst)).
-- The kit's extra DRC rules are not part of sign-off at this size; run
-  apart on one core, they found nothing on release 3.1's layout in 107
-  minutes ([extra rules](runs/drc_extra.rst)).
+- The kit's extra DRC rules are not part of sign-off at this size. They
+  ran apart on release 4.0's GDS and found nothing in 115 minutes ([extra
+  rules](runs/drc_extra.rst)). Density was not checked, and the block adds
+  no fill.
 - The spare cells were not used in a trial metal-only ECO, and the ECO flow
-  was not exercised on release 3.1's database.
-- Fast-corner hold into the SRAMs (0.064 ns on the feedback bank) is now
-  the block's tightest hold path, since the ECO stage keeps 0.01 ns in hand
-  instead of 0.1 ns; the router's timer and sign-off agreed within 5 ps.
+  was not exercised on release 4.0's database.
+- Fast-corner hold into the SRAMs (0.062 ns on the feedback bank) is the
+  block's tightest hold path.
 
 ## Building
 
@@ -149,18 +170,21 @@ limits stand, each listed where it belongs in the documents:
 | `make bench-fill` | the stale-feedback run with the feedback bank overwritten first |
 | `make unit-tests`, `make model-test` | unit testbenches against the model; the model's own test |
 | `make unit-mutants` | a copy of the RTL for each mutant survivor, each of which its unit test must fail |
-| `make ci` | what CI runs: model and unit tests, the sign-off function checks, the flow through placement, the equivalence proof and the early sign-off |
+| `make ci` | what CI runs: model and unit tests, the check of `design_125.json`, the sign-off function checks at both grades, the flow through placement, the equivalence proof and the early sign-off of both grades |
 | `make gds` | synthesis, floorplan, grid, placement, clock tree, routing, finish, ECO and the GDS in `build/brx/final/` |
-| `make views` | hand-off views in `build/brx/views/`: GDS, LEF, slow and fast Liberty, netlist, SPEF, and SDC with resolved port delays for each mode and corner |
+| `make views` | hand-off views in `build/brx/views/`: GDS, LEF, slow and fast Liberty, netlist, SPEF, and SDC with the period and port delays resolved for each grade, mode and corner |
 | `make views-commit` | copies the LEF and the Liberty views into `views/`, which sign-off holds equal to the rebuilt ones |
-| `make checks` | the own checks: scan shift, four-state reset of the RTL and of the final netlist, power ratios, gating share and through-bus clocks, clock tree, views and hand-off constraints, LEF against the pin table and release 3.0's pins |
-| `make power-signoff` | sign-off's power analysis on each window of the workload, the ratios, and the release's budget |
+| `make checks GRADE=brx` or `GRADE=brx_125` | the own checks at a grade's period: scan shift, four-state reset of the RTL and of the final netlist, power ratios, gating share and through-bus clocks, clock tree, through-bus spacing, views and hand-off constraints, LEF against the pin table and release 3.0's pins |
+| `make power-signoff GRADE=...` | sign-off's power analysis on each window of the workload at the grade's period, the ratios, and at 100 MHz release 3.1's budget |
+| `make slack-picture PICTURE_PERIOD_NS=8.0` | setup endpoints of the final layout by unit and kind of path at a given period, with the loops and the SRAM reads |
+| `make bus-spacing` | every through-bus net of the final DEF against its rule of twice the spacing |
+| `make design-125` | writes `design_125.json`, the 125 MHz grade's design file, from `design.json` |
 | `make bin-study` | the detector's own choice at threshold against the nearest bin, on the model (failed on release 1.0's model) |
 | `make eco-layout` | with a patch `eco/NAME.patch`: the patched copy in `build/NAME/tree`, its synthesis, and the edit of the routed release database (no patch at present) |
-| `make eco-views`, `make eco-signoff`, `make eco-checks` | the ECO's GDS and views, its sign-off configuration, its own checks and the bin study, all in the copy |
+| `make eco-views`, `make eco-signoff`, `make eco-checks` | the ECO's GDS and views, its sign-off configuration of each grade, its own checks at both grades and the bin study, all in the copy |
 | `make pin-table` | derives the frozen pin table from release 2.0's for the release 3.0 outline |
 | `make lef-compare` | the built LEF against the frozen outline and pin table, and every pin shape, stripes included, and each edge's pin order and layers against release 3.0's LEF |
-| `make signoff` | the whole layout, the sign-off command, the own checks, sign-off's power windows held to the release's budget, the bin study and the equivalence proof of the final netlist, then the same for an ECO if `eco/` has one |
+| `make signoff` | the whole layout, the sign-off command at both grades, each grade's own checks and power windows, the bin study and the equivalence proof of the final netlist, then the same for an ECO if `eco/` has one |
 | `make equiv-final` | the equivalence proof of the final netlist: the placed netlist against the RTL, then the final netlist against the placed one |
 | `make power-breakdown` | power of each window by kind (always-on and gated tree, gates, flops, logic, repair and hold buffers) and by unit, from the last `power` and `power-signoff` runs |
 | `make units-picture` | the placed units in colour (`doc/units.png`) |
@@ -177,7 +201,8 @@ simulation and equivalence tools, OpenROAD, OpenSTA and KLayout for
 pictures, the views check and the GDS merge, Verilator, Python 3 and the IHP
 SG13G2 kit in `$PDK_ROOT`. [tools/README.rst](tools/README.rst) gives the
 versions and which tool runs each step. The signed-off state is only what
-`signoff run signoff/brx.toml` reports as SIGNOFF PASS.
+`signoff run signoff/brx.toml` (100 MHz) and `signoff run
+signoff/brx_125.toml` (125 MHz) report as SIGNOFF PASS.
 
 ## Documents
 
