@@ -236,7 +236,7 @@ and t125-b, before the plan's flow changes were taken into the design.
      - The interface states the three-lane bound once (34,000/3 + 2,300 n,
        at most 20,000) and both stall points: the first code-2 half, and
        every slot result waiting in the loop until the output is free. The
-       specification takes the loop section's 10,918 + 2,179 n.
+       specification takes the loop section's 10,917 + 2,179 n.
      - ``workload`` (checks 34,000/3), ``drain_order``
      - fixed in the documents; no design change
    * - 18

@@ -212,7 +212,8 @@ with tlast on the last payload word.
    * - 3, format
      - 1
      - [0] modulation (0 pi/4-QPSK, 1 16-APSK), [15:8] ring ratio, outer to
-       inner radius of 16-APSK in units of 1/32, [25:16] K, the information
+       inner radius of 16-APSK in units of 1/32, supported from 64 to 255
+       (2.0 to 7.97) and accepted with less margin below 64, [25:16] K, the information
        block length in bits, including its CRC-16
    * - 4, puncturing
      - 1
@@ -229,8 +230,9 @@ with tlast on the last payload word.
 
 A packet applies to every slot whose first word comes after the packet's
 last word. Each slot keeps a snapshot of the settings that it was captured
-under, so every packet except a permutation packet is accepted as soon as
-it arrives between slots, even while earlier slots are still being decoded.
+under, so every packet except a permutation packet is accepted at once
+while a capture bank is free, even while earlier slots are still being
+decoded. Otherwise its header waits like any word between slots.
 The permutation table is one memory shared by all slots, so after the header
 of a permutation packet ``s_axis_tready`` is held low on its first payload
 word until every slot captured before it has been decoded and the loop is
@@ -359,18 +361,17 @@ Timing and throughput
 
 The detect-decode loop sets the throughput. With the block's three
 correlator lanes, a burst that runs n iterations keeps the loop for at most
-34,000 / 3 + 2,300 x n cycles, and never more than 20,000 cycles: 20,000
-cycles for four iterations, which is 5,000 bursts a second at 100 MHz and
-6,250 at 125 MHz. Capture of the next
+34,000 / 3 + 2,300 x n cycles, and at most 20,000 cycles for up to four
+iterations, which is 5,000 bursts a second at 100 MHz and 6,250 at
+125 MHz. Capture of the next
 slot and the output of the previous one overlap with the loop, so with
 full-length bursts running four iterations the block delivers one status
 word every 20,000 cycles or less.
 A slot with no burst costs its capture and a few cycles of the loop.
 
-``s_axis_tready`` goes low only in these cases: during reset; between slots
-while both capture banks hold slots that have not been decoded (this holds
-any word, a packet header too, until a bank is free); on the payload of a
-permutation packet, as above. It never goes low inside a slot. tready is
+``s_axis_tready`` goes low only in these cases: during reset; on the first
+word of a slot or packet while both capture banks hold slots that have not
+been decoded; on the payload of a permutation packet, as above. It never goes low inside a slot. tready is
 decoded from registers and the internal reset alone, with no path from the
 input ports, so it cannot depend on the word being offered, which is why a
 stall applies to every word at a slot boundary.
@@ -401,7 +402,8 @@ edge after ``rst_core_n`` rises. While the internal reset is asserted:
 * ``cmd_out_valid`` is low, and a through-bus word presented then is dropped.
 
 Reset returns the settings to the values above, drops every captured slot
-and the loop's work, and empties the output. The memories keep their
+and the loop's work, and empties the output. It also clears the mark of a
+malformed packet that no slot has taken yet. The memories keep their
 contents, so the permutation table keeps its entries, including those of a
 permutation packet that the reset interrupted. The two entries of a
 permutation payload word accepted in the last two cycles before reset may be
@@ -423,7 +425,8 @@ Requests that meet
    * - Case
      - Outcome
    * - A packet (not permutation) while earlier slots are being decoded
-     - Accepted at once; it applies only to later slots.
+     - Accepted at once while a capture bank is free, otherwise its header
+       waits like any word between slots. It applies only to later slots.
    * - A permutation packet while slots are captured or being decoded
      - Its header is accepted; tready stays low on its first payload word
        until they are all decoded.

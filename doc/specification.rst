@@ -284,20 +284,20 @@ half-iteration streams K + 3 trellis steps, which start 19 cycles after the
 half, and the SISO issues its last result 102 cycles after the last step
 (3W + 6, see its section): 1,085 cycles at K = 960, so 2,179 an iteration.
 With the loop's own state changes (see the loop's phase table) a burst
-takes 10,918 + 2,179 n cycles.
+takes 10,917 + 2,179 n cycles.
 
 .. list-table:: Loop time per burst at K = 960, three lanes, 30 hypotheses
    :header-rows: 1
    :widths: 20 40 40
 
    * - Iterations n
-     - 10,918 + 2,179 n
+     - 10,917 + 2,179 n
      - Budget 11,333 + 2,300 n
    * - 1
-     - 13,097
+     - 13,096
      - 13,633
    * - 4
-     - 19,634
+     - 19,633
      - 20,533 (and at most 20,000)
 
 A full QPSK slot (K = 922) is about 304 cycles shorter, because each of its
@@ -309,7 +309,7 @@ output of the previous burst (ceil(K/32) words after 960 reads) overlaps
 with the next detection. Two lanes would take about 25,600 cycles a burst,
 over the bound. With four lanes and 32 hypotheses the
 same loop would take about 17,500 cycles at four iterations, within the
-four-lane budget of 17,700, but 10,987 at one iteration, 187 over its budget
+four-lane budget of 17,700, but 10,986 at one iteration, 186 over its budget
 of 10,800, since the estimation reads its pilot groups one after the other.
 The lane count follows from the first synthesis, as its run record explains.
 

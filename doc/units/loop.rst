@@ -64,7 +64,7 @@ phases take:
 Phase                           Cycles                                  At K = 960
 =============================== ======================================= ===========
 IDLE to DETECT                  3                                       3
-Search                          ceil(H/LANES) x 1,056 + 2 LANES + 18    10,584
+Search                          ceil(H/LANES) x 1,056 + 2 LANES + 17    10,583
 Estimation                      1 + 328                                 329
 Iteration                       2 (K + 3) + 2 x 19 lead-in + 2 x 103    2,179
                                 SISO tail + drains and CRC verdict
@@ -73,15 +73,15 @@ FINISH and RELEASE              2                                       2
 
 The iteration figure was measured in the unit testbench with the SISO's RTL
 (1,085 cycles from ``siso_start`` to ``siso_done`` for one half). A burst
-that stops after n iterations thus takes 10,918 + 2,179 n cycles, against
-the budget of 34,000/LANES + 2,300 n = 11,333 + 2,300 n. The margin is 536
-cycles for n = 1 and 899 cycles for n = 4 (19,634 against 20,533, and 366
+that stops after n iterations thus takes 10,917 + 2,179 n cycles, against
+the budget of 34,000/LANES + 2,300 n = 11,333 + 2,300 n. The margin is 537
+cycles for n = 1 and 900 cycles for n = 4 (19,633 against 20,533, and 367
 under the cap of 20,000). Search and SISO tail are what the detector and the
 SISO take; the rest is fixed by this unit.
 
 Note that four lanes would not fit their budget at one iteration any more.
-The search would take 8,474 cycles, so one iteration would end after
-8,808 + 2,179 = 10,987 cycles, 187 over 10,800. The estimation reads its
+The search would take 8,473 cycles, so one iteration would end after
+8,807 + 2,179 = 10,986 cycles, 186 over 10,800. The estimation reads its
 five pilot groups one after the other (see the symbol path), and a lane
 count of four would need it about 200 cycles shorter.
 

@@ -345,9 +345,13 @@ SNR estimate
 ------------
 
 The estimate is the coherence of the pilots: the L1 norm of the eight
-coherent group sums over the sum of the L1 norms of the single products. A
-noise-free burst gives 255 and noise alone about 90 (57 to 131 in 40 noise
-slots). The expected value rises with the SNR, but 64 pilot symbols leave a
+coherent group sums over the sum of the L1 norms of the single products.
+A noise-free burst on its frequency bin gives 252 to 255, or 249 with
+pilots only a few LSB strong, because the reduced pilot products round near
+an axis. Off its bin it gives less (223 to 238 at a residual frequency of
+2,048 units), because the preamble quarters are derotated by the
+detector's hypothesis alone. Noise alone gives about 90 (57 to 131 in 40
+noise slots). The expected value rises with the SNR, but 64 pilot symbols leave a
 spread of about +-25 below 6 dB. Averages of 60 full QPSK bursts from the
 model, with frequencies anywhere within half a bin of the hypothesis
 (``tests/estimator_reach.py --snr-table``):

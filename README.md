@@ -136,7 +136,7 @@ limits stand, each listed where it belongs in the documents:
   16 x 2 grid at offset 0 only.
 - Near their decoding threshold, 16-APSK bursts lose a fraction of a dB to
   the short pilot blocks ([run record](runs/off_grid.rst)).
-- Four lanes would miss the one-iteration budget by 187 cycles; the block
+- Four lanes would miss the one-iteration budget by 186 cycles; the block
   has three.
 - The SISO finishes 3W + 6 cycles after its last step.
 - Metal5 stripes lie only over the SRAMs.
