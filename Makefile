@@ -468,7 +468,7 @@ unit-mutants:
 
 # continuous integration
 # Every step runs even after one fails; the summary line counts them.
-CI_STEPS := model-test unit-tests bench-fill design-125-check signoff-ci flow-ci equiv-ci early
+CI_STEPS := model-test unit-tests reset-assert bench-fill design-125-check signoff-ci flow-ci equiv-ci early
 
 .PHONY: ci signoff-ci
 

@@ -26,9 +26,9 @@ SRAM_LIB_TYP := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib,$(m)_typ_1p20V_25
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 CHECK_LAYOUT_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CORE_PERIOD_NS=$(CHECK_PERIOD_NS)
 
-.PHONY: checks scan-shift reset-x power clock-gating clock-tree bus-spacing views-check lef-compare
+.PHONY: checks scan-shift reset-x reset-assert power clock-gating clock-tree bus-spacing views-check lef-compare
 
-checks: scan-shift reset-x reset-x-netlist power clock-gating clock-tree bus-spacing views-check lef-compare
+checks: scan-shift reset-x reset-assert reset-x-netlist power clock-gating clock-tree reset-paths bus-spacing views-check lef-compare
 
 # A simulation passes when it reached $finish and its last line is $(2).
 # $(1): run name (log and status file), $(2): verdict line
@@ -75,6 +75,19 @@ reset-x:
 		grep -qE '$(CHECK_SIM_FINISHED)' $(XCHECK_DIR)/$$run.status && \
 		test "$$(tail -n 1 $(XCHECK_DIR)/$$run.log)" = "XCHECK PASS" || { echo "reset-x: $$run failed"; exit 1; }; \
 	done
+
+# reset in mid-load
+# rst_core_n falls 0.3 ns after and 0.2 ns before an edge of a permutation load.
+ASSERT_DIR := $(CHECK_DIR)/reset_assert
+
+reset-assert:
+	@mkdir -p $(ASSERT_DIR)
+	@rm -f $(ASSERT_DIR)/run.status
+	timeout 300 $(call CHECK_SIM,$(ASSERT_DIR)/run) --top reset_assert_tb tests/reset_assert_tb.sv \
+		$(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) +period_ns=$(CHECK_PERIOD_NS) \
+		> $(ASSERT_DIR)/run.log 2>&1; \
+	grep -E '^FIGURE|^RESET_ASSERT|ERROR|rror:' $(ASSERT_DIR)/run.log
+	$(call check_sim_verdict,$(ASSERT_DIR)/run,RESET_ASSERT PASS)
 
 # four-state reset of the netlist
 # The finished netlist runs from unknown flops and memories through a reset
@@ -247,6 +260,32 @@ clock-tree:
 	$(CHECK_LAYOUT_ENV) CHECK_LIBS="$(LIB_SLOW) $(SRAM_LIB_SLOW)" TREE_DIR=$(TREE_DIR) TREE_MAX_FANOUT=64 \
 		$(call CHECK_LAYOUT,$(TREE_DIR)/clock_tree.log,checks/clock_tree.tcl) || { tail -5 $(TREE_DIR)/clock_tree.log; exit 1; }
 	@grep -E '^FIGURE|^clock tree' $(TREE_DIR)/clock_tree.log
+
+# reset assertion paths
+# With the timer's clear arcs on, the raw reset may reach only the
+# synchronizer, clears must meet the SRAMs' setup and hold, and the port
+# flags must stay put while the internal reset is low. One session a corner.
+RESET_PATHS_DIR := $(CHECK_DIR)/reset_paths
+RESET_PATHS_LIBS_slow := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+RESET_PATHS_LIBS_fast := $(LIB_FAST) $(SRAM_LIB_FAST)
+
+.PHONY: reset-paths
+
+reset-paths:
+	@test -f $(CHECK_DEF) || { echo "reset-paths: no $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(RESET_PATHS_DIR)
+	@for corner in slow fast; do \
+		rm -f $(RESET_PATHS_DIR)/$$corner.figures; \
+		CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(VIEWS)/$(TOP)_$$corner.spef CORE_PERIOD_NS=$(CHECK_PERIOD_NS) \
+			CHECK_LIBS="$$(if [ $$corner = slow ]; then echo '$(RESET_PATHS_LIBS_slow)'; else echo '$(RESET_PATHS_LIBS_fast)'; fi)" \
+			CHECK_CORNER=$$corner RESET_PATHS_FIGURES=$(RESET_PATHS_DIR)/$$corner.figures \
+			$(call CHECK_LAYOUT,$(RESET_PATHS_DIR)/$$corner.log,checks/reset_paths.tcl); \
+		echo "$$corner:"; grep -E '^FIGURE|^reset paths' $(RESET_PATHS_DIR)/$$corner.log | grep -v ' reaches ' | sed 's/^/    /'; \
+	done
+	@for corner in slow fast; do \
+		grep -q '^reset paths: pass' $(RESET_PATHS_DIR)/$$corner.log && test -s $(RESET_PATHS_DIR)/$$corner.figures \
+			|| { echo "reset-paths: $$corner failed"; exit 1; }; \
+	done
 
 # through-bus spacing rule
 # Every net from a first-stage command-pipe flop through its buffers and

@@ -166,11 +166,8 @@ proc net_unit {cell} {
 }
 
 # buffers named by the step that inserted them
-# The reset synchronizer's delay cells guard a removal check, so they are
-# counted with the hold buffers.
 set buffer_kinds {
     {^hold}                                                      hold
-    {^reset_sync_delay}                                          hold
     {^(input|output)[0-9]+$}                                     port_buffer
     {^(scan_en|test_mode)_buffer}                                port_buffer
     {rebuffer|^(fanout|split|wire|max_length|max_cap|load_slew)[0-9]+$}  repair

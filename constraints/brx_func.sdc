@@ -60,8 +60,10 @@ set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # reset
-# rst_core_n is asserted asynchronously and released through the two-flop
-# synchronizer, so only its wire to the synchronizer is bounded and it has no
-# hold check.
+# rst_core_n may change at any time and reaches only the first flop of the
+# two-flop synchronizer, so only that wire is bounded and it has no hold
+# check. The zero input delay gives the pin an arrival for the bound to
+# start from; without it the synchronizer's data pin is left unconstrained.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

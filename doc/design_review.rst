@@ -34,6 +34,10 @@ Findings 56 to 60 came from a review of the 125 MHz grade's closure plan
 (*Implementation*, section *Closure at 125 MHz*, with the run record
 *Release 3.1 at 8 ns*) on the same terms, with the trial layouts t125-a
 and t125-b, before the plan's flow changes were taken into the design.
+Finding 61 was found on release 4.0 after its hand-off, and findings 62 to
+68 came from a review of its fix on the same terms, from the requirements,
+the changed RTL and documents, with short simulations and timing runs on a
+trial layout, before the fix was taken into the design.
 
 .. list-table::
    :header-rows: 1
@@ -668,3 +672,75 @@ and t125-b, before the plan's flow changes were taken into the design.
        one ECO configuration for each grade and stops when one is missing.
      - none: no ECO patch in ``eco/``
      - fixed in the flow
+   * - 61
+     - A reset reached every register clear as soon as ``rst_core_n`` fell.
+       Falling 0.3 ns after the edge that writes permutation entry 6, it
+       moved the table's address and data inside the macro's 0.85 ns hold,
+       so any entry could be corrupted, and ``s_axis_tready``,
+       ``m_axis_tvalid`` and ``cmd_out_valid`` fell between clock edges.
+     - high
+     - ``reset_sync`` takes both edges of the pin through its two flops, so
+       every clear follows an edge. The internal reset gates the port flags
+       and each SRAM's request, so these fall on timed paths ahead of the
+       clears.
+     - ``make reset-assert`` (resets 0.3 ns after and 0.2 ns before an edge
+       of a permutation load); ``make reset-paths``
+     - fixed; both fail on release 4.0's RTL and layout
+   * - 62
+     - The testbench's reference takes the internal reset as asserted with
+       ``rst_core_n``, two edges before the block, so its ``reset`` run
+       fails (18 errors at E1 and E2), and coverage and mutants cannot run.
+     - high
+     - The bench's reference must follow the interface's Reset section.
+     - bench ``reset``
+     - open, listed in ``tb/pending``
+   * - 63
+     - At power-up the synchronizer is undefined until two edges with the
+       pin low have passed, so the ports are unknown for two cycles, and
+       for as long as the clock is stopped.
+     - high
+     - The interface and integration notes require ``clk_core`` to run in
+       reset and say that the ports are undefined until the internal reset
+       is first asserted. The four-state runs judge from then on.
+     - ``make reset-x``, ``make reset-x-netlist``
+     - documented
+   * - 64
+     - At 8 ns a clear moved the feedback bank's clock-gate enable 0.260 ns
+       too late for the next edge, which could clip the SRAM's clock.
+     - high
+     - The internal reset gates each wrapper's request (macro enable and
+       clock gate).
+     - ``make reset-paths`` (the enables may not move while the internal
+       reset is low)
+     - fixed
+   * - 65
+     - ``make reset-paths`` counted the bypass mux's test-mode input as a
+       raw reset endpoint, so it could never pass.
+     - medium
+     - That pin is accepted by name, its arc being cut by case analysis.
+     - ``make reset-paths``
+     - fixed
+   * - 66
+     - Leaving test mode with the pin low and the synchronizer holding 1
+       ends the internal reset between edges, and ports take words while
+       the pin is low.
+     - medium
+     - The interface and integration notes give the exit order: two edges
+       with the pin low and ``scan_en`` at 0 before ``test_mode`` falls.
+     - none: test-mode exit is not simulated
+     - documented
+   * - 67
+     - The integration notes said that the neighbours need not be reset
+       with the block, but a reset can drop ``m_axis_tvalid`` before its
+       word is taken and cut a slot in two.
+     - medium
+     - The notes say what a neighbour that is not reset sees.
+     - none needed
+     - fixed in the documents
+   * - 68
+     - The documents said that a low pulse must span two edges; one edge
+       suffices for a one-cycle reset, and a short pulse can be missed.
+     - low
+     - Both statements give the real rule.
+     - ``make reset-assert`` (resets of six edges only)
+     - fixed in the documents

@@ -229,9 +229,9 @@ Ports                  Functional (10 or 8.0 ns)   Shift (40 ns)
 
 All minimum delays are 0. The scan chains carry functional data too, so
 their ports are timed in both modes, to the budget of their edge in
-functional mode. The reset is asserted asynchronously and released through
-the synchronizer, so its only functional exception bounds the wire to the
-synchronizer's clear pins and drops its hold check. Every exception and case
+functional mode. The reset may change at any time and reaches only the
+synchronizer's first flop, so its only functional exception bounds that
+wire and drops its hold check. Every exception and case
 analysis has its reason written above it.
 
 Flow
@@ -394,17 +394,6 @@ A gate moved up its branch is one more load on the buffer it now hangs
 on. Any tree net that then drives more than eight pins hands the excess of
 its other loads to a new ``sg13g2_buf_8``, so the SRAM leads stay where the
 moves put them. One net needed it in the frozen netlist.
-
-Reset synchronizer
-~~~~~~~~~~~~~~~~~~
-
-In shift mode the reset pin is an ordinary input with a minimum delay of
-zero, and it has a removal check at every flop that it clears. The two
-synchronizer flops are clocked slightly after the mean at the fast corner,
-and the pin reached them through one buffer, 5 ps too early. The stage puts
-a ``sg13g2_dlygate4sd3_1`` in front of their two clear pins and marks it
-dont-touch, since functional repair, which does not see this check, would
-remove it.
 
 After the tree
 ~~~~~~~~~~~~~~

@@ -845,9 +845,9 @@ to these drivers and loads.
      - ``sg13g2_buf_4``
 
 The scan chains pass functional data too, so their ends are timed in both
-modes, to the budgets of their edges in functional mode. The reset is
-asserted asynchronously and released through the block's synchronizer,
-which is why only its wire to the synchronizer is bounded.
+modes, to the budgets of their edges in functional mode. The reset may
+change at any time and reaches only the first flop of the block's
+synchronizer, which is why only that wire is bounded.
 
 In scan shift ``clk_core`` runs at 25 MHz (40 ns), ``scan_en`` and
 ``test_mode`` are held at 1, and every port with a path gets 10 ns outside
@@ -893,10 +893,27 @@ state register.
 Reset
 -----
 
-``rst_core_n`` is active low and may be asserted at any time. It is
-released through a two-flop synchronizer, so the block's internal reset
-ends on the second rising edge of ``clk_core`` after the pin rises. No
-port accepts a transfer while the internal reset is asserted.
+``rst_core_n`` is active low and may be asserted and released at any
+time, with ``clk_core`` running. Both edges pass through a two-flop
+synchronizer, so the block's internal reset begins right after the second
+rising edge of ``clk_core`` that sees the pin low, and ends right after the
+second that sees it high. A pin held low over one rising edge resets the
+block for one cycle. Hold it low for two clock periods to be sure that it
+is taken, since a shorter pulse can fall between edges or inside a flop's
+setup and hold window. Up to that second edge the ports work normally, and
+the words that enter then are lost with the block's state. No port accepts
+a transfer while the internal reset is asserted. Every register clear
+follows a rising edge, so the ports and the SRAM pins change only after an
+edge.
+
+At power-up every register, the synchronizer's included, holds an
+undefined value until the second rising edge with the pin low, so the
+clock must run during the power-up reset, and the neighbours must ignore
+the ports until then. A neighbour that is not reset with the block sees
+the ports stop in mid-transfer: ``m_axis_tvalid`` can fall before its word
+is taken, so an output slot can end without ``tlast``, and the words that
+the channelizer sends after the reset, the rest of a slot included, are
+taken as new slots.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +938,10 @@ their contents, and the permutation table keeps its entries through a reset.
 After power-up the table is undefined, and a permutation packet must be
 sent before the first burst. In scan modes (``test_mode`` = 1) the
 synchronizer is bypassed and ``rst_core_n`` drives the internal reset
-directly, so it must be held high during shift.
+directly, so it must be held high during shift. To leave test mode in
+reset, hold ``rst_core_n`` low with ``scan_en`` at 0 for two rising edges
+of ``clk_core`` before ``test_mode`` falls, so that the synchronizer holds
+the reset when the bypass opens.
 
 Scan
 ----

@@ -33,7 +33,8 @@ Ports
      - in
      - 1
      - south
-     - reset, active low, asserted asynchronously
+     - reset, active low, asynchronous, taken through a two-flop
+       synchronizer in both directions
    * - ``s_axis_tdata``
      - in
      - 32
@@ -121,7 +122,9 @@ Ports
      - scan chain outputs
 
 All inputs are sampled and all outputs are driven by registers on the rising
-edge of ``clk_core``. The two AXI4-Stream ports follow the AXI4-Stream
+edge of ``clk_core``. ``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tuser``, ``m_axis_tlast`` and ``cmd_out_valid`` are also gated by
+the internal reset, which is itself a register output. The two AXI4-Stream ports follow the AXI4-Stream
 handshake: a word moves in every cycle in which tvalid and tready are both
 high, and an asserted tvalid with its word is held until it moves.
 
@@ -393,9 +396,21 @@ backpressure.
 Reset
 -----
 
-``rst_core_n`` is asserted asynchronously and released through a two-flop
-synchronizer, so the block's internal reset ends on the second rising clock
-edge after ``rst_core_n`` rises. While the internal reset is asserted:
+``rst_core_n`` may fall and rise at any time. Both edges pass through a
+two-flop synchronizer on ``clk_core``. If E1 is the first rising edge at
+which the synchronizer sees ``rst_core_n`` low and E2 the next one, the
+internal reset is asserted right after E2. The ports work normally up to and
+including E2, and the words taken in at E1 and E2 are lost with the rest of
+the block's state. From E3 on no port transfers a word. In the same way
+the internal reset ends right after the second rising edge at which the
+synchronizer sees ``rst_core_n`` high. A low level seen at one rising edge
+resets the block for one cycle, and a pulse shorter than a clock period can
+be missed. Every register clear follows a rising edge, so the outputs and
+the SRAMs' request pins change only after an edge. ``clk_core`` must run
+while ``rst_core_n`` is low. After power-up the ports are undefined until
+the internal reset is first asserted.
+
+While the internal reset is asserted:
 
 * ``s_axis_tready`` is low and no word is accepted;
 * ``m_axis_tvalid`` is low;
@@ -405,15 +420,19 @@ Reset returns the settings to the values above, drops every captured slot
 and the loop's work, and empties the output. It also clears the mark of a
 malformed packet that no slot has taken yet. The memories keep their
 contents, so the permutation table keeps its entries, including those of a
-permutation packet that the reset interrupted. The two entries of a
-permutation payload word accepted in the last two cycles before reset may be
-lost, because they are written one cycle apart after the word is accepted. A payload word that arrives
-after reset without its header is a malformed packet. In the first cycle
+permutation packet that the reset interrupted. Each payload word
+writes its two entries on the second and third rising edges after it is
+accepted, and a write that would fall after E2 is lost. A reset can thus
+lose the entries of a word accepted at E1 or E2, and the second entry of a
+word accepted on the edge before E1: three entries at most. A payload word
+that arrives after reset without its header is a malformed packet. In the first cycle
 after the internal reset ends, every port works normally: a sample or
 packet word is accepted, and a through-bus word is passed on.
 
 In scan modes (``test_mode`` = 1) the synchronizer is bypassed and
-``rst_core_n`` drives the internal reset directly.
+``rst_core_n`` drives the internal reset directly. ``test_mode`` may fall
+with ``rst_core_n`` low only after two rising edges with ``rst_core_n`` low
+and ``scan_en`` at 0.
 
 Requests that meet
 ------------------

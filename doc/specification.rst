@@ -220,7 +220,9 @@ Memories
 All six memories are single-port IHP macros behind wrappers. A wrapper gates
 the macro clock with the request, and its read data goes straight into a
 register at the macro's pins, and a read returns two cycles after its
-request. The macros' slow-corner clock-to-output is 7.1 ns (1024x16) and
+request. The internal reset gates the request, so that on reset the macro's
+enable and clock stop on a timed path, before the register clears move its
+other pins. The macros' slow-corner clock-to-output is 7.1 ns (1024x16) and
 7.3 ns (1024x32) at a small load, about 7.5 and 7.7 ns with the 5% late
 derate. After the 0.3 ns setup uncertainty, the 10 ns period of ``brx``
 leaves about 2 ns for wire and setup, but the 8 ns period of ``brx_125``
@@ -318,9 +320,11 @@ Clocks and reset
 
 ``clk_core`` is the only clock: 100 MHz (``brx``) or 125 MHz (``brx_125``)
 in functional mode (``func``), and 25 MHz in scan shift (``shift``) at both
-grades. All ports are synchronous to it. The reset
-``rst_core_n`` is asserted asynchronously and released by ``reset_sync``
-after two edges. In ``test_mode`` the synchronizer is bypassed.
+grades. All ports are synchronous to it. The reset ``rst_core_n`` may
+change at any time. ``reset_sync`` takes both its edges through two flops
+without a clear, so every register clear in the block follows a clock edge
+and no SRAM request pin or output changes between edges. In ``test_mode``
+the synchronizer is bypassed.
 
 Clock gating has two levels. Every unit and every correlator lane has its own
 ``clock_gate`` in the RTL, closed whenever it has no work, so an idle block

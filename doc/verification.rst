@@ -431,8 +431,29 @@ below means that the covering runs passed there. Every status is from the
        permutation reload, a slot start waiting for a bank); the reset and
        through-bus checks in every run; input unit test (resets in every
        phase, a word in the first cycle after each); loop unit test (reset in
-       mid-drain); symbol-path unit test (reset cancels an estimation)
-     - passes
+       mid-drain); symbol-path unit test (reset cancels an estimation);
+       ``make reset-assert``
+     - ``reset`` fails with 18 errors, all at E1 and E2: its reference
+       asserts the internal reset with ``rst_core_n``, two edges before the
+       block, as the interface now gives it. Every other check of that run
+       passes, and so does ``make reset-assert``
+   * - A reset near a clock edge: SRAM pins and port flags change only
+       after an edge, the permutation table keeps every entry but those
+       that the interface allows to be lost
+     - ``make reset-assert`` (RTL, kit SRAM model: a full table, then
+       ``rst_core_n`` falling 0.3 ns after the edge that writes entry 6 and
+       0.2 ns before the edge that writes entry 9 of a reload; every change
+       of the table's request pins and of the port flags and data must fall
+       on a rising edge, the port rules from E1 to the first cycle after the
+       reset, all 1,024 entries compared after each reset); ``make
+       reset-paths`` (final layout, both corners, the timer's clear arcs
+       on: the raw reset reaches only the synchronizer, the other SRAM pins
+       meet setup and hold after a clear, and the port flags and each SRAM's
+       enable and clock-gate enable cannot move while the internal reset is
+       low)
+     - passes; both fail on release 4.0's RTL and layout (25 errors; 4,504
+       endpoints that the raw reset reaches and 32 paths that move the held
+       pins)
    * - No control output unknown after reset (four-state run)
      - ``make reset-x`` (``qpsk_max`` and ``apsk_max`` on the RTL);
        ``make reset-x-netlist`` (``config`` and ``errors`` for 5,000 cycles
@@ -481,6 +502,15 @@ These requirements are covered only in part, or not at all:
 * Throughput is measured on K = 922 pi/4-QPSK bursts (992 symbols), the
   longest that fit a slot, not on 1,024 symbols. The bound is not asserted
   for slots whose interval holds output backpressure.
+* ``make reset-assert`` places two resets, on two edges of one reload, at
+  fixed offsets, with ``m_axis_tready`` low, and watches only the
+  permutation table's pins. It runs at zero delay, so a clear that lands
+  in the edge's time step is not told from one a cycle later, and entries
+  that the interface allows to be lost may hold the old or the new value.
+  ``make reset-paths`` only reports the unit and row clock gates' enables,
+  which clears can move late in the cycle at 8 ns, because those gates
+  clock registers that the same reset clears or whose contents it
+  discards. Leaving test mode in reset is not simulated.
 * An access in the first cycle after reset is checked on the sample port and
   the through-bus. The output port has nothing to offer in that cycle, since
   reset empties it. A reset within two cycles of a permutation word's

@@ -208,6 +208,17 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 # A macro gate moved up its branch is one more load on a buffer there. A tree
 # net that then drives more than eight pins, the kit's limit, hands that many
 # of its other loads to a new buffer, so the SRAM leads stay as they are.
+# The gates and every buffer between them and the root stay on their nets,
+# or the new buffer would add its delay to an SRAM's clock.
+set macro_branch {}
+foreach gate $macro_gates {
+    dict set macro_branch [$gate getName] 1
+    set driver [net_driver [[$gate findITerm CLK] getNet]]
+    while {$driver ne "" && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        dict set macro_branch [$driver getName] 1
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+}
 set split 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
@@ -221,7 +232,7 @@ foreach inst [$block getInsts] {
             continue
         }
         lappend loads $iterm
-        if {[lsearch -exact $macro_gates [$iterm getInst]] < 0} {
+        if {![dict exists $macro_branch [[$iterm getInst] getName]]} {
             lappend movable "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
@@ -314,37 +325,6 @@ foreach stage {west east} {
     puts [format "cts: command pipe %s stage %.3f to %.3f ns against a mean of %.3f ns" $stage \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 }
-
-# reset synchronizer
-# In shift mode the reset pin's minimum input delay is zero, and the two
-# synchronizer flops sit high in the tree, so at the fast corner the pin's
-# release could reach their clear pins before their clock edge (removal).
-# A delay cell in front of those two pins alone keeps the removal check; the
-# functional repair below sees only the functional mode and would not add it.
-set sync_clears [get_pins {u_reset_sync.stage1*/RESET_B u_reset_sync.stage2*/RESET_B}]
-if {[llength $sync_clears] != 2} {
-    error "cts: expected the two clear pins of the reset synchronizer"
-}
-# Placement may have buffered the reset, leaving the two pins on different
-# nets, and a delay cell can only go in front of loads of one net.
-set clear_nets [lsort -unique [lmap pin $sync_clears {get_full_name [get_nets -of_objects $pin]}]]
-set delay_index 0
-foreach net_name $clear_nets {
-    set loads [lmap pin $sync_clears {
-        if {[get_full_name [get_nets -of_objects $pin]] ne $net_name} continue
-        set pin
-    }]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads \
-        -buffer_name reset_sync_delay$delay_index -net_name reset_sync_delayed$delay_index
-    incr delay_index
-}
-# Repair would take the cells out again, since functional timing has no use
-# for them. Each buffer's name gets a number appended.
-set sync_delay [get_cells reset_sync_delay*]
-if {[llength $sync_delay] != [llength $clear_nets]} {
-    error "cts: expected one delay cell in front of the reset synchronizer a net"
-}
-set_dont_touch $sync_delay
 
 # repair
 # Setup at the slow corner and hold at both. Routing took release 3.0's

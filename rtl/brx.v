@@ -519,6 +519,7 @@ module brx #(
     // memories
     sram_1024x32 u_capture_bank0 (
         .clk        (clk_core),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .enable     (bank0_enable),
         .write      (bank0_write),
@@ -530,6 +531,7 @@ module brx #(
 
     sram_1024x32 u_capture_bank1 (
         .clk        (clk_core),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .enable     (bank1_enable),
         .write      (bank1_write),
@@ -541,6 +543,7 @@ module brx #(
 
     sram_1024x32 u_feedback_bank (
         .clk        (clk_core),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .enable     (feedback_enable),
         .write      (feedback_write),
@@ -552,6 +555,7 @@ module brx #(
 
     sram_1024x16 u_permutation_table (
         .clk        (clk_core),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .enable     (permutation_enable),
         .write      (permutation_write),
@@ -563,6 +567,7 @@ module brx #(
 
     sram_1024x16 u_extrinsic_bank0 (
         .clk        (clk_core),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .enable     (extrinsic0_enable),
         .write      (extrinsic0_write),
@@ -574,6 +579,7 @@ module brx #(
 
     sram_1024x16 u_extrinsic_bank1 (
         .clk        (clk_core),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .enable     (extrinsic1_enable),
         .write      (extrinsic1_write),

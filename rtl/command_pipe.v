@@ -1,7 +1,9 @@
 `default_nettype none
 
 // Two register stages for the command bus from the west edge to the east
-// edge. These flops are never clock gated; only the valid bits are reset.
+// edge. These flops are never clock gated; only the valid bits are reset,
+// and the internal reset also gates the outgoing valid, so that it falls on
+// a timed path rather than through the east stage's clear.
 module command_pipe (
     input  wire        clk,
     input  wire        rst_n,
@@ -32,7 +34,7 @@ module command_pipe (
     end
 
     assign cmd_out_data = east_data;
-    assign cmd_out_valid = east_valid;
+    assign cmd_out_valid = east_valid & rst_n;
 
 endmodule
 

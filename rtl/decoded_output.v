@@ -19,9 +19,9 @@ module decoded_output (
     output reg  [9:0]  output_address,
     input  wire        output_decision,
     output reg  [31:0] m_axis_tdata,
-    output reg         m_axis_tvalid,
-    output reg         m_axis_tuser,
-    output reg         m_axis_tlast,
+    output wire        m_axis_tvalid,
+    output wire        m_axis_tuser,
+    output wire        m_axis_tlast,
     output reg  [7:0]  m_axis_tid,
     input  wire        m_axis_tready
 );
@@ -35,6 +35,9 @@ module decoded_output (
     reg         read_delay2;
     reg         last_delay1;
     reg         last_delay2;
+    reg         word_valid;
+    reg         word_user;
+    reg         word_last;
     wire        unit_clk;
     wire        accept;
     wire        last_slot;
@@ -48,6 +51,14 @@ module decoded_output (
         .test_enable (scan_en),
         .gated_clk   (unit_clk)
     );
+
+    // port flags
+    // The internal reset gates the flags at the port, so that they fall on
+    // a timed path from the synchronizer. The clears of the flag registers
+    // come later, through the reset tree.
+    assign m_axis_tvalid = word_valid & rst_n;
+    assign m_axis_tuser = word_user & rst_n;
+    assign m_axis_tlast = word_last & rst_n;
 
     assign accept = m_axis_tvalid & m_axis_tready;
     assign last_slot = output_address[4:0] == 5'd31;
@@ -68,7 +79,7 @@ module decoded_output (
             output_busy <= 1'b0;
         end else if (output_start) begin
             output_busy <= 1'b1;
-        end else if (accept & m_axis_tlast) begin
+        end else if (accept & word_last) begin
             output_busy <= 1'b0;
         end
     end
@@ -87,7 +98,7 @@ module decoded_output (
             slot_active <= ~last_slot;
             output_read <= ~last_slot & (next_address < length);
             output_address <= next_address;
-        end else if (accept & ~m_axis_tuser & more_words) begin
+        end else if (accept & ~word_user & more_words) begin
             slot_active <= 1'b1;
             output_read <= 1'b1;
         end
@@ -118,26 +129,26 @@ module decoded_output (
             m_axis_tdata <= output_status;
         end else if (slot_delay2) begin
             m_axis_tdata <= {read_delay2 & output_decision, m_axis_tdata[31:1]};
-        end else if (accept & ~m_axis_tuser & ~more_words) begin
+        end else if (accept & ~word_user & ~more_words) begin
             m_axis_tdata <= status;
         end
     end
 
     always @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
-            m_axis_tvalid <= 1'b0;
-            m_axis_tuser <= 1'b0;
-            m_axis_tlast <= 1'b0;
+            word_valid <= 1'b0;
+            word_user <= 1'b0;
+            word_last <= 1'b0;
         end else if (output_start) begin
-            m_axis_tvalid <= ~output_decoded;
-            m_axis_tuser <= ~output_decoded;
-            m_axis_tlast <= ~output_decoded;
+            word_valid <= ~output_decoded;
+            word_user <= ~output_decoded;
+            word_last <= ~output_decoded;
         end else if (slot_delay2 & last_delay2) begin
-            m_axis_tvalid <= 1'b1;
+            word_valid <= 1'b1;
         end else if (accept) begin
-            m_axis_tvalid <= ~m_axis_tuser & ~more_words;
-            m_axis_tuser <= ~m_axis_tuser & ~more_words;
-            m_axis_tlast <= ~m_axis_tuser & ~more_words;
+            word_valid <= ~word_user & ~more_words;
+            word_user <= ~word_user & ~more_words;
+            word_last <= ~word_user & ~more_words;
         end
     end
 

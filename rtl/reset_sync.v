@@ -1,7 +1,10 @@
 `default_nettype none
 
-// Reset is asserted at once and released two clock edges after rst_in_n rises.
-// In test mode the synchronizer is bypassed so that scan controls the reset.
+// Reset is taken and released on the second clock edge after rst_in_n falls
+// or rises. The stages have no asynchronous clear: every register clear must
+// follow a clock edge, so that the SRAM request pins and the output ports
+// never change between edges. In test mode the synchronizer is bypassed so
+// that scan controls the reset.
 module reset_sync (
     input  wire clk,
     input  wire rst_in_n,
@@ -12,14 +15,9 @@ module reset_sync (
     reg stage1;
     reg stage2;
 
-    always @(posedge clk or negedge rst_in_n) begin
-        if (!rst_in_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    always @(posedge clk) begin
+        stage1 <= rst_in_n;
+        stage2 <= stage1;
     end
 
     // A kit mux, so that case analysis on test_mode cuts the bypass arc and

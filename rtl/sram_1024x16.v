@@ -7,6 +7,7 @@
 // and the one after, so that nothing here is clocked while the memory rests.
 module sram_1024x16 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
@@ -21,16 +22,21 @@ module sram_1024x16 (
     wire [15:0] macro_data;
     reg         read_pending;
 
+    // The internal reset gates the request, so that on reset the macro's
+    // enable and its clock gate fall on a timed path from the synchronizer,
+    // ahead of the register clears that come through the reset tree.
+    wire        request = enable & rst_n;
+
     clock_gate u_macro_gate (
         .clk         (clk),
-        .enable      (enable),
+        .enable      (request),
         .test_enable (scan_en),
         .gated_clk   (macro_clk)
     );
 
     clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (enable | read_pending),
+        .enable      (request | read_pending),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );
@@ -38,7 +44,7 @@ module sram_1024x16 (
     // A_DLY tied high as the macro datasheet asks; BIST port unused
     RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (
         .A_CLK       (macro_clk),
-        .A_MEN       (enable),
+        .A_MEN       (request),
         .A_WEN       (write),
         .A_REN       (~write),
         .A_ADDR      (address),
@@ -57,7 +63,7 @@ module sram_1024x16 (
     );
 
     always @(posedge data_clk) begin
-        read_pending <= enable & ~write;
+        read_pending <= request & ~write;
     end
 
     always @(posedge data_clk) begin

@@ -32,12 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after the floorplan"
 
-# The external reset is asserted asynchronously and released through reset_sync.
+# The external reset is taken through reset_sync in both directions.
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous reset input, released by a two-flop synchronizer"
+reason = "asynchronous reset input; both its edges pass the two-flop synchronizer"
 
 # The kit's extra rules run on one core each and took 80 minutes here; they
 # passed on the first whole run, and a release leaves them out at this size.

@@ -119,9 +119,18 @@ module reset_x_netlist_tb;
     // unknown outputs
     // The zero-delay netlist reaches its outputs through the clock tree some
     // delta steps after the edge, so the ports are read on the falling edge.
-    // Every falling edge counts, from the first one in reset to the end.
+    // The synchronizer takes the pin on two edges, and until the internal
+    // reset follows, every flop holds its power-up value. Every falling
+    // edge counts from the one after that to the end.
+    int reset_edges = 0;
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n && reset_edges < 2)
+            reset_edges <= reset_edges + 1;
+    end
+
     always @(negedge clk_core) begin
-        if (started) begin
+        if (started && reset_edges == 2) begin
             checked++;
             if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, cmd_out_valid}))
                 report($sformatf("control output unknown: tready %b tvalid %b tlast %b tuser %b cmd_out_valid %b",

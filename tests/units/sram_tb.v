@@ -40,6 +40,7 @@ module sram_tb;
 
     sram_1024x16 narrow (
         .clk        (clk),
+        .rst_n      (1'b1),
         .scan_en    (1'b0),
         .enable     (enable),
         .write      (write),
@@ -51,6 +52,7 @@ module sram_tb;
 
     sram_1024x32 wide (
         .clk        (clk),
+        .rst_n      (1'b1),
         .scan_en    (1'b0),
         .enable     (enable),
         .write      (write),
