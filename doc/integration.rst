@@ -47,6 +47,60 @@ The die is 3,198,903 um2, 10% less than the 3,557,305 um2 of releases 1.0
 to 2.0 (2,376.48 x 1,496.88 um), which release 2.0's smaller netlist filled
 to only 47.0% at the floorplan.
 
+Changes for the chip in release 4.1
+-----------------------------------
+
+Release 4.1 replaces release 4.0 with the same outline, pins, stripes,
+grades and port budgets. Its reset is taken through the synchronizer on
+both edges, so no register clear falls between clock edges (*Reset*). The
+figures of this section come from the candidate run of commit 1ead918,
+whose layout the release run repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Release 4.0
+     - Release 4.1
+   * - Reset assertion
+     - with ``rst_core_n``, between clock edges
+     - right after the second rising edge that sees ``rst_core_n`` low;
+       ``clk_core`` must run in reset, and the ports are undefined after
+       power-up until then
+   * - Reset release, function, cycle counts and latencies
+     - release 3.1's
+     - the same
+   * - Port flags (``s_axis_tready``, ``m_axis_tvalid``, ``tuser``,
+       ``tlast``, ``cmd_out_valid``)
+     - registers, ``s_axis_tready`` gated by the internal reset
+     - registers gated by the internal reset, which is a register
+   * - ``rst_core_n`` constraint
+     - 5 ns bound to the synchronizer's clear pins, no hold check
+     - 5 ns bound to its first flop's data pin, no hold check, with a zero
+       input delay for the bound to start from
+   * - Latest clock-to-output arcs, slow (Liberty views)
+     - decoded output 3.178 ns, through-bus out 2.738 ns
+     - 5.009 and 4.115 ns: the internal reset's path to the gated flags,
+       within the inside budgets of 3.7 and 2.7 ns at 125 MHz (counted
+       from the 1.935 ns mean arrival)
+   * - Worst port slacks at 125 MHz, setup (slow) / hold (fast)
+     - sample 0.602 / 0.101, decoded 1.406 / 0.156, through-bus in 1.577 /
+       0.112, out 1.752 / 0.199 ns
+     - sample 0.434 / 0.122, decoded 0.454 / 0.230, through-bus in 1.348 /
+       0.137, out 0.318 / 0.195 ns
+   * - Standard-cell area
+     - 1,058,035 um2
+     - 1,062,567 um2
+   * - Outline, signal pins, supply stripes
+     - release 3.0's frozen abstract
+     - the same (``make lef-compare``: 0 differences over 248 pins and 323
+       shapes)
+
+The other arcs of the Liberty views moved by less than 0.3 ns, except the
+setup of ``rst_core_n`` (-1.359 ns against -0.860 ns slow), which now ends
+at the synchronizer's data pin. The chip's timing must load the new views.
+
 Changes for the chip in release 4.0
 -----------------------------------
 
@@ -698,7 +752,7 @@ Since release 3.1 the 26 gates that the pin feeds directly stand together
 where the clock trunk meets the middle of the through-bus band, so the part
 of the tree that never stops is short (68 buffers).
 
-.. list-table:: Clock figures of release 4.0 (candidate run of commit 3a27e48), the same at both grades
+.. list-table:: Clock figures of release 4.1 (release run of commit b3af36e), the same at both grades
    :header-rows: 1
    :widths: 34 18 18 30
 
@@ -707,32 +761,33 @@ of the tree that never stops is short (68 buffers).
      - Fast corner (1.32 V, -40 C)
      - Source
    * - Mean clock arrival at the registers
-     - 1.982 ns (3.1: 1.926)
-     - 0.847 ns (3.1: 0.831)
+     - 1.979 ns (4.0: 1.982)
+     - 0.856 ns (4.0: 0.847)
      - sign-off
    * - Insertion delay, shortest to longest register
-     - 1.475 to 2.164 ns (3.1: 1.399 to 2.084)
-     - 0.619 to 0.919 ns (3.1: 0.615 to 0.878)
+     - 1.479 to 2.131 ns (4.0: 1.475 to 2.164)
+     - 0.632 to 0.912 ns (4.0: 0.619 to 0.919)
      - Liberty views (clock tree path at zero slew)
    * - Clock skew over all registers
-     - 0.302 ns (3.1: 0.316)
+     - 0.318 ns (4.0: 0.302)
      - not recorded
      - sign-off
    * - Port skew (port registers against the mean)
-     - 0.161 ns (3.1: 0.124)
-     - 0.060 ns (3.1: 0.043)
+     - 0.113 ns (4.0: 0.161)
+     - 0.034 ns (4.0: 0.060)
      - sign-off
    * - SRAM clock lead against the mean
-     - 0.425 to 0.464 ns (3.1: 0.415 to 0.482)
-     - 0.184 to 0.212 ns (3.1: 0.175 to 0.199)
+     - 0.429 to 0.456 ns (4.0: 0.425 to 0.464)
+     - 0.187 to 0.207 ns (4.0: 0.184 to 0.212)
      - ECO stage's clock report
 
 Sign-off of both grades reads the same clock, since the layout is one. The
 root buffer stands at the ``clk_core`` pin, so the chip's clock driver sees
 one buffer input. Every routed SRAM lead lies inside the window of 0.4 to
 0.5 ns. The ECO stage mends a lead that lies within 0.02 ns of the window's
-edges, and in the candidate run it mended those of capture bank 1 and
-extrinsic bank 0, which routing had left at 0.403 and 0.406 ns.
+edges, and in the release run of 4.1 it mended those of both capture banks
+and extrinsic bank 0, which routing had left at 0.413, 0.408 and
+0.501 ns.
 
 The port budgets count from the mean clock arrival at the block's
 registers. They assume that the chip clocks the registers at the far end of
@@ -742,8 +797,8 @@ registers inside the block sit close to the mean, because the tree is built
 to a skew bound of 0.15 ns, and sign-off checks the registers on port paths
 against the mean at both corners. In a block with macros its bar is 3% of
 the period or 0.5 ns, whichever is larger, so 0.5 ns at both grades, and
-the worst port register of release 4.0 (``m_axis_tvalid``) arrives
-0.161 ns after the mean at the slow corner. Any
+the worst port register of release 4.1 (``u_command_pipe.east_data[8]``)
+arrives 0.113 ns after the mean at the slow corner. Any
 skew between the chip's registers and the block's mean arrival is outside
 the block's budgets and must come from the chip's part of each path.
 
@@ -751,7 +806,7 @@ The six SRAM clock pins are clocked 0.4 to 0.5 ns ahead of the mean
 arrival at the slow corner, which widens the read window and adds to the
 hold margin at the macros' inputs. Since release 4.0 the registers that
 take the SRAM reads are clocked about 0.17 ns later than the mean, through
-one ``sg13g2_buf_2`` on each of their leaf nets (51 in all), which gives
+one ``sg13g2_buf_2`` on each of their leaf nets (50 in release 4.1), which gives
 the reads room at 8 ns (*Implementation*, *Closure at 125 MHz*). Scan
 stitching keeps these registers off the chains' ends, so none of them is a
 port register. Both offsets lie wholly inside the block and need nothing
@@ -858,10 +913,11 @@ Sign-off's timing tables give each group's worst slack against these
 budgets in functional mode, setup at the slow corner and hold at the fast
 corner. The setup slacks at 8.0 ns are those at 10 ns less the 2 ns that
 the period loses, and hold does not depend on the period. The
-tightest port at 125 MHz is ``s_axis_tready``, driven from turbo control's
-state register.
+tightest port at 125 MHz is ``cmd_out_valid``, which the internal reset
+gates: its path runs from the synchronizer's last flop through the reset
+tree, and so do the worst paths of the decoded output's flags.
 
-.. list-table:: Worst port slack of release 4.0, functional mode (candidate run of commit 3a27e48)
+.. list-table:: Worst port slack of release 4.1, functional mode (release run of commit b3af36e)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -870,25 +926,25 @@ state register.
      - Setup, slow, 8.0 ns
      - Hold, fast, both grades
    * - sample input (``s_axis_*``)
-     - 2.602 ns
-     - 0.602 ns
-     - 0.101 ns
+     - 2.434 ns
+     - 0.434 ns
+     - 0.122 ns
    * - decoded output (``m_axis_*``)
-     - 3.406 ns
-     - 1.406 ns
-     - 0.156 ns
+     - 2.454 ns
+     - 0.454 ns
+     - 0.230 ns
    * - through-bus in (``cmd_in_*``)
-     - 3.577 ns
-     - 1.577 ns
-     - 0.112 ns
+     - 3.348 ns
+     - 1.348 ns
+     - 0.137 ns
    * - through-bus out (``cmd_out_*``)
-     - 3.752 ns
-     - 1.752 ns
-     - 0.199 ns
+     - 2.318 ns
+     - 0.318 ns
+     - 0.195 ns
    * - scan ports
-     - 3.955 ns
-     - 1.955 ns
-     - 0.112 ns
+     - 3.748 ns
+     - 1.748 ns
+     - 0.078 ns
 
 Reset
 -----
@@ -975,8 +1031,8 @@ shared between the two levels.
      - Source
    * - Block, from its TopMetal1 stripes to every cell and SRAM
      - 0.1%
-     - release 4.0 measures 0.036% (VDD) and 0.040% (VSS) at 100 MHz and
-       0.045% and 0.050% at 125 MHz, release 3.1 0.074% and 0.036%
+     - release 4.1 measures 0.035% (VDD) and 0.032% (VSS) at 100 MHz and
+       0.044% and 0.039% at 125 MHz, release 3.1 0.074% and 0.036%
    * - Chip, from its supply to the block's TopMetal1 stripes
      - at most 2.4%
      - the rest of the 2.5%
@@ -989,7 +1045,7 @@ TopMetal2 crossings is therefore on the chip's side and belongs in its
 in hand, so that a later layout of the block need not move the chip's
 budget.
 
-.. list-table:: Static drop of release 4.0 (candidate run of commit 3a27e48)
+.. list-table:: Static drop of release 4.1 (release run of commit b3af36e)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -998,29 +1054,29 @@ budget.
      - 125 MHz (``brx_125``)
      - Worst node
    * - VDD
-     - 0.434 mV (0.036%)
-     - 0.543 mV (0.045%)
-     - west command-pipe stage (``west_data[19]``)
+     - 0.420 mV (0.035%)
+     - 0.525 mV (0.044%)
+     - west command-pipe stage (``west_data[25]``)
    * - VSS
-     - 0.483 mV (0.040%)
-     - 0.604 mV (0.050%)
-     - east command-pipe stage (``east_data[46]``)
+     - 0.379 mV (0.032%)
+     - 0.473 mV (0.039%)
+     - east command-pipe stage (``east_data[17]``)
 
 Both grades stay within the block's share, with half of it or more left.
 The drop at 125 MHz is 25% higher, as is the full-load power. The command-pipe stages' flops and leaf buffers
 switch in every cycle at the die's edges. Release 3.1's 0.074% on VDD came
 from the solver's model on two rails of the west stage, which the cells'
 pin tabs cut into slices 5 nm wide (run record *VDD drop of release 3.1*).
-The new placement does not repeat it. In sign-off's voltage table of the
-candidate run at 100 MHz no step along a Metal1 rail exceeds 0.093 mV,
-against 0.514 mV in release 3.1, and the worst VDD node lies close to
-release 3.0's 0.427 mV.
+Release 4.0's placement did not repeat it, and in sign-off's voltage table
+of its candidate run at 100 MHz no step along a Metal1 rail exceeded
+0.093 mV, against 0.514 mV in release 3.1. Release 4.1's worst VDD node
+lies close to release 3.0's 0.427 mV.
 
 Power figures
 ~~~~~~~~~~~~~
 
 The figures below come from the workload run's activity on the final
-netlist of release 4.0 (release run of commit 51c4630), with parasitics
+netlist of release 4.1 (release run of commit b3af36e), with parasitics
 extracted from its layout, at the typical corner (1.2 V, 25 C). They are
 sign-off's power analysis, run once a window (``make power-signoff``), with
 the workload at each grade's period. The SRAM figures rest on the kit's
@@ -1037,31 +1093,31 @@ as the specification states its targets. At 100 MHz the budget is release
      - SRAMs
      - Total
      - Ratio to full load (cells)
-     - Release 3.1 (cells, ratio)
+     - Release 4.0 (cells, ratio)
    * - full load
-     - 20.06 mW
+     - 20.19 mW
      - 3.38 mW
-     - 23.45 mW
+     - 23.57 mW
      - reference
-     - 19.92 mW
+     - 20.06 mW
    * - quarter load
-     - 7.17 mW
+     - 7.28 mW
      - 0.44 mW
-     - 7.61 mW
-     - 35.7% (target 40%, budget 37.2%)
-     - 7.10 mW, 35.6%
+     - 7.72 mW
+     - 36.0% (target 40%, budget 37.2%)
+     - 7.17 mW, 35.7%
    * - idle
-     - 1.42 mW
+     - 1.47 mW
      - 0.03 mW
-     - 1.45 mW
-     - 7.1% (target 15%, budget 9.0%)
-     - 1.41 mW, 7.1%
+     - 1.50 mW
+     - 7.3% (target 15%, budget 9.0%)
+     - 1.42 mW, 7.1%
    * - idle, no slots
-     - 1.29 mW
+     - 1.33 mW
      - 0.00 mW
-     - 1.29 mW
-     - 6.4%
-     - 1.27 mW, 6.4%
+     - 1.33 mW
+     - 6.6%
+     - 1.29 mW, 6.4%
 
 .. list-table:: 125 MHz (``brx_125``)
    :header-rows: 1
@@ -1074,46 +1130,49 @@ as the specification states its targets. At 100 MHz the budget is release
      - Ratio to full load (cells)
      - Against 100 MHz (cells)
    * - full load
-     - 25.08 mW
+     - 25.23 mW
      - 4.23 mW
-     - 29.30 mW
+     - 29.46 mW
      - reference
      - +25.0%
    * - quarter load
-     - 8.96 mW
+     - 9.09 mW
      - 0.55 mW
-     - 9.51 mW
-     - 35.7% (target 40%)
+     - 9.64 mW
+     - 36.0% (target 40%)
      - +25.0%
    * - idle
-     - 1.78 mW
+     - 1.84 mW
      - 0.03 mW
-     - 1.81 mW
-     - 7.1% (target 15%)
-     - +24.8%
-   * - idle, no slots
-     - 1.61 mW
-     - 0.00 mW
-     - 1.61 mW
-     - 6.4%
+     - 1.87 mW
+     - 7.3% (target 15%)
      - +24.7%
+   * - idle, no slots
+     - 1.66 mW
+     - 0.00 mW
+     - 1.66 mW
+     - 6.6%
+     - +24.8%
 
 The layout is one, so the 125 MHz figures are the 100 MHz ones scaled by
 the clock, within a few tenths of a percent: every window switches the same
 nets in the same cycles, 25% more of them a second. A chip that runs the
 block at 125 MHz budgets a quarter more power in every window. Against
-release 3.1 at 100 MHz, full load rose by 0.14 mW and idle by 0.01 mW.
-The tree builder sizes the tree that never stops against the 8 ns timing,
-with larger buffers in the same places (0.635 mW in idle in the first
-trial at 8 ns, against 0.563 mW), and the 51 buffers that clock the SRAM
-read registers late add their share (*Layout at 125 MHz*).
+release 3.1 at 100 MHz, release 4.0 rose by 0.14 mW at full load and
+0.01 mW in idle: the tree builder sizes the tree that never stops against
+the 8 ns timing, with larger buffers in the same places (0.635 mW in idle
+in the first trial at 8 ns, against 0.563 mW), and the buffers that clock
+the SRAM read registers late add their share (*Layout at 125 MHz*).
+Release 4.1 adds 0.13 mW at full load, 0.11 mW at quarter load and
+0.05 mW in idle to release 4.0's, which leaves 0.023 and 0.007 mW of the
+quarter-load and idle budgets. That rise was not analysed.
 
 Sign-off's power engine counts each flop's clock-pin energy about 1.7
 times, because it adds the flop's unconditioned power table to its
 conditioned ones. The layout tool's analysis of the same activity reads
-16.27 mW of standard cells at full load, 5.90 mW at quarter load (36.2%)
-and 1.09 mW in idle (6.7%) at 100 MHz, and 20.33, 7.37 (36.2%) and
-1.36 mW (6.7%) at 125 MHz. The chip's power budget can take the lower
+16.39 mW of standard cells at full load, 6.00 mW at quarter load (36.6%)
+and 1.14 mW in idle (6.9%) at 100 MHz, and 20.48, 7.50 (36.6%) and
+1.42 mW (6.9%) at 125 MHz. The chip's power budget can take the lower
 figures, and those above are an upper bound.
 
 Spare cells
@@ -1255,7 +1314,7 @@ Hand-off views
        ``brx_125_shift_fast.sdc``
 
 These are the views of the layout that ``make`` builds from ``rtl/``, and
-``views/`` holds release 4.0's LEF and Liberty. The layout, abstract,
+``views/`` holds release 4.1's LEF and Liberty. The layout, abstract,
 timing views, netlist and parasitics serve both grades, and only the
 constraints are written for each. ``make lef-compare``
 holds the built LEF to the frozen outline and pin table, and every pin
@@ -1287,11 +1346,11 @@ output from the same arrivals. Each file therefore adds that arrival to an
 input's budget and takes it off an output's, and copies everything else
 unchanged, drivers and loads included.
 
-For example, in release 4.0 the reference register's clock arrives
-1.8928 ns early and 2.0920 ns late at the slow corner. The 4.5 ns budget of
-the sample inputs becomes ``set_input_delay -max 6.5920`` and ``-min
-1.8928``, and the 4.0 ns budget of the decoded outputs becomes
-``set_output_delay -max 1.9080`` and ``-min -1.8928``. Each file names its
+For example, in release 4.1 the reference register's clock arrives
+1.8884 ns early and 2.0871 ns late at the slow corner. The 4.5 ns budget of
+the sample inputs becomes ``set_input_delay -max 6.5871`` and ``-min
+1.8884``, and the 4.0 ns budget of the decoded outputs becomes
+``set_output_delay -max 1.9129`` and ``-min -1.8884``. Each file names its
 reference register and both arrivals in a comment. The two grades' files of
 a mode and corner differ only in the clock period (10.0 or 8.0 ns in
 functional mode), since the budgets are the same in ns and the layout is
@@ -1440,8 +1499,12 @@ Known limits
   32-symbol pilot blocks on the grid (*Pilot blocks and off-grid bursts*).
 - The permutation table must hold a permutation of 0 to K-1 in its first K
   entries before any burst is decoded. It is not checked.
-- Two entries of a permutation payload word may be lost if reset comes within
-  two cycles of the word's acceptance.
+- A reset can lose up to three permutation entries: those of a payload
+  word taken at E1 or E2 and the second entry of the word before (see the
+  interface's Reset section).
+- The block enters reset two rising edges after ``rst_core_n`` falls, and
+  only with ``clk_core`` running. Until the first reset after power-up its
+  ports are undefined.
 - The SRAM share of the power figures rests on the kit's typical macro
   model and is an estimate.
 - At 100 MHz the idle window keeps only 0.056 mW of release 3.1's budget

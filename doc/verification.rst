@@ -307,12 +307,13 @@ Requirements and tests
 The table maps each requirement on the block's function, interface, reset
 and tests to what covers it: a bench run (``+test=NAME``), a unit test, the
 model test, one of the own checks, or a check of the sign-off command.
-Statuses come from the release run unless a row names another run: ``make
-signoff`` and ``make ci``, each from a clean checkout of release 2.0's
-commit 0a0f653 with an empty ``build/``. ``make signoff`` gave SIGNOFF PASS and
-passed every own check, and ``make ci`` passed its seven steps, so "passes"
-below means that the covering runs passed there. Every status is from the
-100 MHz grade, since no release run of ``brx_125`` is recorded yet.
+Statuses come from release 4.1's run unless a row names another run:
+``make signoff`` and ``make ci``, each from a clean checkout of commit
+b3af36e with an empty ``build/``. ``make signoff`` gave SIGNOFF OPEN at both
+grades, with only the bench's ``reset`` run and the checks that need it
+open, and passed every own check of both grades. ``make ci`` passed its nine
+steps. "passes" below means that the covering runs passed there, at both
+grades where the check depends on the period.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +472,9 @@ below means that the covering runs passed there. Every status is from the
      - passes, 24 of 24 items
    * - Coverage and mutants
      - sign-off ``coverage`` and ``mutants``
-     - passes on release 4.0 (commit 51c4630) at both grades: lines
-       99.2%, branches 98.4%, mutants 28 of 30 and 16 of 20
+     - cannot run on release 4.1, since the bench's ``reset`` run fails
+       (listed in ``signoff/pending``); release 4.0 (commit 51c4630): lines
+       99.2%, branches 98.4%, mutants 28 of 30 and 16 of 20 at both grades
    * - Clock gating share of at least 90% outside the through-bus, and
        the through-bus flops ungated
      - ``make clock-gating`` on the final layout, which also traces the
@@ -610,6 +612,9 @@ same survivors, lane 0's gate enable now numbered 107; ``make unit-mutants``
 killed all of their copies on release 3.1's RTL. Release 4.0 keeps that RTL.
 Its runs on commit 51c4630 at both grades caught 28 of 30 and 16 of 20 with
 the same survivors, and ``make unit-mutants`` killed all 15 copies again.
+Release 4.1's sign-off cannot draw mutants while the bench's ``reset`` run
+fails. ``make unit-mutants`` killed all 15 copies on its RTL, with the two
+SRAM wrapper copies following the wrapper's new request gate.
 
 Most survivors change nothing at the block's ports, so each is answered by a
 unit test that looks inside its unit. ``make unit-mutants`` builds a copy of
@@ -671,12 +676,13 @@ above do not change.
        mutant in one lane fails in that lane's first idle cycle
    * - read register enable of an SRAM wrapper (earlier runs, not drawn on
        commit 11ce4db)
-     - ``sram_1024x16.v`` and ``sram_1024x32.v``, lines 50 and 54
+     - ``sram_1024x16.v`` and ``sram_1024x32.v``, lines 66 and 70 (50 and
+       54 before release 4.1's request gate)
      - killed by the SRAM unit test, which runs both wrappers with the kit's
        macro models. It checks that the read register is enabled only in
        the cycle after a read, and overwrites the macro output in every
        other cycle, so a register that loads then shows a wrong word. Copies
-       with ``enable & ~write`` stuck at 1 and with the load condition stuck
+       with ``request & ~write`` stuck at 1 and with the load condition stuck
        at 1 fail, and so does a copy with the macro clock gate stuck open,
        whose edge count differs from the request count
    * - reset of the estimator's stage register removed

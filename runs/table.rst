@@ -63,8 +63,17 @@ yet committed). eco-15 left four read registers on the mean arrival.
 whole-19 (10 ns) and whole-20 (8 ns, the 125 MHz configuration) are the
 candidate's whole runs with ``--record``. The last two rows are release
 4.0's run from a clean checkout, at 10 ns (release) and at 8 ns (rel-125).
-Every row from t125-a on has its setup slack at 8 ns except whole-18,
-whole-19 and release, which are at 10 ns.
+From base-40 on the rows are the reset fix (``reset_assertion.rst``):
+base-40 is release 4.0's commit built again on a new machine, and the rst
+rows are trials from synthesis in the working tree. rst-1 stopped at
+placement on an unconstrained synchronizer pin, rst-2 in the clock tree
+stage on an SRAM clock lead, and rst-3 failed the reset-path check.
+whole-21 is the candidate's whole run at 10 ns in a clean checkout, which
+failed only the rebuilt and record checks. The last two rows are release
+4.1's run from a clean checkout (``release_4.1.rst``), SIGNOFF OPEN at
+both grades on the bench's reset reference alone. Every row from t125-a on has
+its setup slack at 8 ns except whole-18, whole-19, whole-21 and the two
+release rows, which are at 10 ns.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -164,6 +173,14 @@ whole-19  3a27e48   sign-off    2.102                0.062               0      
 whole-20  3a27e48   sign-off    0.102                0.062               0      0       1,717,604
 release   51c4630   sign-off    2.102                0.062               0      0       1,717,604
 rel-125   51c4630   sign-off    0.102                0.062               0      0       1,717,604
+base-40   097ea74   ECO         0.103      0.000     0.064     0         0      0       1,717,604
+rst-1     e6a8a40*  placement   stopped
+rst-2     e6a8a40*  clock tree  stopped
+rst-3     e6a8a40*  ECO         0.072      0.000     0.066               0
+rst-4     e6a8a40*  ECO         0.106      0.000     0.058     0         0      0       1,722,136
+whole-21  1ead918   sign-off    2.102                0.064               0      0       1,722,136
+release   b3af36e   sign-off    2.102                0.064               0      0       1,722,136
+rel-125   b3af36e   sign-off    0.102                0.064               0      0       1,722,136
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,

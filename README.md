@@ -10,32 +10,32 @@ command bus crosses the block in two register stages. It runs on one clock,
 at 100 MHz or, in its 125 MHz grade, at 125 MHz, in IHP SG13G2, as one flat
 level with six SRAM macros.
 
-![Routed layout of release 4.0 (release run of commit 51c4630): macro rows on the south and north edges, Metal4 and Metal5 wiring](doc/layout.png)
+![Routed layout of release 4.1 (release run of commit b3af36e): macro rows on the south and north edges, Metal4 and Metal5 wiring](doc/layout.png)
 
-**Status: release 4.0 is signed off at both grades.** Release 4.0 is commit
-51c4630. It is one layout of release 3.1's function on release 3.0's frozen
-abstract, closed at 8 ns and signed off twice: as `brx` at 100 MHz under
-the specification's limits with release 3.1's power budget, and as
-`brx_125` at 125 MHz under the same limits at 8.0 ns. Synthesis and layout
-run at 8 ns. The SRAM reads, which the macros' 7.5 ns clock-to-output
-binds at 8 ns, get their capture registers clocked 0.17 ns late, and scan
-stitching keeps those registers off the chains' ends. The ECO stage mends
-any SRAM clock lead outside 0.42 to 0.48 ns ([slack
-picture](runs/slack_picture_8ns.rst), [layout runs](runs/layout_125.rst)).
-No RTL changed, so the burst takes the same 19,329 cycles, which is 5,173
-bursts/s at 100 MHz and 6,466 at 125 MHz.
+**Status: release 4.1 is not signed off.** Release 4.1 is commit b3af36e:
+release 4.0 with the reset fix. Both edges of `rst_core_n` now pass the
+two-flop synchronizer, so no register clear falls between clock edges, and
+the internal reset gates the port flags and each SRAM's request, so that
+these fall on timed paths. Before, a reset falling near an edge could
+corrupt a permutation entry and move the ports between edges ([reset
+record](runs/reset_assertion.rst)). The block now enters reset two edges
+after the pin falls, and `clk_core` must run in reset.
 
 A clean checkout of that commit beside the lock, with `build/` empty, gave
-SIGNOFF PASS at `brx` and at `brx_125` from `make signoff`, with the lock
-compared and the locked testbench. Every own check of each grade,
-sign-off's power windows of each grade, the equivalence proof of the final
-netlist and the bin study passed in the same run. `signoff run
-signoff/brx.toml --release` and `signoff run signoff/brx_125.toml
---release` passed in the same checkout, and `make ci` passed in another
-([release record](runs/release_4.0.rst)). `views/` holds the layout's LEF
-and Liberty, which serve both grades, and `make views` also writes the
-resolved hand-off constraints of each grade. Commits after 51c4630 change
-only documents, run records and log excerpts in `tools/`.
+SIGNOFF OPEN at `brx` and at `brx_125` from `make signoff`, 27 checks
+passed at each. Open are only the items in `signoff/pending`: the locked
+testbench's `reset` run, whose reference still takes the internal reset
+as asserted with the pin, two edges before the block (18 errors, all at
+those two edges), and the gate-level, coverage and mutant checks that need
+that run. Every own check of each grade passed in the same run, the new
+`make reset-assert` and `make reset-paths` among them, and so did
+sign-off's power windows of each grade within release 3.1's budget, the
+bin study and the equivalence proof of the final netlist. `make ci`
+passed in another clean checkout ([release record](runs/release_4.1.rst)).
+Release 4.0 (commit 51c4630) is the last release that gave SIGNOFF PASS,
+and it has the reset fault. `views/` holds the layout's LEF and Liberty,
+which serve both grades, and `make views` also writes the resolved
+hand-off constraints of each grade.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
@@ -45,48 +45,52 @@ only documents, run records and log excerpts in `tools/`.
 | 3.0 | 0782c59 | 2.0's netlist on an outline sized at 53%, with pins derived for it | [release 3.0](runs/release_3.0.rst) |
 | 3.1 | cfc7f8a | lower idle and quarter-load power on 3.0's frozen abstract | [release 3.1](runs/release_3.1.rst) |
 | 4.0 | 51c4630 | one layout closed at 8 ns, signed off at 100 and 125 MHz on 3.0's frozen abstract | [release 4.0](runs/release_4.0.rst) |
+| 4.1 | b3af36e | 4.0 with the reset taken through the synchronizer on both edges; not signed off (testbench's reset reference open) | [release 4.1](runs/release_4.1.rst) |
 
 Each release builds from its commit with `make signoff`: 1.0 from its RTL,
 1.1 from the same RTL with ECO 1 as the patch in that commit's `eco/`,
 applied to a copy, 2.0 from its RTL on 1.1's outline, 3.0 from the same
-RTL on its own outline, 3.1 from its RTL on 3.0's outline and pins, and 4.0
-from 3.1's RTL on the same outline and pins. `eco/` holds no patch, so
-`make signoff` runs no ECO configuration; the ECO flow stays for the next
-change on release 4.0's routed database, and it checks an ECO at both
-grades.
+RTL on its own outline, 3.1 from its RTL on 3.0's outline and pins, 4.0
+from 3.1's RTL on the same outline and pins, and 4.1 from its RTL on the
+same outline and pins. `eco/` holds no patch, so `make signoff` runs no
+ECO configuration; the ECO flow stays for the next change on release
+4.1's routed database, and it checks an ECO at both grades.
 
 ## Targets and results
 
-Figures of release 4.0 from the release run (commit 51c4630) at each
-grade, with release 3.1's beside them. Power is sign-off's method at the
+Figures of release 4.1 from the release run (commit b3af36e) at each
+grade, with release 4.0's beside them. Power is sign-off's method at the
 typical corner, cells only, with the workload at each grade's period.
 
-| Item | Target | 100 MHz (`brx`) | 125 MHz (`brx_125`) | Release 3.1 (100 MHz) | Source |
+| Item | Target | 100 MHz (`brx`) | 125 MHz (`brx_125`) | Release 4.0 (100 MHz) | Source |
 |---|---|---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | setup slack >= 0 at 10 ns and at 8.0 ns | +2.102 ns | +0.102 ns | +1.988 ns | sign-off |
-| Scan shift at 25 MHz | setup slack >= 0 | +18.485 ns | +18.485 ns | +17.275 ns | sign-off |
-| Hold, fast and slow corners, both modes | >= 0 | +0.062 ns fast, +0.219 ns slow | the same | +0.064, +0.175 ns | sign-off |
-| Idle power (no bursts, through-bus static) | <= 15% of full load; at 100 MHz release 3.1's budget, 1.48 mW and 9.0% | 1.424 mW, 7.1% | 1.777 mW, 7.1% | 1.41 mW, 7.1% | `make power-signoff` |
-| Quarter-load power | <= 40% of full load; at 100 MHz 7.30 mW and 37.2% | 7.168 mW, 35.7% | 8.957 mW, 35.7% | 7.10 mW, 35.6% | `make power-signoff` |
-| Full-load power | at 100 MHz 21.82 mW; reported | 20.06 mW cells, 23.45 mW total | 25.08 mW cells, 29.30 mW total | 19.92 mW, 23.30 mW total | `make power-signoff` |
-| Idle without slots | reported | 1.289 mW, 6.4% | 1.608 mW, 6.4% | 1.27 mW, 6.4% | `make power-signoff` |
-| Power, own check (layout tool) | reported | full 16.27, quarter 5.895 (36.2%), idle 1.090 mW (6.7%) | full 20.33, quarter 7.365 (36.2%), idle 1.359 mW (6.7%) | 16.13, 5.83, 1.08 mW | `make power` |
-| Sample input delay | 4.5 ns | worst slack, setup (slow) / hold (fast): 2.602 / 0.101 ns | 0.602 / 0.101 ns | 2.455 / 0.111 ns | sign-off |
-| Decoded output delay | 4.0 ns | 3.406 / 0.156 ns | 1.406 / 0.156 ns | 3.300 / 0.173 ns | sign-off |
-| Through-bus input and output delay | 5.0 ns each | in 3.577 / 0.112 ns, out 3.752 / 0.199 ns | in 1.577 / 0.112 ns, out 1.752 / 0.199 ns | in 3.798 / 0.078, out 3.732 / 0.154 ns | sign-off |
-| Scan ports | 4.5 and 4.0 ns (func), 10 ns of 40 ns (shift) | func 3.955 / 0.112 ns | func 1.955 / 0.112 ns | func 4.006 / 0.097 ns | sign-off |
-| Static IR drop | 2.5% per rail (block's share 0.1%) | 0.036% VDD, 0.040% VSS | 0.045% VDD, 0.050% VSS | 0.074%, 0.036% | sign-off |
+| Clock, slow corner (1.08 V, 125 C) | setup slack >= 0 at 10 ns and at 8.0 ns | +2.102 ns | +0.102 ns | +2.102 ns | sign-off |
+| Scan shift at 25 MHz | setup slack >= 0 | +16.587 ns | +16.587 ns | +18.485 ns | sign-off |
+| Hold, fast and slow corners, both modes | >= 0 | +0.064 ns fast, +0.174 ns slow | the same | +0.062, +0.219 ns | sign-off |
+| Idle power (no bursts, through-bus static) | <= 15% of full load; at 100 MHz release 3.1's budget, 1.48 mW and 9.0% | 1.473 mW, 7.3% | 1.837 mW, 7.3% | 1.424 mW, 7.1% | `make power-signoff` |
+| Quarter-load power | <= 40% of full load; at 100 MHz 7.30 mW and 37.2% | 7.277 mW, 36.0% | 9.093 mW, 36.0% | 7.168 mW, 35.7% | `make power-signoff` |
+| Full-load power | at 100 MHz 21.82 mW; reported | 20.19 mW cells, 23.57 mW total | 25.23 mW cells, 29.46 mW total | 20.06 mW, 23.45 mW total | `make power-signoff` |
+| Idle without slots | reported | 1.332 mW, 6.6% | 1.662 mW, 6.6% | 1.289 mW, 6.4% | `make power-signoff` |
+| Power, own check (layout tool) | reported | full 16.39, quarter 6.001 (36.6%), idle 1.137 mW (6.9%) | full 20.48, quarter 7.498 (36.6%), idle 1.418 mW (6.9%) | 16.27, 5.895, 1.090 mW | `make power` |
+| Sample input delay | 4.5 ns | worst slack, setup (slow) / hold (fast): 2.434 / 0.122 ns | 0.434 / 0.122 ns | 2.602 / 0.101 ns | sign-off |
+| Decoded output delay | 4.0 ns | 2.454 / 0.230 ns | 0.454 / 0.230 ns | 3.406 / 0.156 ns | sign-off |
+| Through-bus input and output delay | 5.0 ns each | in 3.348 / 0.137 ns, out 2.318 / 0.195 ns | in 1.348 / 0.137 ns, out 0.318 / 0.195 ns | in 3.577 / 0.112, out 3.752 / 0.199 ns | sign-off |
+| Scan ports | 4.5 and 4.0 ns (func), 10 ns of 40 ns (shift) | func 3.748 / 0.078 ns | func 1.748 / 0.078 ns | func 3.955 / 0.112 ns | sign-off |
+| Static IR drop | 2.5% per rail (block's share 0.1%) | 0.035% VDD, 0.032% VSS | 0.044% VDD, 0.039% VSS | 0.036%, 0.040% | sign-off |
 | Clock gating | >= 90% of flops outside the through-bus | 99.98% (9,385 of 9,387, 150 gates); 98.63% counting the 128 spare flops; the 146 through-bus flops on the bare clock | the same layout | 99.98% | gating check |
 | Throughput, full load | at most 20,000 cycles (34,000/3 + 2,300 per iteration) | 19,329 cycles, 5,173 bursts/s | 19,329 cycles, 6,466 bursts/s | 19,329 cycles | workload run |
+| Reset near a clock edge | table entries kept, pins move only after an edge | pass: 2,048 entries compared over two resets in a reload | the same | fails, 25 errors | `make reset-assert` |
+| Reset assertion paths (clear arcs timed) | raw pin reaches only the synchronizer; SRAM pins meet setup and hold after a clear; flags and SRAM enables held in reset | pass: SRAM pins 2.945 / 0.733 ns after a clear, 0 paths move a held pin | pass: 0.945 / 0.733 ns | fails: 4,504 endpoints, 32 paths | `make reset-paths` |
 | Die area and pins | release 3.0's abstract, unchanged | 2,250.72 x 1,421.28 um; every pin and stripe shape equal to 3.0's LEF, 0 differences | one layout | the same | `make lef-compare` |
-| Size | at most 62,000 cells | 43,884 logic cells (9,533 flops, 150 clock gates) without spares | one layout | 43,789 | sign-off's count |
-| Repair and hold buffers | reported | 7,529 repair buffers, 193 hold buffers, 51 read-clock buffers | one layout | 7,191, 260 | final netlist |
-| Standard-cell area | reported | 1,058,035 um2 placed, 20,554 um2 of it spare cells | one layout | 1,057,055 um2 | sign-off |
-| SRAM clock leads | inside 0.4 to 0.5 ns at the slow corner after the ECO stage | 0.425 to 0.464 ns (0.184 to 0.212 ns fast) | one layout | 0.415 to 0.482 ns | ECO stage |
+| Size | at most 62,000 cells | 43,993 logic cells (9,533 flops, 150 clock gates) without spares | one layout | 43,884 | sign-off's count |
+| Repair and hold buffers | reported | 8,142 repair, 269 hold and 50 read-clock buffers, counted by instance name | one layout | 7,925, 193 and 51 by the same count | final netlist |
+| Standard-cell area | reported | 1,062,567 um2 placed, 20,554 um2 of it spare cells | one layout | 1,058,035 um2 | sign-off |
+| SRAM clock leads | inside 0.4 to 0.5 ns at the slow corner after the ECO stage | 0.429 to 0.456 ns (0.187 to 0.207 ns fast) | one layout | 0.425 to 0.464 ns | ECO stage |
 | Equivalence, final netlist | proved | placed netlist against the RTL (1,212 points), final against placed (49,628 points) | one netlist | the same | `make equiv-final` |
-| Through-bus spacing | twice the layers' spacing on every through-bus net | 73 paths, 219 nets with the rule | one layout | not checked | `make bus-spacing` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets, 0 wiring faults | one layout | clean, 1 wiring ring | sign-off |
-| Scan | 8 chains, full scan | 8 chains, 9,533 flops, pattern flushed; spare flops on no chain | the same | same | scan check |
+| Through-bus spacing | twice the layers' spacing on every through-bus net | 73 paths, 219 nets with the rule | one layout | the same | `make bus-spacing` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets, 0 wiring faults | one layout | clean | sign-off |
+| Scan | 8 chains, full scan | 8 chains, 9,533 flops, pattern flushed; spare flops on no chain | the same | the same | scan check |
+| Testbench, coverage, mutants | every run passes; coverage and mutant bars | 14 of 15 runs pass (`reset` fails at E1 and E2, listed); coverage and mutants cannot run | the same | all pass; lines 99.2%, branches 98.4%, mutants 28/30 and 16/20 | sign-off |
 
 Port figures are each interface group's worst slack in functional mode in
 the sign-off runs' timing tables (`flow/port_slacks.py`); the hand-off views
@@ -97,23 +101,38 @@ kit's typical models, so their share is an estimate. Sign-off's engine reads
 the standard cells higher than the layout tool's own analysis, because it
 adds each flop's unconditioned clock-pin power table on top of its
 conditioned ones ([power record](runs/power.rst)). At 8 ns the worst setup
-paths are SRAM reads into their wrappers' registers; the worst hold path is
-the feedback bank's data input at the fast corner.
+paths are SRAM reads into their wrappers' registers. The worst hold path
+is `rst_core_n` into the synchronizer's first flop in shift mode, where
+the pin is an ordinary input (0.064 ns, fast corner); in functional mode it
+is extrinsic bank 1's data input (0.076 ns, fast corner).
 
 ## What is open
 
-Nothing in `signoff/pending`, which is the one list of open items. These
-limits stand, each listed where it belongs in the documents:
+`signoff/pending`, the one list of open items, holds four rows, all from
+the locked testbench's reset reference: its `reset` run on the RTL and on
+both netlists fails at E1 and E2 of each reset, and coverage and mutants
+cannot run while it fails. `make unit-mutants` killed all 15 of its copies
+on release 4.1's RTL. These limits stand too, each listed where it belongs
+in the documents:
+
+- The block enters reset on the second rising edge after `rst_core_n`
+  falls, and only with `clk_core` running; after power-up its ports are
+  undefined until then. Leaving test mode in reset needs two edges with the
+  pin low first (interface, *Reset*). `make reset-assert` tries two reset
+  positions in one permutation reload, and `make reset-paths` only reports
+  the unit and row clock gates' enables, which a clear can move late in
+  the cycle at 8 ns ([verification](doc/verification.rst)).
 
 - The plan's size of 31,000 cells stands corrected to the measured one
   ([first synthesis](runs/first_synthesis.rst)); release 2.0 brought it from
   59,137 to 44,523 logic cells ([area recovery](runs/area_recovery.rst)),
-  and release 4.0 has 43,884. The estimator's per-symbol phase multipliers
+  and release 4.1 has 43,993. The estimator's per-symbol phase multipliers
   and complex rotation stay, since QPSK requests come every cycle and in
   any order. The detector's best-candidate registers and enable sets of a
   few bits still keep enable multiplexers ([power plan](runs/power_3_1.rst)).
 - At 100 MHz the idle and quarter-load figures meet release 3.1's budget by
-  0.056 and 0.13 mW. The tree builder sizes the always-on tree against the
+  only 0.007 and 0.023 mW (release 4.0: 0.056 and 0.13 mW); the rise of
+  0.049 mW in idle was not analysed. The tree builder sizes the always-on tree against the
   8 ns timing, which took its idle power from 0.563 to about 0.635 mW in
   the trials ([layout runs](runs/layout_125.rst), *Design review*,
   finding 57). The command pipe's 146 flops, which must stay on the bare
@@ -123,9 +142,9 @@ limits stand, each listed where it belongs in the documents:
   SRAM clock lead and the capture registers' late clock.
 - The project's own equivalence proof of the final netlist goes through
   the placed netlist (`make equiv-final`). Sign-off's `rtl` check leaves
-  212 of 29,478 compare points (correlator lane terms, estimator and
+  211 of 29,478 compare points (correlator lane terms, estimator and
   demapper registers) to 20,000 random cycles ([release
-  record](runs/release_4.0.rst)).
+  record](runs/release_4.1.rst)).
 - A 16-bit CRC with early stop lets about one wrong block in 2^16 tests
   leave as a pass; the integration notes give the rate for the system's
   own check.
@@ -153,12 +172,14 @@ limits stand, each listed where it belongs in the documents:
   unit tests kill each ([verification](doc/verification.rst)).
 - The kit's extra DRC rules are not part of sign-off at this size. They
   ran apart on release 4.0's GDS and found nothing in 115 minutes ([extra
-  rules](runs/drc_extra.rst)). Density was not checked, and the block adds
+  rules](runs/drc_extra.rst)); they were not run on release 4.1's.
+  Density was not checked, and the block adds
   no fill.
 - The spare cells were not used in a trial metal-only ECO, and the ECO flow
-  was not exercised on release 4.0's database.
-- Fast-corner hold into the SRAMs (0.062 ns on the feedback bank) is the
-  block's tightest hold path.
+  was not exercised on release 4.1's database.
+- The tightest hold paths are `rst_core_n` into the synchronizer in shift
+  mode (0.064 ns) and extrinsic bank 1's data input (0.076 ns), both at the
+  fast corner.
 
 ## Building
 
@@ -170,11 +191,11 @@ limits stand, each listed where it belongs in the documents:
 | `make bench-fill` | the stale-feedback run with the feedback bank overwritten first |
 | `make unit-tests`, `make model-test` | unit testbenches against the model; the model's own test |
 | `make unit-mutants` | a copy of the RTL for each mutant survivor, each of which its unit test must fail |
-| `make ci` | what CI runs: model and unit tests, the check of `design_125.json`, the sign-off function checks at both grades, the flow through placement, the equivalence proof and the early sign-off of both grades |
+| `make ci` | what CI runs: model and unit tests, the reset run near a clock edge, the check of `design_125.json`, the sign-off function checks at both grades, the flow through placement, the equivalence proof and the early sign-off of both grades |
 | `make gds` | synthesis, floorplan, grid, placement, clock tree, routing, finish, ECO and the GDS in `build/brx/final/` |
 | `make views` | hand-off views in `build/brx/views/`: GDS, LEF, slow and fast Liberty, netlist, SPEF, and SDC with the period and port delays resolved for each grade, mode and corner |
 | `make views-commit` | copies the LEF and the Liberty views into `views/`, which sign-off holds equal to the rebuilt ones |
-| `make checks GRADE=brx` or `GRADE=brx_125` | the own checks at a grade's period: scan shift, four-state reset of the RTL and of the final netlist, power ratios, gating share and through-bus clocks, clock tree, through-bus spacing, views and hand-off constraints, LEF against the pin table and release 3.0's pins |
+| `make checks GRADE=brx` or `GRADE=brx_125` | the own checks at a grade's period: scan shift, four-state reset of the RTL and of the final netlist, the reset near a clock edge and the reset assertion paths, power ratios, gating share and through-bus clocks, clock tree, through-bus spacing, views and hand-off constraints, LEF against the pin table and release 3.0's pins |
 | `make power-signoff GRADE=...` | sign-off's power analysis on each window of the workload at the grade's period, the ratios, and at 100 MHz release 3.1's budget |
 | `make slack-picture PICTURE_PERIOD_NS=8.0` | setup endpoints of the final layout by unit and kind of path at a given period, with the loops and the SRAM reads |
 | `make bus-spacing` | every through-bus net of the final DEF against its rule of twice the spacing |
