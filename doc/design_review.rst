@@ -693,7 +693,7 @@ trial layout, before the fix was taken into the design.
      - high
      - The bench's reference must follow the interface's Reset section.
      - bench ``reset``
-     - open, listed in ``tb/pending``
+     - open, listed in ``signoff/pending``
    * - 63
      - At power-up the synchronizer is undefined until two edges with the
        pin low have passed, so the ports are unknown for two cycles, and
