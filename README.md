@@ -35,7 +35,8 @@ passed in another clean checkout ([release record](runs/release_4.1.rst)).
 Release 4.0 (commit 51c4630) is the last release that gave SIGNOFF PASS,
 and it has the reset fault. `views/` holds the layout's LEF and Liberty,
 which serve both grades, and `make views` also writes the resolved
-hand-off constraints of each grade.
+hand-off constraints of each grade. Commits after b3af36e change only
+documents, run records and log excerpts in `tools/`.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
