@@ -1165,7 +1165,10 @@ in the first trial at 8 ns, against 0.563 mW), and the buffers that clock
 the SRAM read registers late add their share (*Layout at 125 MHz*).
 Release 4.1 adds 0.13 mW at full load, 0.11 mW at quarter load and
 0.05 mW in idle to release 4.0's, which leaves 0.023 and 0.007 mW of the
-quarter-load and idle budgets. That rise was not analysed.
+quarter-load and idle budgets. In idle the always-on tree, sized
+differently on the new placement, takes 0.042 mW more. Under load more
+hold and repair buffers on the through-bus and port paths take about
+0.1 mW more (*Release 4.1*, the run record).
 
 Sign-off's power engine counts each flop's clock-pin energy about 1.7
 times, because it adds the flop's unconditioned power table to its

@@ -96,9 +96,29 @@ equivalence, placed / final         1,212 / 49,628 points  one netlist          
 
 The power ratios are quarter load, idle and idle without slots against the
 full-load cell power. The 100 MHz grade keeps release 3.1's budget (21.82,
-7.30 and 1.48 mW, 37.2% and 9.0%), now by 1.63, 0.023 and 0.007 mW; the
-rise against release 4.0 (0.049 mW in idle, 0.11 mW at quarter load) was
-not analysed. The worst setup path at 8 ns is still capture bank 1's read
+7.30 and 1.48 mW, 37.2% and 9.0%), now by 1.63, 0.023 and 0.007 mW.
+``make power-breakdown`` on this run and on release 4.0's layout built
+again (base-40, whose windows gave release 4.0's 23.446, 7.607 and
+1.452 mW exactly) splits the rise by kind of instance, sign-off's method:
+
+===============================  ==============  ==============  ==============
+Kind                             full load       quarter load    idle
+===============================  ==============  ==============  ==============
+always-on clock tree (67)        +0.042          +0.042          +0.042
+hold buffers (194 to 269)        +0.125          +0.127          +0.001
+repair buffers (7,925 to 8,142)  +0.142          +0.100          +0.002
+port buffers (244)               -0.089          -0.089          0
+bare flops (148)                 -0.060          -0.061          +0.001
+the rest                         -0.037          -0.011          +0.002
+total (mW)                       +0.123          +0.108          +0.048
+===============================  ==============  ==============  ==============
+
+The idle rise is the tree that never stops, which the tree builder sized
+differently on this placement. Under load the new hold buffers sit mostly
+on the through-bus (63 in the command pipe, 0.070 mW at quarter load) and
+at the ports, where the through-bus traffic toggles them in every cycle.
+The internal reset is static in every window, and the ten gates that it
+drives count under the rest. The worst setup path at 8 ns is still capture bank 1's read
 into ``read_data[20]``. The worst hold path is ``rst_core_n`` into the
 synchronizer's first flop in shift mode, where the pin is an ordinary input
 (0.064 ns, fast), and in functional mode extrinsic bank 1's data input

@@ -132,8 +132,11 @@ in the documents:
   any order. The detector's best-candidate registers and enable sets of a
   few bits still keep enable multiplexers ([power plan](runs/power_3_1.rst)).
 - At 100 MHz the idle and quarter-load figures meet release 3.1's budget by
-  only 0.007 and 0.023 mW (release 4.0: 0.056 and 0.13 mW); the rise of
-  0.049 mW in idle was not analysed. The tree builder sizes the always-on tree against the
+  only 0.007 and 0.023 mW (release 4.0: 0.056 and 0.13 mW). The idle rise
+  of 0.048 mW is the always-on tree, sized differently on the new
+  placement, and under load more hold and repair buffers on the through-bus
+  and port paths add about 0.1 mW ([release record](runs/release_4.1.rst)).
+  The tree builder sizes the always-on tree against the
   8 ns timing, which took its idle power from 0.563 to about 0.635 mW in
   the trials ([layout runs](runs/layout_125.rst), *Design review*,
   finding 57). The command pipe's 146 flops, which must stay on the bare
