@@ -1521,5 +1521,5 @@ Known limits
   (*Clock*).
 - Sign-off leaves the kit's extra DRC rules out at this size, as a release
   does. They were run apart on release 1.1's layouts, with and without
-  ECO 1, and on those of releases 2.0, 3.0, 3.1 and 4.0, and found nothing
+  ECO 1, and on those of releases 2.0, 3.0, 3.1, 4.0 and 4.1, and found nothing
   (*The kit's extra DRC rules*).

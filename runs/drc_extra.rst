@@ -87,13 +87,26 @@ machine:
    KLayout DRC run for maximum ruleSet completed in 5511.36 seconds
    PASS  drc          3 of 3 items passed, 6911 s
 
-===============  ===============  ===============  ===============  ===============  ===============  ===============
-Run              frozen pins      ECO 1            release 2.0      release 3.0      release 3.1      release 4.0
-===============  ===============  ===============  ===============  ===============  ===============  ===============
-maximal set      0 markers        0 markers        0 markers        0 markers        0 markers        0 markers
-main deck        0 markers        0 markers        0 markers        0 markers        0 markers        0 markers
-time, one core   148 min          155 min          134 min          129 min          107 min          115 min
-===============  ===============  ===============  ===============  ===============  ===============  ===============
+Release 4.1
+-----------
+
+Release 4.1's layout passed too: the release run's GDS of commit b3af36e,
+with the reset fix, run from that checkout with a copy of the
+configuration, on one core beside the release's other work:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 4856.54 seconds
+   PASS  drc          3 of 3 items passed, 5968 s
+
+===============  =============  =============  =============  =============  =============  =============  =============
+Run              frozen pins    ECO 1          release 2.0    release 3.0    release 3.1    release 4.0    release 4.1
+===============  =============  =============  =============  =============  =============  =============  =============
+maximal set      0 markers      0 markers      0 markers      0 markers      0 markers      0 markers      0 markers
+main deck        0 markers      0 markers      0 markers      0 markers      0 markers      0 markers      0 markers
+time, one core   148 min        155 min        134 min        129 min        107 min        115 min        99 min
+===============  =============  =============  =============  =============  =============  =============  =============
 
 Not checked
 -----------

@@ -165,9 +165,9 @@ their rule.
 Not run
 -------
 
-The kit's extra DRC rules are not part of the release runs; a run apart on
-a copy of this layout is recorded in *The kit's extra DRC rules* if it
-finished. The ECO flow was not exercised on release 4.1's database. The
+The kit's extra DRC rules are not part of the release runs. They ran apart
+on one core, on the release run's GDS, and found 0 markers in 99 minutes
+(*The kit's extra DRC rules*, section *Release 4.1*). The ECO flow was not exercised on release 4.1's database. The
 bin study ran on its 16 x 2 grid at offset 0 and passed, and the netlist
 four-state run covers the first cycles of two cases, as before. Coverage
 and mutants were not measured by sign-off on this RTL.

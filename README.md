@@ -175,8 +175,8 @@ in the documents:
 - Six mutant survivors of the sign-off check change nothing at the ports;
   unit tests kill each ([verification](doc/verification.rst)).
 - The kit's extra DRC rules are not part of sign-off at this size. They
-  ran apart on release 4.0's GDS and found nothing in 115 minutes ([extra
-  rules](runs/drc_extra.rst)); they were not run on release 4.1's.
+  ran apart on release 4.1's GDS and found nothing in 99 minutes ([extra
+  rules](runs/drc_extra.rst)).
   Density was not checked, and the block adds
   no fill.
 - The spare cells were not used in a trial metal-only ECO, and the ECO flow
