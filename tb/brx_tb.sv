@@ -159,23 +159,21 @@ module brx_tb;
     always @(posedge clk_core)
         cycle <= cycle + 1;
 
-    // Internal reset as the interface defines it: asserted with rst_core_n,
-    // released on the second rising edge after rst_core_n rises
+    // Internal reset as the interface defines it: both edges of rst_core_n
+    // pass two flops on clk_core, so the internal reset is asserted right
+    // after the second rising edge that sees rst_core_n low and ends right
+    // after the second rising edge that sees it high
     logic sync_first;
     logic sync_second;
     wire  in_reset = !sync_second;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            sync_first <= 1'b0;
-            sync_second <= 1'b0;
-        end else begin
-            sync_first <= 1'b1;
-            sync_second <= sync_first;
-        end
+    always @(posedge clk_core) begin
+        sync_first <= rst_core_n;
+        sync_second <= sync_first;
     end
 
-    // Through-bus reference: two stages, valid dropped in reset
+    // Through-bus reference: two stages, valid dropped in reset and held low
+    // at the output while the internal reset is asserted
     logic        bus_valid1;
     logic        bus_valid2;
     logic [71:0] bus_data1;
@@ -183,14 +181,11 @@ module brx_tb;
     int          bus_fill;
     bit          bus_static;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            bus_valid1 <= 1'b0;
-            bus_valid2 <= 1'b0;
-        end else begin
-            bus_valid1 <= sync_second & cmd_in_valid;
-            bus_valid2 <= sync_second & bus_valid1;
-        end
+    wire         bus_valid_out = bus_valid2 & sync_second;
+
+    always @(posedge clk_core) begin
+        bus_valid1 <= sync_second & cmd_in_valid;
+        bus_valid2 <= sync_second & bus_valid1;
     end
 
     always @(posedge clk_core) begin
@@ -202,8 +197,8 @@ module brx_tb;
 
     always @(posedge clk_core) begin
         if (started && cycle > 0) begin
-            if (cmd_out_valid !== bus_valid2)
-                report($sformatf("cmd_out_valid %b, expected %b", cmd_out_valid, bus_valid2));
+            if (cmd_out_valid !== bus_valid_out)
+                report($sformatf("cmd_out_valid %b, expected %b", cmd_out_valid, bus_valid_out));
             if (bus_fill >= 3 && cmd_out_data !== bus_data2)
                 report($sformatf("cmd_out_data %h, expected %h", cmd_out_data, bus_data2));
         end
@@ -469,6 +464,7 @@ module brx_tb;
     int count_left;
     bit counting;
     int reset_left;
+    bit reset_pending;
     bit was_in_reset;
     longint deadline;
     int deadline_reset;
@@ -547,10 +543,12 @@ module brx_tb;
         end
     endtask
 
+    // The segment is dropped when the internal reset is asserted, since the
+    // ports work normally for the two edges before
     task automatic start_reset(input int cycles);
         rst_core_n <= 1'b0;
         reset_left = cycles;
-        drop_segment();
+        reset_pending = 1;
     endtask
 
     // Feedback bank contents as after power-up, +127 and -127 in every byte.
@@ -581,6 +579,11 @@ module brx_tb;
                 return;
             end
             rst_core_n <= 1'b1;
+        end
+        // no word is offered before the internal reset has been asserted
+        if (reset_pending) begin
+            s_axis_tvalid <= 1'b0;
+            return;
         end
         if (deadline >= 0 && cycle >= deadline) begin
             deadline = -1;
@@ -675,6 +678,10 @@ module brx_tb;
     always @(posedge clk_core) begin
         if (started && !finished) begin
             monitor_output();
+            if (reset_pending && in_reset) begin
+                reset_pending = 0;
+                drop_segment();
+            end
             if (s_axis_tvalid && s_axis_tready === 1'b1 && !in_reset) begin
                 table_write_tail = events[event_index][32 + F_MAY_WAIT];
                 accept_word();
@@ -767,6 +774,7 @@ module brx_tb;
         count_left = 0;
         counting = 0;
         reset_left = 0;
+        reset_pending = 0;
         was_in_reset = 1;
         deadline = -1;
         deadline_reset = 0;
