@@ -691,9 +691,11 @@ trial layout, before the fix was taken into the design.
        ``rst_core_n``, two edges before the block, so its ``reset`` run
        fails (18 errors at E1 and E2), and coverage and mutants cannot run.
      - high
-     - The bench's reference must follow the interface's Reset section.
-     - bench ``reset``
-     - open, listed in ``signoff/pending``
+     - The bench's reference follows the interface's Reset section: two
+       flops that take the pin on every edge, without a clear, and
+       ``cmd_out_valid`` held low while the internal reset is asserted.
+     - bench ``reset`` on the RTL and on both netlists
+     - fixed; the run fails on release 4.0's RTL (7 errors at E1 and E2)
    * - 63
      - At power-up the synchronizer is undefined until two edges with the
        pin low have passed, so the ports are unknown for two cycles, and

@@ -752,7 +752,7 @@ Since release 3.1 the 26 gates that the pin feeds directly stand together
 where the clock trunk meets the middle of the through-bus band, so the part
 of the tree that never stops is short (68 buffers).
 
-.. list-table:: Clock figures of release 4.1 (release run of commit b3af36e), the same at both grades
+.. list-table:: Clock figures of release 4.1 (release run of commit 0169738), the same at both grades
    :header-rows: 1
    :widths: 34 18 18 30
 
@@ -917,7 +917,7 @@ tightest port at 125 MHz is ``cmd_out_valid``, which the internal reset
 gates: its path runs from the synchronizer's last flop through the reset
 tree, and so do the worst paths of the decoded output's flags.
 
-.. list-table:: Worst port slack of release 4.1, functional mode (release run of commit b3af36e)
+.. list-table:: Worst port slack of release 4.1, functional mode (release run of commit 0169738)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1045,7 +1045,7 @@ TopMetal2 crossings is therefore on the chip's side and belongs in its
 in hand, so that a later layout of the block need not move the chip's
 budget.
 
-.. list-table:: Static drop of release 4.1 (release run of commit b3af36e)
+.. list-table:: Static drop of release 4.1 (release run of commit 0169738)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -1076,7 +1076,7 @@ Power figures
 ~~~~~~~~~~~~~
 
 The figures below come from the workload run's activity on the final
-netlist of release 4.1 (release run of commit b3af36e), with parasitics
+netlist of release 4.1 (release run of commit 0169738), with parasitics
 extracted from its layout, at the typical corner (1.2 V, 25 C). They are
 sign-off's power analysis, run once a window (``make power-signoff``), with
 the workload at each grade's period. The SRAM figures rest on the kit's

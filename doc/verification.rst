@@ -309,10 +309,9 @@ and tests to what covers it: a bench run (``+test=NAME``), a unit test, the
 model test, one of the own checks, or a check of the sign-off command.
 Statuses come from release 4.1's run unless a row names another run:
 ``make signoff`` and ``make ci``, each from a clean checkout of commit
-b3af36e with an empty ``build/``. ``make signoff`` gave SIGNOFF OPEN at both
-grades, with only the bench's ``reset`` run and the checks that need it
-open, and passed every own check of both grades. ``make ci`` passed its nine
-steps. "passes" below means that the covering runs passed there, at both
+0169738 with an empty ``build/``. ``make signoff`` gave SIGNOFF PASS at both
+grades and passed every own check of both grades. ``make ci`` passed its
+nine steps. "passes" below means that the covering runs passed there, at both
 grades where the check depends on the period.
 
 .. list-table::
@@ -434,10 +433,8 @@ grades where the check depends on the period.
        phase, a word in the first cycle after each); loop unit test (reset in
        mid-drain); symbol-path unit test (reset cancels an estimation);
        ``make reset-assert``
-     - ``reset`` fails with 18 errors, all at E1 and E2: its reference
-       asserts the internal reset with ``rst_core_n``, two edges before the
-       block, as the interface now gives it. Every other check of that run
-       passes, and so does ``make reset-assert``
+     - passes, on the RTL and on both netlists. The ``reset`` run fails on
+       release 4.0's RTL (7 errors, ``cmd_out_valid`` low at E1 and E2)
    * - A reset near a clock edge: SRAM pins and port flags change only
        after an edge, the permutation table keeps every entry but those
        that the interface allows to be lost
@@ -472,9 +469,8 @@ grades where the check depends on the period.
      - passes, 24 of 24 items
    * - Coverage and mutants
      - sign-off ``coverage`` and ``mutants``
-     - cannot run on release 4.1, since the bench's ``reset`` run fails
-       (listed in ``signoff/pending``); release 4.0 (commit 51c4630): lines
-       99.2%, branches 98.4%, mutants 28 of 30 and 16 of 20 at both grades
+     - lines 99.2%, branches 98.4%, mutants 28 of 30 and 16 of 20 at both
+       grades
    * - Clock gating share of at least 90% outside the through-bus, and
        the through-bus flops ungated
      - ``make clock-gating`` on the final layout, which also traces the
@@ -612,9 +608,10 @@ same survivors, lane 0's gate enable now numbered 107; ``make unit-mutants``
 killed all of their copies on release 3.1's RTL. Release 4.0 keeps that RTL.
 Its runs on commit 51c4630 at both grades caught 28 of 30 and 16 of 20 with
 the same survivors, and ``make unit-mutants`` killed all 15 copies again.
-Release 4.1's sign-off cannot draw mutants while the bench's ``reset`` run
-fails. ``make unit-mutants`` killed all 15 copies on its RTL, with the two
-SRAM wrapper copies following the wrapper's new request gate.
+Release 4.1's runs on commit 0169738 at both grades caught 28 of 30 and 16
+of 20 with the same survivors, and ``make unit-mutants`` killed all 15
+copies on its RTL, with the two SRAM wrapper copies following the wrapper's
+new request gate.
 
 Most survivors change nothing at the block's ports, so each is answered by a
 unit test that looks inside its unit. ``make unit-mutants`` builds a copy of

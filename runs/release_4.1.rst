@@ -1,7 +1,7 @@
 Release 4.1
 ===========
 
-Release 4.1 is commit b3af36e. It is release 4.0 with the reset fix of
+Release 4.1 is commit 0169738. It is release 4.0 with the reset fix of
 commit 1ead918 (*Reset assertion through the synchronizer*): both edges of
 ``rst_core_n`` pass the two-flop synchronizer, so no register clear falls
 between clock edges, and the internal reset gates the port flags and each
@@ -19,29 +19,79 @@ budgets, the function and the cycle counts stay. The changes are:
 - New own checks ``make reset-assert`` (also in CI) and ``make
   reset-paths``; the four-state runs judge from the first edge after the
   internal reset is asserted.
+- The block testbench follows the interface's reset timing (commit
+  0169738): its reference of the internal reset is two flops that take the
+  pin on every edge, without a clear, ``cmd_out_valid`` is expected low
+  while the internal reset is asserted, the output words that move at E1
+  and E2 are checked against the segment before the reset, and no input
+  word is offered between the fall of the pin and the assertion of the
+  internal reset.
 
 The release run
 ---------------
 
-The commit was cloned into an empty checkout beside the lock, with
+Commit 0169738 was cloned into an empty checkout beside the lock, with
 ``build/`` a link to an empty folder, and ``make signoff THREADS=8`` was
-run there. It took 68 minutes and ended with exit status 0. With no patch
-in ``eco/`` the ECO steps did nothing:
+run there. It took 117 minutes, with other runs beside it, and ended with
+exit status 0. With no patch in ``eco/`` the ECO steps did nothing:
 
 .. code-block:: text
 
-   SIGNOFF OPEN brx (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults
-   SIGNOFF OPEN brx_125 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults
+   SIGNOFF PASS brx: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS brx_125: 31 passed; not applicable: frozen, levels, faults
    RESET_ASSERT PASS                                      (brx and brx_125)
    reset paths: pass                                      (both corners, brx and brx_125)
    views check: 134 passed, 0 failed                      (brx and brx_125)
    bus-spacing: 73 paths, 219 nets, all routed with bus_spacing (2x spacing on Metal2-Metal5)
    lef_compare: ... 248 pins with 323 shapes compared with the reference; 0 differences
    SCAN PASS
+   BIN STUDY PASS
+   build/brx/equiv_final/final/report.json: EQUIVALENT (exit 0), 49628 of 49628 compare points, 2.1 s
    no ECO patch in eco/
 
-Every open item is a row of ``signoff/pending``, and each comes from the
-one bench run::
+The checks that the first run left open passed at both grades:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+           pass lines: 99.236 % (at least 90), 1558 of 1570 covered
+           pass branches: 98.354 % (at least 90), 777 of 790 covered
+   PASS  mutants      2 of 2 items passed
+           pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+           pass control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   PASS  gatesim      24 of 24 items passed
+
+The mutant survivors are release 4.0's (25, 27, 97, 99, 107 and 108), and
+``make unit-mutants`` on the same RTL killed all 15 copies. The ``record``
+check passed 24 of 24 figures against ``runs/signoff.csv``, and
+``rebuilt`` found the committed views equal to the built ones. The layout
+equals that of the first run: every figure below, the port slacks and the
+power windows came out the same, and the layout picture is the same file.
+
+``signoff run signoff/brx.toml --release`` and the same run of
+``signoff/brx_125.toml`` then ran one after the other on that build, each
+with its own output folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS brx: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS brx_125: 31 passed; not applicable: frozen, levels, faults
+
+Their ``drc`` checks note that the kit's extra rules were not run in a
+release of over 10,000 cells (see *Not run*). ``make ci`` in another clean
+checkout of the same commit, run through ``.ci/run`` with an empty
+``HOME`` and four threads, gave ``9 passed, 0 failed`` in 9 minutes.
+
+The first run
+-------------
+
+The first release run was of commit b3af36e, with the testbench's earlier
+reference. It gave SIGNOFF OPEN at both grades (27 passed), with open
+items only in the rows of ``signoff/pending`` that the bench's ``reset``
+run caused:
+
+.. code-block:: text
 
    OPEN  bench        14 of 15 items passed
            fail run/test=reset: BENCH FAIL (18 errors), after: ERROR at 65365 ns, cycle 6536: cmd_out_valid 1, expected 0
@@ -53,20 +103,19 @@ one bench run::
            fail synth/test=reset: fails from seed1, seed2, seed3, ones: ... s_axis_tready high in reset
            fail final/test=reset: fails from seed1, seed2, seed3, ones: ... s_axis_tready high in reset
 
-The bench's reference takes the internal reset as asserted with
-``rst_core_n``. The block now asserts it two edges later, as the interface
-states, so at E1 and E2 of each reset the bench expects ``s_axis_tready``
-and ``cmd_out_valid`` low while the block still works normally. All 18
-errors are of these two kinds (12 "s_axis_tready high in reset" and 6
-"cmd_out_valid 1, expected 0"), and every other check of the run passes.
-``signoff run --release`` was not run, since its bars allow nothing open.
-
-``make ci`` in another clean checkout of the same commit, run through
-``.ci/run`` with an empty ``HOME`` and four threads, gave ``9 passed, 0
-failed`` in 3 minutes, with its sign-off steps OPEN on the same rows.
+That reference took the internal reset as asserted with ``rst_core_n``,
+two edges before the block, so at E1 and E2 of each reset it expected
+``s_axis_tready`` and ``cmd_out_valid`` low while the block still worked
+normally (12 "s_axis_tready high in reset" and 6 "cmd_out_valid 1,
+expected 0"). Every other check of that run passed. The testbench of
+commit 0169738 passes on release 4.1's RTL (``make bench``: 12 of 12,
+``make bench-fill`` passes). Its ``reset`` run on release 4.0's RTL (commit
+51c4630 with the new testbench) fails with 7 errors, all of them
+"cmd_out_valid 0, expected 1" at E1 and E2, where release 4.1's
+through-bus still runs.
 
 The candidate run of commit 1ead918 (whole-21) built the same DEF, byte
-for byte, as this run and as the working build, and failed only the
+for byte, as the first run and as the working build, and failed only the
 ``rebuilt`` check (views not yet committed) and the ``record`` check
 (excepted endpoints 4, recorded as 6). Its ``--record`` runs at both
 grades then gave SIGNOFF OPEN on the same rows, and commit b3af36e added
@@ -92,12 +141,14 @@ static drop, VDD / VSS              0.035% / 0.032%        0.044% / 0.039%      
 gating share                        99.98% (98.63%)        the same               99.98% (98.63%)
 burst cycles, full load             19,329                 19,329                 19,329
 equivalence, placed / final         1,212 / 49,628 points  one netlist            1,212 / 49,628
+lines / branches covered            99.2% / 98.4%          99.2% / 98.4%          99.2% / 98.4%
+mutants caught                      28/30, 16/20           28/30, 16/20           28/30, 16/20
 ==================================  =====================  =====================  ===================
 
 The power ratios are quarter load, idle and idle without slots against the
 full-load cell power. The 100 MHz grade keeps release 3.1's budget (21.82,
 7.30 and 1.48 mW, 37.2% and 9.0%), now by 1.63, 0.023 and 0.007 mW.
-``make power-breakdown`` on this run and on release 4.0's layout built
+``make power-breakdown`` on the first run and on release 4.0's layout built
 again (base-40, whose windows gave release 4.0's 23.446, 7.607 and
 1.452 mW exactly) splits the rise by kind of instance, sign-off's method:
 
@@ -155,7 +206,9 @@ Notes on passing checks
 -----------------------
 
 The notes are release 4.0's, with these differences. The ``rtl`` note
-names 211 compare points in place of 212, the ``ir`` and ``power`` notes
+names 332 compare points in place of 212 (211 in the first run and in
+the ``--release`` run of ``brx``, on the same netlist), the ``ir`` and
+``power`` notes
 give this run's figures, and ``crossings`` adds that an input that the SDC
 times against a clock is taken as synchronous unless a crossing names it;
 the reset pin is named. ``routing`` keeps its note that the 219 through-bus
@@ -166,8 +219,7 @@ Not run
 -------
 
 The kit's extra DRC rules are not part of the release runs. They ran apart
-on one core, on the release run's GDS, and found 0 markers in 99 minutes
+on one core, on the first run's GDS, and found 0 markers in 99 minutes
 (*The kit's extra DRC rules*, section *Release 4.1*). The ECO flow was not exercised on release 4.1's database. The
 bin study ran on its 16 x 2 grid at offset 0 and passed, and the netlist
-four-state run covers the first cycles of two cases, as before. Coverage
-and mutants were not measured by sign-off on this RTL.
+four-state run covers the first cycles of two cases, as before.

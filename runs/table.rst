@@ -69,11 +69,14 @@ rows are trials from synthesis in the working tree. rst-1 stopped at
 placement on an unconstrained synchronizer pin, rst-2 in the clock tree
 stage on an SRAM clock lead, and rst-3 failed the reset-path check.
 whole-21 is the candidate's whole run at 10 ns in a clean checkout, which
-failed only the rebuilt and record checks. The last two rows are release
-4.1's run from a clean checkout (``release_4.1.rst``), SIGNOFF OPEN at
-both grades on the bench's reset reference alone. Every row from t125-a on has
-its setup slack at 8 ns except whole-18, whole-19, whole-21 and the two
-release rows, which are at 10 ns.
+failed only the rebuilt and record checks. whole-22 (10 ns) and whole-23
+(8 ns) are the first run of release 4.1 from a clean checkout, SIGNOFF OPEN
+at both grades on the bench's reset reference alone. The last two rows are
+release 4.1's run from a clean checkout with the bench that follows the
+reset timing, SIGNOFF PASS at both grades on the same layout
+(``release_4.1.rst``). Every row from t125-a on has its setup slack at
+8 ns except whole-18, whole-19, whole-21, whole-22 and the two release
+rows, which are at 10 ns.
 
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 Run       Commit    Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Wiring  Area (um2)
@@ -179,8 +182,10 @@ rst-2     e6a8a40*  clock tree  stopped
 rst-3     e6a8a40*  ECO         0.072      0.000     0.066               0
 rst-4     e6a8a40*  ECO         0.106      0.000     0.058     0         0      0       1,722,136
 whole-21  1ead918   sign-off    2.102                0.064               0      0       1,722,136
-release   b3af36e   sign-off    2.102                0.064               0      0       1,722,136
-rel-125   b3af36e   sign-off    0.102                0.064               0      0       1,722,136
+whole-22  b3af36e   sign-off    2.102                0.064               0      0       1,722,136
+whole-23  b3af36e   sign-off    0.102                0.064               0      0       1,722,136
+release   0169738   sign-off    2.102                0.064               0      0       1,722,136
+rel-125   0169738   sign-off    0.102                0.064               0      0       1,722,136
 ========  ========  ==========  =========  ========  ========  ========  =====  ======  ==========
 
 The synthesis row is the tool's own estimate with ideal clocks and wires,

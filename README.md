@@ -10,33 +10,25 @@ command bus crosses the block in two register stages. It runs on one clock,
 at 100 MHz or, in its 125 MHz grade, at 125 MHz, in IHP SG13G2, as one flat
 level with six SRAM macros.
 
-![Routed layout of release 4.1 (release run of commit b3af36e): macro rows on the south and north edges, Metal4 and Metal5 wiring](doc/layout.png)
+![Routed layout of release 4.1 (release run of commit 0169738): macro rows on the south and north edges, Metal4 and Metal5 wiring](doc/layout.png)
 
-**Status: release 4.1 is not signed off.** Release 4.1 is commit b3af36e:
-release 4.0 with the reset fix. Both edges of `rst_core_n` now pass the
-two-flop synchronizer, so no register clear falls between clock edges, and
-the internal reset gates the port flags and each SRAM's request, so that
-these fall on timed paths. Before, a reset falling near an edge could
-corrupt a permutation entry and move the ports between edges ([reset
-record](runs/reset_assertion.rst)). The block now enters reset two edges
-after the pin falls, and `clk_core` must run in reset.
+**Status: release 4.1 is signed off.** Release 4.1 is commit 0169738:
+release 4.0's design on the same outline and pins, with `rst_core_n` taken
+through the two-flop synchronizer on both edges, so that no register clear
+falls between clock edges, and with the internal reset gating the port
+flags and each SRAM's request. The block enters reset on the second rising
+edge after the pin falls, and `clk_core` must run in reset.
 
 A clean checkout of that commit beside the lock, with `build/` empty, gave
-SIGNOFF OPEN at `brx` and at `brx_125` from `make signoff`, 27 checks
-passed at each. Open are only the items in `signoff/pending`: the locked
-testbench's `reset` run, whose reference still takes the internal reset
-as asserted with the pin, two edges before the block (18 errors, all at
-those two edges), and the gate-level, coverage and mutant checks that need
-that run. Every own check of each grade passed in the same run, the new
-`make reset-assert` and `make reset-paths` among them, and so did
-sign-off's power windows of each grade within release 3.1's budget, the
-bin study and the equivalence proof of the final netlist. `make ci`
-passed in another clean checkout ([release record](runs/release_4.1.rst)).
-Release 4.0 (commit 51c4630) is the last release that gave SIGNOFF PASS,
-and it has the reset fault. `views/` holds the layout's LEF and Liberty,
-which serve both grades, and `make views` also writes the resolved
-hand-off constraints of each grade. Commits after b3af36e change only
-documents, run records and log excerpts in `tools/`.
+SIGNOFF PASS at `brx` and at `brx_125` from `make signoff`, with 31 checks
+passed at each, and every own check of each grade passed in the same run,
+with sign-off's power windows of each grade, the bin study and the
+equivalence proof of the final netlist. `signoff run --release` passed at
+both grades on that build, and `make ci` passed in another clean checkout
+([release record](runs/release_4.1.rst)). `views/` holds the layout's LEF
+and Liberty, which serve both grades, and `make views` also writes the
+resolved hand-off constraints of each grade. Commits after 0169738 change
+only documents and run records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
@@ -46,7 +38,7 @@ documents, run records and log excerpts in `tools/`.
 | 3.0 | 0782c59 | 2.0's netlist on an outline sized at 53%, with pins derived for it | [release 3.0](runs/release_3.0.rst) |
 | 3.1 | cfc7f8a | lower idle and quarter-load power on 3.0's frozen abstract | [release 3.1](runs/release_3.1.rst) |
 | 4.0 | 51c4630 | one layout closed at 8 ns, signed off at 100 and 125 MHz on 3.0's frozen abstract | [release 4.0](runs/release_4.0.rst) |
-| 4.1 | b3af36e | 4.0 with the reset taken through the synchronizer on both edges; not signed off (testbench's reset reference open) | [release 4.1](runs/release_4.1.rst) |
+| 4.1 | 0169738 | 4.0 with the reset taken through the synchronizer on both edges | [release 4.1](runs/release_4.1.rst) |
 
 Each release builds from its commit with `make signoff`: 1.0 from its RTL,
 1.1 from the same RTL with ECO 1 as the patch in that commit's `eco/`,
@@ -59,7 +51,7 @@ ECO configuration; the ECO flow stays for the next change on release
 
 ## Targets and results
 
-Figures of release 4.1 from the release run (commit b3af36e) at each
+Figures of release 4.1 from the release run (commit 0169738) at each
 grade, with release 4.0's beside them. Power is sign-off's method at the
 typical corner, cells only, with the workload at each grade's period.
 
@@ -91,7 +83,7 @@ typical corner, cells only, with the workload at each grade's period.
 | Through-bus spacing | twice the layers' spacing on every through-bus net | 73 paths, 219 nets with the rule | one layout | the same | `make bus-spacing` |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets, 0 wiring faults | one layout | clean | sign-off |
 | Scan | 8 chains, full scan | 8 chains, 9,533 flops, pattern flushed; spare flops on no chain | the same | the same | scan check |
-| Testbench, coverage, mutants | every run passes; coverage and mutant bars | 14 of 15 runs pass (`reset` fails at E1 and E2, listed); coverage and mutants cannot run | the same | all pass; lines 99.2%, branches 98.4%, mutants 28/30 and 16/20 | sign-off |
+| Testbench, coverage, mutants | every run passes; coverage and mutant bars | 15 of 15 items on the RTL, 24 of 24 on the netlists; lines 99.2%, branches 98.4%, mutants 28/30 and 16/20 | the same | all pass; lines 99.2%, branches 98.4%, mutants 28/30 and 16/20 | sign-off |
 
 Port figures are each interface group's worst slack in functional mode in
 the sign-off runs' timing tables (`flow/port_slacks.py`); the hand-off views
@@ -109,12 +101,8 @@ is extrinsic bank 1's data input (0.076 ns, fast corner).
 
 ## What is open
 
-`signoff/pending`, the one list of open items, holds four rows, all from
-the locked testbench's reset reference: its `reset` run on the RTL and on
-both netlists fails at E1 and E2 of each reset, and coverage and mutants
-cannot run while it fails. `make unit-mutants` killed all 15 of its copies
-on release 4.1's RTL. These limits stand too, each listed where it belongs
-in the documents:
+Sign-off has no open item, so the project has no `signoff/pending`.
+These limits stand, each listed where it belongs in the documents:
 
 - The block enters reset on the second rising edge after `rst_core_n`
   falls, and only with `clk_core` running; after power-up its ports are
@@ -146,9 +134,9 @@ in the documents:
   SRAM clock lead and the capture registers' late clock.
 - The project's own equivalence proof of the final netlist goes through
   the placed netlist (`make equiv-final`). Sign-off's `rtl` check leaves
-  211 of 29,478 compare points (correlator lane terms, estimator and
-  demapper registers) to 20,000 random cycles ([release
-  record](runs/release_4.1.rst)).
+  211 to 332 of 29,478 compare points (correlator lane terms, estimator
+  and demapper registers) to 20,000 random cycles, a count that moves from
+  run to run on the same netlist ([release record](runs/release_4.1.rst)).
 - A 16-bit CRC with early stop lets about one wrong block in 2^16 tests
   leave as a pass; the integration notes give the rate for the system's
   own check.
